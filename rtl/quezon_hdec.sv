@@ -1,0 +1,163 @@
+// =============================================================================
+// quezon_hdec.sv : host-to-device address decoder, top level
+// =============================================================================
+
+module quezon_hdec
+  import hdec_pkg::*;
+(
+  // Host 0
+  input  logic        host0_req_valid,
+  output logic        host0_req_ready,
+  input  logic [51:0] host0_req_hpa,
+  input  logic [11:0] host0_req_tag,
+  input  logic [2:0]  host0_req_opcode,
+  input  logic [3:0]  host0_req_host_id,
+  input  logic        host0_req_poison,
+  output logic        host0_cpl_valid,
+  input  logic        host0_cpl_ready,
+  output logic [11:0] host0_cpl_tag,
+  output logic [3:0]  host0_cpl_host_id,
+  output logic [2:0]  host0_cpl_status,
+  // Host 1
+  input  logic        host1_req_valid,
+  output logic        host1_req_ready,
+  input  logic [51:0] host1_req_hpa,
+  input  logic [11:0] host1_req_tag,
+  input  logic [2:0]  host1_req_opcode,
+  input  logic [3:0]  host1_req_host_id,
+  input  logic        host1_req_poison,
+  output logic        host1_cpl_valid,
+  input  logic        host1_cpl_ready,
+  output logic [11:0] host1_cpl_tag,
+  output logic [3:0]  host1_cpl_host_id,
+  output logic [2:0]  host1_cpl_status,
+
+  // Host 2
+  input  logic        host2_req_valid,
+  output logic        host2_req_ready,
+  input  logic [51:0] host2_req_hpa,
+  input  logic [11:0] host2_req_tag,
+  input  logic [2:0]  host2_req_opcode,
+  input  logic [3:0]  host2_req_host_id,
+  input  logic        host2_req_poison,
+  output logic        host2_cpl_valid,
+  input  logic        host2_cpl_ready,
+  output logic [11:0] host2_cpl_tag,
+  output logic [3:0]  host2_cpl_host_id,
+  output logic [2:0]  host2_cpl_status,
+
+  // Host 3
+  input  logic        host3_req_valid,
+  output logic        host3_req_ready,
+  input  logic [51:0] host3_req_hpa,
+  input  logic [11:0] host3_req_tag,
+  input  logic [2:0]  host3_req_opcode,
+  input  logic [3:0]  host3_req_host_id,
+  input  logic        host3_req_poison,
+  output logic        host3_cpl_valid,
+  input  logic        host3_cpl_ready,
+  output logic [11:0] host3_cpl_tag,
+  output logic [3:0]  host3_cpl_host_id,
+  output logic [2:0]  host3_cpl_status,
+
+  // Channel ports
+  output logic        chan0_req_valid,
+  output logic [39:6] chan0_req_dpa,
+  output logic [11:0] chan0_req_tag,
+  output logic [2:0]  chan0_req_opcode,
+  output logic [3:0]  chan0_req_host_id,
+  output logic        chan0_req_poison,
+  output logic [1:0]  chan0_req_lane,
+  input  logic        chan0_credit,
+
+  output logic        chan1_req_valid,
+  output logic [39:6] chan1_req_dpa,
+  output logic [11:0] chan1_req_tag,
+  output logic [2:0]  chan1_req_opcode,
+  output logic [3:0]  chan1_req_host_id,
+  output logic        chan1_req_poison,
+  output logic [1:0]  chan1_req_lane,
+  input  logic        chan1_credit,
+
+  output logic        chan2_req_valid,
+  output logic [39:6] chan2_req_dpa,
+  output logic [11:0] chan2_req_tag,
+  output logic [2:0]  chan2_req_opcode,
+  output logic [3:0]  chan2_req_host_id,
+  output logic        chan2_req_poison,
+  output logic [1:0]  chan2_req_lane,
+  input  logic        chan2_credit,
+
+  output logic        chan3_req_valid,
+  output logic [39:6] chan3_req_dpa,
+  output logic [11:0] chan3_req_tag,
+  output logic [2:0]  chan3_req_opcode,
+  output logic [3:0]  chan3_req_host_id,
+  output logic        chan3_req_poison,
+  output logic [1:0]  chan3_req_lane,
+  input  logic        chan3_credit,
+
+  output logic        chan4_req_valid,
+  output logic [39:6] chan4_req_dpa,
+  output logic [11:0] chan4_req_tag,
+  output logic [2:0]  chan4_req_opcode,
+  output logic [3:0]  chan4_req_host_id,
+  output logic        chan4_req_poison,
+  output logic [1:0]  chan4_req_lane,
+  input  logic        chan4_credit,
+
+  output logic        chan5_req_valid,
+  output logic [39:6] chan5_req_dpa,
+  output logic [11:0] chan5_req_tag,
+  output logic [2:0]  chan5_req_opcode,
+  output logic [3:0]  chan5_req_host_id,
+  output logic        chan5_req_poison,
+  output logic [1:0]  chan5_req_lane,
+  input  logic        chan5_credit,
+
+  output logic        chan6_req_valid,
+  output logic [39:6] chan6_req_dpa,
+  output logic [11:0] chan6_req_tag,
+  output logic [2:0]  chan6_req_opcode,
+  output logic [3:0]  chan6_req_host_id,
+  output logic        chan6_req_poison,
+  output logic [1:0]  chan6_req_lane,
+  input  logic        chan6_credit,
+
+  output logic        chan7_req_valid,
+  output logic [39:6] chan7_req_dpa,
+  output logic [11:0] chan7_req_tag,
+  output logic [2:0]  chan7_req_opcode,
+  output logic [3:0]  chan7_req_host_id,
+  output logic        chan7_req_poison,
+  output logic [1:0]  chan7_req_lane,
+  input  logic        chan7_credit,
+  // AHB-Lite register slave
+  input  logic        ahb_hsel,
+  input  logic [15:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [2:0]  ahb_hburst,
+  input  logic [3:0]  ahb_hprot,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic        ahb_irq,
+
+  // Clocks and resets
+  input  logic        fabric_clk,
+  input  logic        fabric_rst_n,
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+
+  // Test
+  input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic [20:0] scan_in,
+  output logic [20:0] scan_out
+);
+
+endmodule
