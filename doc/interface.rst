@@ -40,10 +40,15 @@ the crossbar and lane pipelines.
 
 - All ``core_clk`` logic returns to its reset state: lanes, crossbar queues,
   credit counters, configuration and command registers, extent engine.
-- ``hostN_req_ready`` is low while the reset is asserted and until the table
-  clear that follows it has finished (see Clear after reset and after BIST), about 270 cycles.
-  ``hostN_cpl_valid`` and ``chanP_req_valid`` are low from the first cycle of
-  reset until traffic resumes.
+- The reset takes effect within four ``core_clk`` cycles of ``core_rst_n``
+  falling, because it is synchronized first. From then on
+  ``hostN_req_ready``, ``hostN_cpl_valid`` and ``chanP_req_valid`` are low,
+  and ``hostN_req_ready`` stays low until the table clear that follows the
+  reset has finished (see Clear after reset and after BIST), about 260 cycles
+  after the reset is released.
+- Requests accepted before the reset that have not yet left on a channel port
+  or a completion port are dropped. This is the only case in which an
+  accepted request has no outcome.
 - Every channel credit counter restarts at the reset value of
   ``CHAN_CREDITS`` (8). The channel engines share ``core_rst_n``.
 - The bridge is reset as a pair. An AHB access to a core register that is in
@@ -65,6 +70,22 @@ the crossbar and lane pipelines.
 
 Both resets together behave as ``core_rst_n`` alone, with the AHB slave also
 reset.
+
+Test ports
+==========
+
+Scan chains never mix clock domains. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``, as listed below. In functional use ``scan_en`` and
+``test_mode`` are held at 0. In shift mode both are 1 and both clocks run at
+10 ns.
+
+=============  ==========================================
+Chains         Logic
+=============  ==========================================
+4l to 4l+3     Lane ``l`` (l = 0 to 3), ``core_clk``
+16 to 19       Top logic on ``core_clk``
+20             Top logic on ``fabric_clk``
+=============  ==========================================
 
 Host request ports
 ==================
@@ -89,7 +110,8 @@ Signal                  Width  Meaning
 
 Every accepted request produces exactly one outcome: either one transfer on a
 channel port, or one completion on ``hostN_cpl``. Nothing else is ever
-produced, and no request is duplicated or lost.
+produced, and no request is duplicated or lost, except that a core reset drops
+the requests still inside the block.
 
 Address decode
 ==============

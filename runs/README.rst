@@ -1,0 +1,27 @@
+==============
+Runs
+==============
+
+.. sectnum::
+
+Table of runs
+=============
+
+Each run that decided something is listed below, newest last, with a record
+of its own in this folder. WNS and TNS are at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and 27 ps setup uncertainty; hold is the worst hold slack
+at the fast corner. A dash means that the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
