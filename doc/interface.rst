@@ -391,6 +391,11 @@ owner of the same blocks.
 QUERY copies the descriptor and tag of an allocated extent into the
 ``QUERY_*`` registers.
 
+When several results apply to an ADD, BAD_RANGE is reported before OVERLAP
+and OVERLAP before FULL. A failed ADD reports extent ID 0. A failed QUERY
+leaves the ``QUERY_*`` registers unchanged. A write to ``CTRL`` with both bits
+set starts BIST only.
+
 Each table write holds request acceptance in all lanes for one cycle. An ADD or
 RELEASE of ``n`` blocks costs ``n`` request slots in every lane. An ADD also
 scans the extent list, which takes 256 cycles without stalling traffic.

@@ -42,28 +42,42 @@ package hdec_pkg;
   // weight three, counted upwards from 8'h07. There are exactly 56 of them,
   // so every data column is odd and distinct, and every double error gives a
   // syndrome of even weight.
-  function automatic logic [55:0][7:0] ecc_columns();
-    logic [55:0][7:0] columns;
+  function automatic int ecc_weight(input int value);
+    int weight;
+    weight = 0;
+    for (int position = 0; position < 8; position++) begin
+      weight += (value >> position) & 1;
+    end
+    return weight;
+  endfunction
+
+  // Data bits covered by one check bit
+  function automatic logic [55:0] ecc_mask(input int check_bit);
+    logic [55:0] mask;
     int found;
+    mask = '0;
     found = 0;
     for (int value = 0; value < 256; value++) begin
-      if ($countones(value[7:0]) == 3) begin
-        columns[found] = value[7:0];
+      if (ecc_weight(value) == 3) begin
+        mask[found] = (value >> check_bit) & 1;
         found++;
       end
     end
-    return columns;
+    return mask;
   endfunction
 
-  localparam logic [55:0][7:0] ECC_COLUMN = ecc_columns();
+  localparam logic [55:0] ECC_MASK_0 = ecc_mask(0);
+  localparam logic [55:0] ECC_MASK_1 = ecc_mask(1);
+  localparam logic [55:0] ECC_MASK_2 = ecc_mask(2);
+  localparam logic [55:0] ECC_MASK_3 = ecc_mask(3);
+  localparam logic [55:0] ECC_MASK_4 = ecc_mask(4);
+  localparam logic [55:0] ECC_MASK_5 = ecc_mask(5);
+  localparam logic [55:0] ECC_MASK_6 = ecc_mask(6);
+  localparam logic [55:0] ECC_MASK_7 = ecc_mask(7);
 
   function automatic logic [7:0] ecc_check(input logic [55:0] data);
-    logic [7:0] check;
-    check = 8'h00;
-    for (int i = 0; i < 56; i++) begin
-      if (data[i]) check ^= ECC_COLUMN[i];
-    end
-    return check;
+    return {^(data & ECC_MASK_7), ^(data & ECC_MASK_6), ^(data & ECC_MASK_5), ^(data & ECC_MASK_4),
+            ^(data & ECC_MASK_3), ^(data & ECC_MASK_2), ^(data & ECC_MASK_1), ^(data & ECC_MASK_0)};
   endfunction
 
   function automatic logic [63:0] ecc_encode(input logic [55:0] data);
