@@ -56,13 +56,17 @@ the crossbar and lane pipelines.
   after the reset. Accesses to core registers complete with ERROR until
   ``STATUS.CORE_READY`` is 1. The fabric-local registers ``ID`` and
   ``STATUS`` answer OKAY throughout.
-- ``ahb_irq`` falls within four ``fabric_clk`` cycles of the reset.
+- ``ahb_irq`` falls within six ``fabric_clk`` cycles of the reset.
 
 ``fabric_rst_n`` alone
 ----------------------
 
 - The AHB-Lite slave returns to its reset state (``ahb_hreadyout`` high,
   ``ahb_hresp`` OKAY). An access in progress gets no further response.
+- The reset is synchronized, so it acts two ``fabric_clk`` edges after
+  ``fabric_rst_n`` falls and ends two edges after it rises. A transfer
+  addressed in those two cycles after the rise gets ERROR, ``ID`` and
+  ``STATUS`` included.
 - The core half of the bridge is held in reset while the fabric reset is
   asserted. A core register access that the core had not started is never
   performed; one that it had performed stays performed.
@@ -252,7 +256,9 @@ Signal                   Width  Meaning
 =======================  =====  ==============================================
 
 Requests from one lane to one port leave in the order in which the lane
-accepted them. Between lanes at one port the order is free. Each port serves
+accepted them. One lane sends to one port at most once every two cycles,
+which is the rate of one subchannel (64 B at 35.2 GB/s), so a lane sustains a
+request per cycle when its traffic spreads over two or more ports. Between lanes at one port the order is free. Each port serves
 the lanes round-robin, so no lane waits more than three sends of others.
 
 Completion ports
@@ -406,7 +412,7 @@ Busy rules
 While a command, a commit, a BIST run or the clear after reset or BIST is in
 progress, a write to ``CMD`` or ``CTRL`` with a non-zero field completes with
 ERROR. During a commit, writes to configuration registers complete with
-ERROR. Reads are always allowed.
+ERROR. Reads are allowed except during a core reset and the clear after it.
 
 Clear after reset and after BIST
 --------------------------------
@@ -463,5 +469,5 @@ Completions of different lanes                         Independent ports, no ord
 Credit return and send in one cycle on a port          Both counted, the counter changes by zero
 ECC event in several lanes in one cycle                All counted
 Extent command while another runs                      ERROR response, the running command is unaffected
-AHB access during core reset or clear                  ERROR for core registers, OKAY for ID and STATUS
+AHB access during core reset or the clear after it     ERROR for core registers, OKAY for ID and STATUS
 =====================================================  ===============================================================

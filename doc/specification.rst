@@ -80,7 +80,7 @@ Module                  Function
                         round-robin over the lanes at each port, a credit counter for each port
                         and the two epoch counters of the release drain
 ``hdec_ahb_regs``       AHB-Lite slave and the fabric-local registers ``ID`` and ``STATUS``
-``hdec_reg_bridge``     Toggle handshake between ``fabric_clk`` and ``core_clk``
+``hdec_reg_bridge``     Four-phase handshake between ``fabric_clk`` and ``core_clk``
 ``hdec_core_regs``      Core registers with the shadow configuration, commit, BIST and clear
                         sequencing, and the broadcast to the lanes
 ``hdec_extent_engine``  Master extent list, free-ID map, table writes, activation and release
@@ -661,11 +661,16 @@ Reset length
 
 The slowest chain that a reset must clear runs through the register bridge.
 The reset passes the two-flop synchronizer of the other domain, which resets
-that domain's toggle flop, and the two flops of the receiving synchronizer,
-which have no reset, must then be flushed by running clocks. That is about 3
-cycles of each clock, under 5 ``fabric_clk`` cycles (10 ns). The minimum
-length of 16 ``fabric_clk`` cycles (32 ns) leaves a margin of more than three
-times.
+that domain's request or acknowledge flop, and the two flops of the receiving
+synchronizer, which have no reset, must then be flushed by running clocks.
+Allowing one late resolution in each synchronizer, that is 5 ``core_clk`` and
+4 ``fabric_clk`` cycles, about 12.5 ns. The minimum length of 16
+``fabric_clk`` cycles (32 ns) leaves a margin of more than two times.
+
+The bridge uses a four-phase handshake (request and acknowledge both return to
+zero) rather than toggles. With toggles, a core reset that cleared the
+acknowledge flop while the fabric half waited for it to return to zero made
+an access that the core never performed look complete, so it answered OKAY.
 
 Verification
 ============

@@ -59,7 +59,7 @@ package hdec_pkg;
     found = 0;
     for (int value = 0; value < 256; value++) begin
       if (ecc_weight(value) == 3) begin
-        mask[found] = (value >> check_bit) & 1;
+        mask[found] = ((value >> check_bit) & 1) != 0;
         found++;
       end
     end
@@ -74,6 +74,12 @@ package hdec_pkg;
   localparam logic [55:0] ECC_MASK_5 = ecc_mask(5);
   localparam logic [55:0] ECC_MASK_6 = ecc_mask(6);
   localparam logic [55:0] ECC_MASK_7 = ecc_mask(7);
+
+  // Check bits that cover one data bit
+  function automatic logic [7:0] ecc_column(input int index);
+    return {ECC_MASK_7[index], ECC_MASK_6[index], ECC_MASK_5[index], ECC_MASK_4[index],
+            ECC_MASK_3[index], ECC_MASK_2[index], ECC_MASK_1[index], ECC_MASK_0[index]};
+  endfunction
 
   function automatic logic [7:0] ecc_check(input logic [55:0] data);
     return {^(data & ECC_MASK_7), ^(data & ECC_MASK_6), ^(data & ECC_MASK_5), ^(data & ECC_MASK_4),
