@@ -12,7 +12,10 @@
     "rtl/hdec_lane_remap.sv",
     "rtl/hdec_lane_check.sv",
     "rtl/hdec_lane_bist.sv",
+    "rtl/hdec_lane_queue.sv",
     "rtl/hdec_lane.sv",
+    "rtl/hdec_xbar_queue.sv",
+    "rtl/hdec_xbar_port.sv",
     "rtl/hdec_xbar.sv",
     "rtl/hdec_ahb_regs.sv",
     "rtl/hdec_reg_bridge.sv",
@@ -23,17 +26,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "fabric_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": true}],
-  "bench": null,
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "quezon_hdec_tb",
+    "files": [
+      "tb/hdec_ref_model.sv",
+      "tb/hdec_release_monitor.sv",
+      "tb/quezon_hdec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/decode_vectors.txt"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=idle",
+      "+test=decode",
+      "+test=extent",
+      "+test=ecc",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=bist",
+      "+test=commit"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "tb/hdec_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/quezon_hdec/config.mk", "sdc": ["flow/quezon_hdec/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/quezon_hdec/config.mk",
+    "sdc": [
+      "flow/quezon_hdec/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
