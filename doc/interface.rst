@@ -256,9 +256,11 @@ Signal                   Width  Meaning
 =======================  =====  ==============================================
 
 Requests from one lane to one port leave in the order in which the lane
-accepted them. One lane sends to one port at most once every two cycles,
-which is the rate of one subchannel (64 B at 35.2 GB/s), so a lane sustains a
-request per cycle when its traffic spreads over two or more ports. Between lanes at one port the order is free. Each port serves
+accepted them. Over a long stream, one lane's sends to one port average at most one every two
+cycles, in bursts of up to two in consecutive cycles. This is the rate of one
+subchannel (64 B at 35.2 GB/s). A lane therefore sustains a request per cycle
+when its traffic spreads over two or more ports. The exact cycles are free and
+are not checked, apart from the latency below. Between lanes at one port the order is free. Each port serves
 the lanes round-robin, so no lane waits more than three sends of others.
 
 Completion ports
