@@ -60,7 +60,7 @@
     "data": [
       "tests/cases/decode_vectors.txt"
     ],
-    "seconds": 40,
+    "seconds": 6,
     "plusargs": [
       "+test=workload",
       "+test=latency",
@@ -80,13 +80,14 @@
   "model": "tb/hdec_ref_model.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "hdec_lane"
   ],
   "platform": "asap7",
   "flow": {
     "config": "flow/quezon_hdec/config.mk",
     "sdc": [
-      "flow/quezon_hdec/func.sdc"
+      "flow/quezon_hdec/flow.sdc"
     ]
   },
   "goal": {

@@ -450,7 +450,9 @@ Interrupt
 ---------
 
 ``ahb_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, seen
-in the ``fabric_clk`` domain a few cycles later.
+in the ``fabric_clk`` domain a few cycles later. ``IRQ_STATUS`` bits stay set
+until software clears them. ``CMD_STATUS.DONE`` clears when the next command
+starts, and ``CORE_STATUS.BIST_DONE`` when the next BIST run starts.
 
 Contention and ordering
 =======================

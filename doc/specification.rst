@@ -688,16 +688,17 @@ Run               Content
                   start of the peak phase, with extent updates streaming, which gives the activity
                   for power.
 ``latency``       ``latency_cycles``, the largest latency seen without contention
-``idle``          A single request after 100 idle cycles reaches its port at edge 11, and the root
-                  gate enable is high while anything is in flight
+``idle``          A single request after 100 idle cycles reaches its port at edge 11. The root
+                  gate enable, which no port shows, is held by an assertion in the lane RTL
 ``decode``        Interleave settings, the 16-way aliasing case, position and range rejects
-``extent``        ADD, RELEASE and QUERY, and an extent owned by several hosts through a region
-                  host mask
+``extent``        ADD, RELEASE and QUERY, an extent owned by several hosts through a region
+                  host mask, and ``chan3_credit`` and ``host0_cpl_ready`` withheld for 1,000
+                  cycles across a release and a re-add of the same ID for another owner. The old
+                  owner's held request is rejected, and requests that passed before the release
+                  leave ahead of the new owner's.
 ``ecc``           Injected single and double errors, counters and interrupts
-``backpressure``  ``chan3_credit`` and ``host0_cpl_ready`` withheld for 1,000 cycles across a
-                  release and a re-add of the same ID for another owner. The old owner's held
-                  request is rejected, and requests that passed before the release leave ahead
-                  of the new owner's.
+``backpressure``  Withheld credits per port, credit counts, completion ready withheld, order per
+                  lane and port, and round-robin at a port shared by all lanes
 ``reset_core``    ``core_rst_n`` alone at the minimum length, idle, in mid-traffic and at every cycle
                   offset of a bridge read and write. The old owner is rejected after reset and ID
                   reuse, credits restart, and an access in the first cycle after reset is checked.
