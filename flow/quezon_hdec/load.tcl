@@ -1,0 +1,145 @@
+# =============================================================================
+# load.tcl : quezon_hdec libraries, stage databases and reports
+# =============================================================================
+
+source flow/quezon_hdec/settings.tcl
+
+set build_dir     build/quezon_hdec
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set lane_view_dir $build_dir/lane
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+# Liberty of one corner (SS, TT or FF) for every flavour in use
+proc corner_libs { corner } {
+  global platform_dir vt_flavours
+  set libs {}
+  foreach vt $vt_flavours {
+    foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_${corner}_nldm_$date.lib.gz
+    }
+    lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  }
+  return $libs
+}
+
+# The kit's Liberty draws warnings on every read.
+source $platform_dir/liberty_suppressions.tcl
+
+proc read_cell_lefs { } {
+  global platform_dir vt_flavours
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_flavours {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+}
+
+# The top is placed and repaired at the slow corner, with the lane's slow view.
+proc read_top_libraries { } {
+  global platform_dir lane_view_dir list_master
+  read_cell_lefs
+  read_lef $platform_dir/lef/$list_master.lef
+  read_lef $lane_view_dir/hdec_lane.lef
+  foreach lib [corner_libs SS] {
+    read_liberty $lib
+  }
+  read_liberty $platform_dir/lib/NLDM/$list_master.lib
+  read_liberty $lane_view_dir/hdec_lane_slow.lib
+}
+
+# -----------------------------------------------------------------------------
+# Stage databases
+# -----------------------------------------------------------------------------
+proc load_stage { name } {
+  global build_dir
+  read_top_libraries
+  read_db $build_dir/$name.odb
+  read_sdc flow/quezon_hdec/flow.sdc
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+}
+
+proc save_stage { name } {
+  global build_dir
+  write_db $build_dir/$name.odb.partial
+  file rename -force $build_dir/$name.odb.partial $build_dir/$name.odb
+}
+
+# -----------------------------------------------------------------------------
+# Queries
+# -----------------------------------------------------------------------------
+proc um { value } {
+  return [ord::microns_to_dbu $value]
+}
+
+proc dbu { value } {
+  return [ord::dbu_to_microns $value]
+}
+
+proc block { } {
+  return [ord::get_db_block]
+}
+
+# Both lanes of a row must meet the M7 straps at the same places, so the lane
+# step is a whole number of M7 pitches, each a whole number of tracks and no
+# wider than m7_pitch_max.
+proc m7_strap_pitch { lane_width } {
+  global lane_channel m7_pitch_max m7_track_pitch
+  for { set count 1 } { 1 } { incr count } {
+    set pitch [expr {($lane_width + $lane_channel) / $count}]
+    set pitch [expr {ceil($pitch / $m7_track_pitch - 1e-9) * $m7_track_pitch}]
+    if { $pitch <= $m7_pitch_max } {
+      return $pitch
+    }
+  }
+}
+
+proc is_scan_flop { inst } {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+proc is_plain_flop { inst } {
+  return [regexp {^DFF[HL]Q} [[$inst getMaster] getName]]
+}
+
+proc is_clock_gate { inst } {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Input port that reaches a pin through buffers, inverters and clock gates,
+# or "" when none does
+proc port_root { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $net ne "NULL" && $depth < 64 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        set driver $term
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [is_clock_gate $inst] } {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set inputs {}
+      foreach term [$inst getITerms] {
+        if { [$term isInputSignal] && [$term getNet] ne "NULL" } {
+          lappend inputs $term
+        }
+      }
+      if { [llength $inputs] != 1 } {
+        return ""
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  return ""
+}

@@ -1,0 +1,97 @@
+# =============================================================================
+# power.tcl : quezon_hdec power grid from M1 rails to M9 bump straps
+# =============================================================================
+
+source flow/quezon_hdec/load.tcl
+load_stage 2_1_floorplan
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Strap positions
+# -----------------------------------------------------------------------------
+# Offsets place strap centres. M7 straps keep the phase that the floorplan
+# gave the lanes and SRAMs: a VDD strap centre lies m7_lane_phase inside
+# every lane.
+set core     [[block] getCoreArea]
+set core_x   [dbu [$core xMin]]
+set core_y   [dbu [$core yMin]]
+set lane     [[block] findInst [lindex $lane_instances 0]]
+set m7_pitch [m7_strap_pitch [dbu [[$lane getMaster] getWidth]]]
+set m7_first [expr {[dbu [[$lane getBBox] xMin]] + $m7_lane_phase - $core_x}]
+set m7_offset [expr {fmod($m7_first, $m7_pitch)}]
+
+# M9 straps stand under the bump pads: VDD at 22.5 + 10k um and VSS at
+# 17.5 + 10k um, so every 20 um pad covers two straps of each net.
+set m9_offset [expr {fmod(17.5 - $core_x + 10 * $m9_pitch, $m9_pitch)}]
+set m8_offset [expr {fmod(17.5 - $core_y + 10 * $m8_pitch, $m8_pitch)}]
+
+# -----------------------------------------------------------------------------
+# Core grid
+# -----------------------------------------------------------------------------
+# The top's own cells have rails only, joined straight to M7 by via stacks:
+# M5 and M6 would take the tracks where the lane buses meet the crossbar.
+define_pdn_grid -name top -voltage_domains CORE -starts_with GROUND -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset \
+  -spacing [expr {$m7_pitch / 2.0 - $m7_width}] -starts_with POWER
+add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset \
+  -spacing [expr {$m8_pitch / 2.0 - $m8_width}] -starts_with GROUND
+add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset \
+  -spacing [expr {$m9_pitch / 2.0 - $m9_width}] -starts_with GROUND
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# -----------------------------------------------------------------------------
+# Lanes
+# -----------------------------------------------------------------------------
+# The lanes' M6 supply pins take vias from every M7 strap that crosses them.
+define_pdn_grid -name lanes -macro -instances $lane_instances -voltage_domains CORE \
+  -halo {0 0 0 0}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+
+# -----------------------------------------------------------------------------
+# Master list SRAMs
+# -----------------------------------------------------------------------------
+define_pdn_grid -name list_rams -macro -cells $list_master -voltage_domains CORE \
+  -halo [list $list_halo $list_halo $list_halo $list_halo] -grid_over_boundary
+add_pdn_stripe -grid list_rams -layer M5 -width $list_m5_width -pitch $list_m5_pitch \
+  -offset [expr {$list_m5_pitch / 4.0}] -spacing [expr {$list_m5_pitch / 2.0 - $list_m5_width}]
+add_pdn_stripe -grid list_rams -layer M6 -width $list_m6_width -pitch $list_m6_pitch \
+  -offset [expr {$list_m6_pitch / 4.0}] -spacing [expr {$list_m6_pitch / 2.0 - $list_m6_width}]
+add_pdn_connect -grid list_rams -layers {M4 M5}
+add_pdn_connect -grid list_rams -layers {M5 M6}
+add_pdn_connect -grid list_rams -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+
+pdngen
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+# Every macro supply pin must be on its own net.
+foreach inst [[block] getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach net {VDD VSS} {
+    set iterm [$inst findITerm $net]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net } {
+      error "[$inst getName] $net is not on the $net net"
+    }
+  }
+}
+
+source flow/quezon_hdec/bumps.tcl
+write_bump_sources $build_dir/power_sources.toml
+check_bump_sources $build_dir/power_sources.toml signoff/quezon_hdec.toml
+
+save_stage 2_2_power

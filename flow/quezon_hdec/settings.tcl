@@ -1,0 +1,94 @@
+# =============================================================================
+# settings.tcl : quezon_hdec implementation settings by flow stage
+# =============================================================================
+
+set design            quezon_hdec
+set lane_master       hdec_lane
+set lane_instances    {u_lane0 u_lane1 u_lane2 u_lane3}
+set list_master       fakeram_256x128
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+set vt_flavours       {L R SL}
+set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG* SDF*}
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# The die is built around the lane outline read from its LEF. With a lane of
+# 122 x 90 um the die comes to about 265 x 285 um.
+set band_height       90.0
+set lane_channel      10.0
+set lane_channel_max  12.0
+set edge_margin_x     5.5
+set edge_margin_y     7.5
+set core_inset        0.54
+set lane_halo         1.08
+
+# Lanes 0 and 1 stand above the band, lanes 2 and 3 below it, mirrored so that
+# every lane's pin edge faces the band.
+set lane_orient       {u_lane0 R0 u_lane1 R0 u_lane2 MX u_lane3 MX}
+
+# Master list SRAMs at the band centre, pins facing the extent engine between
+# them. The gap leaves room for the engine and the SRAMs' hold buffers.
+set list_gap          24.0
+set list_halo         2.0
+set list_strap_inset  4.0
+
+# Routing
+set min_route_layer   M2
+set max_route_layer   M7
+set m7_track_pitch    0.064
+
+# Pin layers by edge
+set pin_layer_h       M4
+set pin_layer_v       M5
+set pin_spacing_um    0.384
+set clock_pin_width   0.096
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+# The M7 pitch per net divides the lane step, so that both lanes of a row see
+# their landings at the same place. A VDD strap sits m7_lane_phase inside
+# each lane.
+set m7_pitch_max      20.0
+set m7_width          0.544
+set m7_lane_phase     2.0
+set m8_width          1.6
+set m8_pitch          10.0
+set m9_width          1.6
+set m9_pitch          10.0
+set list_m5_width     0.216
+set list_m5_pitch     4.32
+set list_m6_width     0.288
+set list_m6_pitch     8.64
+
+# V6 and V8 arrays need wider cut pitches than pdngen's default, which breaks
+# the via spacing rules of the kit.
+set cut_pitch_m6_m7   {0.078 0.078}
+set cut_pitch_m7_m8   {0.078 0.078}
+set cut_pitch_m8_m9   {0.114 0.114}
+
+# Bumps at (25 + 50i, 25 + 50j) um, VDD where i + j is even
+set bump_origin       25.0
+set bump_pitch        50.0
+set bump_pad          20.0
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+# Chains by clock port: scan_in and scan_out bits, one list per chain
+set scan_chains {
+  core_clk   {16 17 18 19}
+  fabric_clk {20}
+}
+set scan_enable_port  scan_en
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set place_density     0.55
+set setup_margin      0.0
+set repair_max_util   70

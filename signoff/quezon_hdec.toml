@@ -1,0 +1,312 @@
+# =============================================================================
+# quezon_hdec.toml : top level sign-off configuration
+# =============================================================================
+
+include = "signoff/quezon_hdec.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/quezon_hdec/1_synth.v"
+odb   = "build/quezon_hdec/6_final.odb"
+gds   = "build/quezon_hdec/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/quezon_hdec.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/quezon_hdec.shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# The specification's budgets hold in both modes, and the budgets that the
+# project adds (credit inputs, host and AHB outputs, scan and test ports) are
+# held here alike.
+[[timing.port]]
+name      = "*"
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "host*"
+input_ns  = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name      = "chan*"
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "ahb_*"
+input_ns  = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name      = "test_mode"
+input_ns  = [0.0, 0.36]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+# The lane views are the abstract that the top's flow writes from the lane's
+# latest database, one corner per session.
+[[macro]]
+name = "hdec_lane"
+lef  = "build/quezon_hdec/lane/hdec_lane.lef"
+gds  = "build/hdec_lane/6_final.gds"
+lib  = { slow = "build/quezon_hdec/lane/hdec_lane_slow.lib", typical = "build/quezon_hdec/lane/hdec_lane_typical.lib", fast = "build/quezon_hdec/lane/hdec_lane_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]", "scan_in[20]",
+          "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]", "scan_out[20]"]
+stage  = "layout"
+reason = "the top's flops become scan flops and are stitched into five chains after placement; inferred clock gates take test_mode at the same step"
+
+# -----------------------------------------------------------------------------
+# Clock crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["func"]
+reason = "each raw reset enters only its own domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.request", "u_bridge.acknowledge"]
+reason = "four-phase request and acknowledge levels of the register bridge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_sync_n", "fabric_rst_sync_n"]
+reason = "each synchronized reset also enters the other domain, so that the bridge halves are reset as a pair"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_ready", "core_irq"]
+reason = "core status levels read by the AHB slave"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.held_write", "u_bridge.held_addr", "u_bridge.held_wdata"]
+reason = "request held from start until the acknowledge falls; the core captures it only on a new synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.held_error", "u_bridge.held_rdata"]
+reason = "answer held from the acknowledge until the next request; the fabric half takes it only on the synchronized acknowledge"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# Feed points on the M9 straps under each bump's 20 um pad, three per strap.
+# The power stage writes the same list from the built grid into
+# build/quezon_hdec/power_sources.toml and stops when they differ.
+[power]
+mode = "func"
+sources.VDD = [
+  ["M9", 22.500, 20.000],
+  ["M9", 22.500, 25.000],
+  ["M9", 22.500, 30.000],
+  ["M9", 32.500, 20.000],
+  ["M9", 32.500, 25.000],
+  ["M9", 32.500, 30.000],
+  ["M9", 22.500, 120.000],
+  ["M9", 22.500, 125.000],
+  ["M9", 22.500, 130.000],
+  ["M9", 32.500, 120.000],
+  ["M9", 32.500, 125.000],
+  ["M9", 32.500, 130.000],
+  ["M9", 22.500, 220.000],
+  ["M9", 22.500, 225.000],
+  ["M9", 22.500, 230.000],
+  ["M9", 32.500, 220.000],
+  ["M9", 32.500, 225.000],
+  ["M9", 32.500, 230.000],
+  ["M9", 72.500, 70.000],
+  ["M9", 72.500, 75.000],
+  ["M9", 72.500, 80.000],
+  ["M9", 82.500, 70.000],
+  ["M9", 82.500, 75.000],
+  ["M9", 82.500, 80.000],
+  ["M9", 72.500, 170.000],
+  ["M9", 72.500, 175.000],
+  ["M9", 72.500, 180.000],
+  ["M9", 82.500, 170.000],
+  ["M9", 82.500, 175.000],
+  ["M9", 82.500, 180.000],
+  ["M9", 72.500, 270.000],
+  ["M9", 72.500, 275.000],
+  ["M9", 72.500, 280.000],
+  ["M9", 82.500, 270.000],
+  ["M9", 82.500, 275.000],
+  ["M9", 82.500, 280.000],
+  ["M9", 122.500, 20.000],
+  ["M9", 122.500, 25.000],
+  ["M9", 122.500, 30.000],
+  ["M9", 132.500, 20.000],
+  ["M9", 132.500, 25.000],
+  ["M9", 132.500, 30.000],
+  ["M9", 122.500, 120.000],
+  ["M9", 122.500, 125.000],
+  ["M9", 122.500, 130.000],
+  ["M9", 132.500, 120.000],
+  ["M9", 132.500, 125.000],
+  ["M9", 132.500, 130.000],
+  ["M9", 122.500, 220.000],
+  ["M9", 122.500, 225.000],
+  ["M9", 122.500, 230.000],
+  ["M9", 132.500, 220.000],
+  ["M9", 132.500, 225.000],
+  ["M9", 132.500, 230.000],
+  ["M9", 172.500, 70.000],
+  ["M9", 172.500, 75.000],
+  ["M9", 172.500, 80.000],
+  ["M9", 182.500, 70.000],
+  ["M9", 182.500, 75.000],
+  ["M9", 182.500, 80.000],
+  ["M9", 172.500, 170.000],
+  ["M9", 172.500, 175.000],
+  ["M9", 172.500, 180.000],
+  ["M9", 182.500, 170.000],
+  ["M9", 182.500, 175.000],
+  ["M9", 182.500, 180.000],
+  ["M9", 172.500, 270.000],
+  ["M9", 172.500, 275.000],
+  ["M9", 172.500, 280.000],
+  ["M9", 182.500, 270.000],
+  ["M9", 182.500, 275.000],
+  ["M9", 182.500, 280.000],
+  ["M9", 222.500, 20.000],
+  ["M9", 222.500, 25.000],
+  ["M9", 222.500, 30.000],
+  ["M9", 232.500, 20.000],
+  ["M9", 232.500, 25.000],
+  ["M9", 232.500, 30.000],
+  ["M9", 222.500, 120.000],
+  ["M9", 222.500, 125.000],
+  ["M9", 222.500, 130.000],
+  ["M9", 232.500, 120.000],
+  ["M9", 232.500, 125.000],
+  ["M9", 232.500, 130.000],
+  ["M9", 222.500, 220.000],
+  ["M9", 222.500, 225.000],
+  ["M9", 222.500, 230.000],
+  ["M9", 232.500, 220.000],
+  ["M9", 232.500, 225.000],
+  ["M9", 232.500, 230.000],
+]
+sources.VSS = [
+  ["M9", 17.500, 70.000],
+  ["M9", 17.500, 75.000],
+  ["M9", 17.500, 80.000],
+  ["M9", 27.500, 70.000],
+  ["M9", 27.500, 75.000],
+  ["M9", 27.500, 80.000],
+  ["M9", 17.500, 170.000],
+  ["M9", 17.500, 175.000],
+  ["M9", 17.500, 180.000],
+  ["M9", 27.500, 170.000],
+  ["M9", 27.500, 175.000],
+  ["M9", 27.500, 180.000],
+  ["M9", 17.500, 270.000],
+  ["M9", 17.500, 275.000],
+  ["M9", 17.500, 280.000],
+  ["M9", 27.500, 270.000],
+  ["M9", 27.500, 275.000],
+  ["M9", 27.500, 280.000],
+  ["M9", 67.500, 20.000],
+  ["M9", 67.500, 25.000],
+  ["M9", 67.500, 30.000],
+  ["M9", 77.500, 20.000],
+  ["M9", 77.500, 25.000],
+  ["M9", 77.500, 30.000],
+  ["M9", 67.500, 120.000],
+  ["M9", 67.500, 125.000],
+  ["M9", 67.500, 130.000],
+  ["M9", 77.500, 120.000],
+  ["M9", 77.500, 125.000],
+  ["M9", 77.500, 130.000],
+  ["M9", 67.500, 220.000],
+  ["M9", 67.500, 225.000],
+  ["M9", 67.500, 230.000],
+  ["M9", 77.500, 220.000],
+  ["M9", 77.500, 225.000],
+  ["M9", 77.500, 230.000],
+  ["M9", 117.500, 70.000],
+  ["M9", 117.500, 75.000],
+  ["M9", 117.500, 80.000],
+  ["M9", 127.500, 70.000],
+  ["M9", 127.500, 75.000],
+  ["M9", 127.500, 80.000],
+  ["M9", 117.500, 170.000],
+  ["M9", 117.500, 175.000],
+  ["M9", 117.500, 180.000],
+  ["M9", 127.500, 170.000],
+  ["M9", 127.500, 175.000],
+  ["M9", 127.500, 180.000],
+  ["M9", 117.500, 270.000],
+  ["M9", 117.500, 275.000],
+  ["M9", 117.500, 280.000],
+  ["M9", 127.500, 270.000],
+  ["M9", 127.500, 275.000],
+  ["M9", 127.500, 280.000],
+  ["M9", 167.500, 20.000],
+  ["M9", 167.500, 25.000],
+  ["M9", 167.500, 30.000],
+  ["M9", 177.500, 20.000],
+  ["M9", 177.500, 25.000],
+  ["M9", 177.500, 30.000],
+  ["M9", 167.500, 120.000],
+  ["M9", 167.500, 125.000],
+  ["M9", 167.500, 130.000],
+  ["M9", 177.500, 120.000],
+  ["M9", 177.500, 125.000],
+  ["M9", 177.500, 130.000],
+  ["M9", 167.500, 220.000],
+  ["M9", 167.500, 225.000],
+  ["M9", 167.500, 230.000],
+  ["M9", 177.500, 220.000],
+  ["M9", 177.500, 225.000],
+  ["M9", 177.500, 230.000],
+  ["M9", 217.500, 70.000],
+  ["M9", 217.500, 75.000],
+  ["M9", 217.500, 80.000],
+  ["M9", 227.500, 70.000],
+  ["M9", 227.500, 75.000],
+  ["M9", 227.500, 80.000],
+  ["M9", 217.500, 170.000],
+  ["M9", 217.500, 175.000],
+  ["M9", 217.500, 180.000],
+  ["M9", 227.500, 170.000],
+  ["M9", 227.500, 175.000],
+  ["M9", 227.500, 180.000],
+  ["M9", 217.500, 270.000],
+  ["M9", 217.500, 275.000],
+  ["M9", 217.500, 280.000],
+  ["M9", 227.500, 270.000],
+  ["M9", 227.500, 275.000],
+  ["M9", 227.500, 280.000],
+]
