@@ -449,7 +449,8 @@ module hdec_lane
   hdec_lane_table u_table (
     .clk               (gated_clk),
     .rst_n             (lane_rst_n),
-    .read_enable       (read_request && advance),
+    .read_enable       (read_request),
+    .read_accept       (advance),
     .read_bank         (read_bank),
     .read_row          (read_row),
     .write_enable      (tw_pending),

@@ -131,6 +131,12 @@ module hdec_lane_check
 
   send_t send_entry;
   send_t send_head;
+  logic  send_write;
+
+  // Queue entries are written before the check result is known, which keeps
+  // the checks off the entry enables. Requests that already failed decode,
+  // range or ECC skip the send queue.
+  assign send_write = e_valid && e_decode_ok && e_range_ok && !e_uncorrectable;
 
   assign send_entry.port    = e_port;
   assign send_entry.dpa     = e_channel_address;
@@ -144,13 +150,14 @@ module hdec_lane_check
     .WIDTH ($bits(send_t)),
     .DEPTH (8)
   ) u_send_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (passed),
-    .push_data (send_entry),
-    .pop       (send),
-    .count     (send_count),
-    .head      (send_head)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .write      (send_write),
+    .write_data (send_entry),
+    .push       (passed),
+    .pop        (send),
+    .count      (send_count),
+    .head       (send_head)
   );
 
   assign send      = send_count != 4'd0 && credit_available[send_head.port];
@@ -197,13 +204,14 @@ module hdec_lane_check
     .WIDTH ($bits(completion_t)),
     .DEPTH (8)
   ) u_completion_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (rejected),
-    .push_data (completion_entry),
-    .pop       (completion_load),
-    .count     (completion_count),
-    .head      (completion_head)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .write      (e_valid),
+    .write_data (completion_entry),
+    .push       (rejected),
+    .pop        (completion_load),
+    .count      (completion_count),
+    .head       (completion_head)
   );
 
   assign completion_load = completion_count != 4'd0 && (!cpl_valid || cpl_ready);

@@ -81,25 +81,33 @@ module hdec_lane_config
 
   assign settling = |limit_stale;
 
+  // Every enable below includes the reset, so that synthesis can put these
+  // registers behind clock gates and the reset still clears them.
   for (genvar d = 0; d < DECODERS; d++) begin : g_decoder
     logic selected;
+    logic load_base;
+    logic load_size;
+    logic load_ctrl;
+    logic load_dpa_base;
+    logic load_limit;
 
     assign selected            = decoder_write && decoder == 3'(d);
+    assign load_base           = !rst_n || (selected && field == FIELD_BASE);
+    assign load_size           = !rst_n || (selected && field == FIELD_SIZE);
+    assign load_ctrl           = !rst_n || (selected && field == FIELD_CTRL);
+    assign load_dpa_base       = !rst_n || (selected && field == FIELD_DPA_BASE);
+    assign load_limit          = !rst_n || limit_stale[d];
     assign dec_size_nonzero[d] = dec_size[d] != 24'd0;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        dec_base[d] <= '0;
-      end else if (selected && field == FIELD_BASE) begin
-        dec_base[d] <= cfg_wdata[23:0];
+      if (load_base) begin
+        dec_base[d] <= rst_n ? cfg_wdata[23:0] : '0;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        dec_size[d] <= '0;
-      end else if (selected && field == FIELD_SIZE) begin
-        dec_size[d] <= cfg_wdata[23:0];
+      if (load_size) begin
+        dec_size[d] <= rst_n ? cfg_wdata[23:0] : '0;
       end
     end
 
@@ -112,30 +120,22 @@ module hdec_lane_config
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        dec_limit[d] <= '0;
-      end else if (limit_stale[d]) begin
-        dec_limit[d] <= {1'b0, dec_base[d]} + {1'b0, dec_size[d]};
+      if (load_limit) begin
+        dec_limit[d] <= rst_n ? {1'b0, dec_base[d]} + {1'b0, dec_size[d]} : '0;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        dec_ways[d]        <= '0;
-        dec_granularity[d] <= '0;
-        dec_position[d]    <= '0;
-      end else if (selected && field == FIELD_CTRL) begin
-        dec_ways[d]        <= cfg_wdata[3:0];
-        dec_granularity[d] <= cfg_wdata[6:4];
-        dec_position[d]    <= cfg_wdata[11:8];
+      if (load_ctrl) begin
+        dec_ways[d]        <= rst_n ? cfg_wdata[3:0] : '0;
+        dec_granularity[d] <= rst_n ? cfg_wdata[6:4] : '0;
+        dec_position[d]    <= rst_n ? cfg_wdata[11:8] : '0;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        dec_dpa_base[d] <= '0;
-      end else if (selected && field == FIELD_DPA_BASE) begin
-        dec_dpa_base[d] <= cfg_wdata[14:0];
+      if (load_dpa_base) begin
+        dec_dpa_base[d] <= rst_n ? cfg_wdata[14:0] : '0;
       end
     end
   end
@@ -145,40 +145,39 @@ module hdec_lane_config
   // ---------------------------------------------------------------------------
   for (genvar r = 0; r < REMAP_REGIONS; r++) begin : g_region
     logic selected;
+    logic load_valid;
+    logic load_hosts;
+    logic load_tags;
+    logic load_tag_base;
 
-    assign selected = region_write && region == 5'(r);
+    assign selected      = region_write && region == 5'(r);
+    assign load_valid    = !rst_n || (selected && field == FIELD_VALID);
+    assign load_hosts    = !rst_n || (selected && field == FIELD_HOSTS);
+    assign load_tags     = !rst_n || (selected && field == FIELD_TAGS);
+    assign load_tag_base = !rst_n || (selected && field == FIELD_TAG_BASE);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        region_valid[r] <= 1'b0;
-      end else if (selected && field == FIELD_VALID) begin
-        region_valid[r] <= cfg_wdata[0];
+      if (load_valid) begin
+        region_valid[r] <= rst_n && cfg_wdata[0];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        region_host_mask[r] <= '0;
-      end else if (selected && field == FIELD_HOSTS) begin
-        region_host_mask[r] <= cfg_wdata[15:0];
+      if (load_hosts) begin
+        region_host_mask[r] <= rst_n ? cfg_wdata[15:0] : '0;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        region_tag_low[r]  <= '0;
-        region_tag_high[r] <= '0;
-      end else if (selected && field == FIELD_TAGS) begin
-        region_tag_low[r]  <= cfg_wdata[11:0];
-        region_tag_high[r] <= cfg_wdata[27:16];
+      if (load_tags) begin
+        region_tag_low[r]  <= rst_n ? cfg_wdata[11:0] : '0;
+        region_tag_high[r] <= rst_n ? cfg_wdata[27:16] : '0;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        region_tag_base[r] <= '0;
-      end else if (selected && field == FIELD_TAG_BASE) begin
-        region_tag_base[r] <= cfg_wdata[11:0];
+      if (load_tag_base) begin
+        region_tag_base[r] <= rst_n ? cfg_wdata[11:0] : '0;
       end
     end
   end
@@ -186,19 +185,21 @@ module hdec_lane_config
   // ---------------------------------------------------------------------------
   // Lane-wide settings
   // ---------------------------------------------------------------------------
+  logic load_chan_gran;
+  logic load_block_size;
+
+  assign load_chan_gran  = !rst_n || (cfg_valid && cfg_addr == ADDR_CHAN_GRAN);
+  assign load_block_size = !rst_n || (cfg_valid && cfg_addr == ADDR_BLOCK_SIZE);
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      chan_gran <= '0;
-    end else if (cfg_valid && cfg_addr == ADDR_CHAN_GRAN) begin
-      chan_gran <= cfg_wdata[2:0];
+    if (load_chan_gran) begin
+      chan_gran <= rst_n ? cfg_wdata[2:0] : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      block_size <= '0;
-    end else if (cfg_valid && cfg_addr == ADDR_BLOCK_SIZE) begin
-      block_size <= cfg_wdata[3:0];
+    if (load_block_size) begin
+      block_size <= rst_n ? cfg_wdata[3:0] : '0;
     end
   end
 

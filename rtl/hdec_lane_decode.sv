@@ -118,8 +118,8 @@ module hdec_lane_decode
     return quotient;
   endfunction
 
-  // Tree compare of two numbers, {greater, equal}. Pairs of blocks merge at
-  // every level, so no carry ripples across the 25 bits.
+  // Magnitude compare as a tree of block results, {greater, equal}, so that
+  // synthesis starts from a log-depth form rather than a carry chain.
   function automatic logic [1:0] magnitude(input logic [31:0] a, input logic [31:0] b);
     logic [31:0] greater;
     logic [31:0] equal;
@@ -149,18 +149,17 @@ module hdec_lane_decode
   logic [DECODERS-1:0]       hit;
   logic [DECODERS-1:0]       first_hit;
   logic [DECODERS-1:0][23:0] difference;
-  logic [DECODERS-1:0][1:0]  above_base;
-  logic [DECODERS-1:0][1:0]  below_limit;
 
   assign hpa_high = in_hpa[51:28];
 
-  always_comb begin
-    for (int d = 0; d < DECODERS; d++) begin
-      above_base[d]  = magnitude({8'd0, hpa_high}, {8'd0, dec_base[d]});
-      below_limit[d] = magnitude({7'd0, dec_limit[d]}, {8'd0, hpa_high});
-      hit[d]         = dec_size_nonzero[d] && settings[d].legal && above_base[d] != 2'b00 && below_limit[d][1];
-      difference[d]  = hpa_high - dec_base[d];
-    end
+  for (genvar d = 0; d < DECODERS; d++) begin : g_compare
+    logic [1:0] above_base;
+    logic [1:0] below_limit;
+
+    assign above_base    = magnitude({8'd0, hpa_high}, {8'd0, dec_base[d]});
+    assign below_limit   = magnitude({7'd0, dec_limit[d]}, {8'd0, hpa_high});
+    assign hit[d]        = dec_size_nonzero[d] && settings[d].legal && above_base != 2'b00 && below_limit == 2'b10;
+    assign difference[d] = hpa_high - dec_base[d];
   end
 
   // Lowest index wins
@@ -197,6 +196,8 @@ module hdec_lane_decode
   layout_t     chosen;
   logic [3:0]  chosen_position;
   logic [14:0] chosen_dpa_base;
+  logic [3:0]  block_shift;
+  logic [16:0] range_room;
 
   always_comb begin
     offset_high     = '0;
@@ -243,6 +244,12 @@ module hdec_lane_decode
     end
   end
 
+  // The index is below 1,024 when DPA[52:28] < 2^(s-18), that is when
+  // OFFSET[51:28] < 2^(s-18) - DPA_BASE. The room is formed here from the
+  // settings, so stage A compares without waiting for its DPA add.
+  assign block_shift = (block_size >= 4'd13) ? 4'd15 : block_size + 4'd2;
+  assign range_room  = (17'd1 << block_shift) - {2'b00, chosen_dpa_base};
+
   logic                   w1_hit;
   logic [51:6]            w1_offset;
   logic [15:8]            w1_dividend_low;
@@ -256,6 +263,7 @@ module hdec_lane_decode
   logic                   w1_remainder_negate;
   logic [3:0]             w1_position;
   logic [14:0]            w1_dpa_base;
+  logic [16:0]            w1_range_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -280,6 +288,7 @@ module hdec_lane_decode
       w1_remainder_negate <= chosen.remainder_negate;
       w1_position         <= chosen_position;
       w1_dpa_base         <= chosen_dpa_base;
+      w1_range_room       <= range_room;
     end
   end
 
@@ -371,6 +380,7 @@ module hdec_lane_decode
   logic        w2_decode_ok;
   logic [51:6] w2_dpa_offset;
   logic [14:0] w2_dpa_base;
+  logic [16:0] w2_range_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -385,6 +395,7 @@ module hdec_lane_decode
       w2_decode_ok  <= decode_ok;
       w2_dpa_offset <= dpa_offset;
       w2_dpa_base   <= w1_dpa_base;
+      w2_range_room <= w1_range_room;
     end
   end
 
@@ -422,10 +433,11 @@ module hdec_lane_decode
     channel_address = '0;
     for (int s = 0; s < 14; s++) begin
       if (block_select[s]) begin
-        index    = index | dpa[20+s +: 10];
-        range_ok = range_ok | ((dpa >> (30 + s)) == 53'd0);
+        index = index | dpa[20+s +: 10];
       end
     end
+    range_ok = !w2_range_room[16] && w2_dpa_offset[51:44] == 8'd0
+               && magnitude({15'd0, w2_range_room}, {16'd0, w2_dpa_offset[43:28]}) == 2'b10;
     for (int g = 0; g < 8; g++) begin
       if (gran_select[g]) begin
         port = port | dpa[6+g +: 3];

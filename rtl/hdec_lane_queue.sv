@@ -9,8 +9,9 @@ module hdec_lane_queue #(
   input  logic                       clk,
   input  logic                       rst_n,
 
+  input  logic                       write,
+  input  logic [WIDTH-1:0]           write_data,
   input  logic                       push,
-  input  logic [WIDTH-1:0]           push_data,
   input  logic                       pop,
 
   output logic [$clog2(DEPTH+1)-1:0] count,
@@ -41,10 +42,13 @@ module hdec_lane_queue #(
   end
 
   // Storage
+  // The stall at A keeps the entry at the write pointer free whenever a
+  // request reaches C, so the data goes in before the push that decides
+  // whether the entry counts.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (push && write_pointer == POINTER_BITS'(i)) begin
-        entry[i] <= push_data;
+      if (write && write_pointer == POINTER_BITS'(i)) begin
+        entry[i] <= write_data;
       end
     end
   end

@@ -10,6 +10,7 @@ module hdec_lane_table
 
   // Read as the request enters R
   input  logic             read_enable,
+  input  logic             read_accept,
   input  logic [1:0]       read_bank,
   input  logic [7:0]       read_row,
 
@@ -37,6 +38,9 @@ module hdec_lane_table
   // ---------------------------------------------------------------------------
   // Banks
   // ---------------------------------------------------------------------------
+  // A request held at A by a stall reads its entry again in every cycle,
+  // which keeps the stall off the select pins. Only the read of the cycle in
+  // which it enters R is captured.
   logic [3:0][63:0] bank_read;
   logic [7:0]       address;
 
@@ -77,7 +81,7 @@ module hdec_lane_table
       r_select     <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        request_read[b] <= read_enable && !write_enable && read_bank == 2'(b);
+        request_read[b] <= read_enable && read_accept && !write_enable && read_bank == 2'(b);
       end
       bist_read <= bist_enable && bist_select && !bist_write;
       r_select  <= request_read;
