@@ -345,7 +345,7 @@ Offset        Name              Type    Reset     Fields
 ============  ================  ======  ========  ==============================================
 
 Fields not listed read as 0 and ignore writes. ``d`` runs from 0 to 7 and
-``r`` from 0 to ``REMAP_REGIONS`` - 1 (16 in this build); region offsets at or
+``r`` from 0 to ``REMAP_REGIONS`` - 1 (24 in this build); region offsets at or
 above ``REMAP_REGIONS`` are unmapped.
 
 Configuration registers and commit

@@ -39,7 +39,7 @@ Lane level and module  ``hdec_lane``, hardened once and placed four times as ``u
 Clocks                 ``core_clk`` (909 ps) and ``fabric_clk`` (2.0 ns), with SDC names equal to the ports
 Modes                  ``func`` and ``shift``
 Resets                 ``core_rst_n`` and ``fabric_rst_n``, active low
-Sizing parameter       ``REMAP_REGIONS``, 16 in this build, 8 to 24 accepted
+Sizing parameter       ``REMAP_REGIONS``, 24 in this build, 8 to 24 accepted
 Bench figures          ``requests_per_ns``, ``latency_cycles``, ``peak_start_ns``
 =====================  =============================================================================
 
@@ -258,9 +258,9 @@ A write of 1 to ``CTRL.COMMIT`` runs these steps:
    ``cfg_addr`` and ``cfg_wdata``.
 4. Release all lanes in the same cycle.
 
-With 16 regions the stream has 98 words (32 for the decoders, 64 for the
+With 24 regions the stream has 130 words (32 for the decoders, 96 for the
 regions, ``CHAN_GRAN`` and ``BLOCK_SIZE``), so a commit stops acceptance for
-about 100 cycles plus the drain. Requests past stage C are not affected,
+about 130 cycles plus the drain. Requests past stage C are not affected,
 because nothing after C reads the configuration. ``CHAN_CREDITS`` is not part
 of a commit and loads the credit counters when it is written.
 

@@ -7,7 +7,7 @@ package hdec_pkg;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  localparam int REMAP_REGIONS = 16;
+  localparam int REMAP_REGIONS = 24;
   localparam int DECODERS      = 8;
   localparam int LANES         = 4;
   localparam int PORTS         = 8;

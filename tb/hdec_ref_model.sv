@@ -10,7 +10,7 @@ package hdec_ref_model;
   localparam int LANES    = 4;
   localparam int PORTS    = 8;
   localparam int DECODERS = 8;
-  localparam int REGIONS  = 16;
+  localparam int REGIONS  = 24;
   localparam int BLOCKS   = 1024;
   localparam int EXTENTS  = 256;
 

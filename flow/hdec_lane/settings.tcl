@@ -20,13 +20,13 @@ set macro_libs [dict create \
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# Outline from the first synthesis: 2,995 um2 of cells, 282 um2 more once the
-# 3,874 flops are scan flops, about 35 um2 of taps and 2,809 um2 of SRAM fill
-# 54% of a 11,340 um2 core. The height holds a stack of two SRAMs, so the
-# width follows. It is a multiple of the M7 pitch, for the top's lane step.
+# Outline from the synthesis with 24 remap regions: about 3,320 um2 of cells,
+# about 300 um2 more once the flops are scan flops, about 35 um2 of taps and
+# 2,809 um2 of SRAM fill 54% of a 12,030 um2 core. The width stays a multiple
+# of the M7 pitch that fixes the top's lane step, so the height grows.
 set target_utilization 54.0
 set die_width         130.176
-set die_height        90.72
+set die_height        96.12
 set core_margin       1.08
 
 # SRAM stacks against the west and east core edges, flush with the north edge.
@@ -91,3 +91,41 @@ set place_density     0.60
 set max_fanout        20
 set setup_margin      0.0
 set repair_max_util   75
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+set clock_port        core_clk
+set root_clock_gate   u_root_gate/u_icg
+set root_gate_master  ICGx4_ASAP7_75t_L
+set sram_clock_pin    clk
+set clock_wire_layer  M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers     {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_cluster_size     20
+set clock_cluster_diameter 40
+
+# Hold is repaired to 8 ps over the 8 ps uncertainty at both corners, since
+# the top reads hold inside the lane 4 to 6 ps worse than the lane alone.
+set hold_margin       8
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+# The clock stays on M4 and above, where the tree's wire estimate holds.
+set min_clock_layer   M4
+set route_adjustment  0.25
+set route_layer_adjustments {}
+set route_end_iteration 64
+
+# -----------------------------------------------------------------------------
+# Routed repair
+# -----------------------------------------------------------------------------
+# The routed database is repaired when setup fails or hold falls under the
+# margin that the top's own reading of the lane needs.
+set eco_hold_floor    6
+
+# -----------------------------------------------------------------------------
+# Finish
+# -----------------------------------------------------------------------------
+set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
