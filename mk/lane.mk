@@ -1,5 +1,5 @@
 # =============================================================================
-# mk/lane.mk : hdec_lane flow from RTL through placement
+# mk/lane.mk : hdec_lane flow from RTL to GDS, views and sign-off
 # =============================================================================
 
 LANE_BUILD    := build/hdec_lane
@@ -22,9 +22,10 @@ LANE_COMMON   := $(LANE_FLOW)/settings.tcl flow/scripts/load.tcl flow/scripts/ch
 
 .PHONY: lane lane-synth lane-floorplan lane-power lane-scan-swap lane-global-place \
         lane-scan-stitch lane-detail-place lane-check lane-check-case lane-early ci-lane \
-        lane-do-synth
+        lane-do-synth lane-clock-tree lane-global-route lane-detail-route lane-eco lane-finish \
+        lane-gds lane-do-gds lane-views lane-do-views lane-image lane-signoff
 
-lane: lane-detail-place
+lane: lane-gds lane-views
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -69,6 +70,70 @@ lane-detail-place: lane-scan-stitch
 	$(call lane_stage,7_detail_place,6_scan_stitch.odb,detail_place)
 
 # -----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# -----------------------------------------------------------------------------
+lane-clock-tree: lane-detail-place
+	$(call lane_stage,8_clock_tree,7_detail_place.odb,clock_tree)
+
+lane-global-route: lane-clock-tree
+	$(call lane_stage,9_global_route,8_clock_tree.odb,global_route)
+
+lane-detail-route: lane-global-route
+	$(call lane_stage,10_detail_route,9_global_route.odb,detail_route)
+
+lane-eco: lane-detail-route
+	$(call lane_stage,11_eco,10_detail_route.odb,eco)
+
+lane-finish: lane-eco
+	$(call lane_stage,12_finish,11_eco.odb,finish)
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+# KLayout reads the LEFs relative to the DEF's folder, so the technology file
+# is written there.
+LANE_PLATFORM  = $(FLOW_HOME)/platforms/asap7
+LANE_GDS_LEFS  = $(LANE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,L R SL,$(LANE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(LANE_PLATFORM)/lef/fakeram_256x64.lef
+LANE_GDS_CELLS = $(foreach vt,L R SL,$(LANE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+lane-gds: lane-finish
+	$(LANE_STAGE) --log $(LANE_BUILD)/logs/12_finish_gds.log $(LANE_BUILD)/12_finish.gds \
+	  $(LANE_BUILD)/12_finish.odb $(LANE_BUILD)/12_finish.def -- $(MAKE) --no-print-directory lane-do-gds
+
+# The fakeram views have no GDS, so the SRAMs stream as empty cells.
+lane-do-gds:
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LANE_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(LANE_BUILD)/klayout.lyt --lef-files $(LANE_GDS_LEFS) --reference-dir $(LANE_BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=hdec_lane \
+	  -rd in_def=$(LANE_BUILD)/12_finish.def -rd in_files="$(LANE_GDS_CELLS)" -rd seal_file= \
+	  -rd out_file=$(LANE_BUILD)/12_finish.gds -rd tech_file=$(LANE_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+LANE_VIEWS := $(LANE_BUILD)/views
+
+lane-views: lane-finish
+	$(LANE_STAGE) --log $(LANE_BUILD)/logs/views.log $(LANE_VIEWS)/hdec_lane.lef $(LANE_BUILD)/12_finish.odb \
+	  $(LANE_COMMON) flow/scripts/views.tcl -- $(MAKE) --no-print-directory lane-do-views
+
+# One openroad session for each corner
+lane-do-views:
+	@mkdir -p $(LANE_VIEWS)
+	for corner in slow typical fast; do \
+	  STAGE_IN=$(LANE_BUILD)/12_finish.odb VIEW_DIR=$(LANE_VIEWS) VIEW_CORNER=$$corner \
+	    $(LANE_OPENROAD) flow/scripts/views.tcl || exit 1; \
+	done
+
+# Routed picture for the run records
+lane-image: lane-finish
+	STAGE_IN=$(LANE_BUILD)/12_finish.odb STAGE_OUT=$(LANE_BUILD)/12_finish.png \
+	  $(LANE_OPENROAD) flow/scripts/routed_image.tcl > $(LANE_BUILD)/logs/image.log 2>&1
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 LANE_CHECK_DB ?= $(LANE_BUILD)/6_scan_stitch.odb
@@ -95,3 +160,7 @@ lane-early: lane-scan-stitch
 	signoff run signoff/hdec_lane.toml --early $(LANE_BUILD)/6_scan_stitch.odb --out build/signoff/hdec_lane.early
 
 ci-lane: lane-check lane-check-case lane-early
+
+# Whole sign-off of the finished lane, an hour or so on 8 threads
+lane-signoff: lane-gds lane-views
+	signoff run signoff/hdec_lane.toml -j $(LANE_THREADS) --out build/signoff/hdec_lane

@@ -9,36 +9,37 @@ BENCH_RTL      := $(shell jq -r '.files[]' design.json)
 BENCH_FILES    := $(shell jq -r '.bench.files[]' design.json)
 BENCH_PERIOD   := $(shell jq -r '.clocks[0].period_ns' design.json)
 BENCH_PROGRAM  := $(BENCH_DIR)/obj/V$(BENCH_TOP)
-ASAP7_VERILOG  := $(FLOW_HOME)/platforms/asap7/verilog
 
 .PHONY: bench bench-build
 
 # ---------------------------------------------------------------------------
-# Kit models
+# Models
 # ---------------------------------------------------------------------------
-# The kit's fakeram models OR each write into the old word, so a run-time
-# copy writes plainly. The kit's ICG model needs timing checks that Verilator
-# lacks, so a latch and an AND stand in for it.
-$(BENCH_DIR)/kit_models.sv: $(ASAP7_VERILOG)/fakeram_256x64.v $(ASAP7_VERILOG)/fakeram_256x128.v mk/sim.mk
+# The SRAM models are the bench's own, with plain writes and a fault that the
+# bench arms. They read a package of the bench, which therefore compiles
+# first. The kit's ICG model needs timing checks that Verilator lacks, so a
+# latch and an AND stand in for it.
+BENCH_MODELS   := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
+BENCH_PACKAGES := $(shell grep -L '^ *module' $(BENCH_FILES))
+BENCH_MODULES  := $(filter-out $(BENCH_PACKAGES),$(BENCH_FILES))
+
+$(BENCH_DIR)/icg_model.sv: mk/sim.mk
 	mkdir -p $(BENCH_DIR)
-	sed -E 's/<= *\(?wd_in\)? *\| *\(?mem\[addr_in\]\)? *;/<= wd_in;/' $(ASAP7_VERILOG)/fakeram_256x64.v > $@
-	sed -E 's/<= *\(?wd_in\)? *\| *\(?mem\[addr_in\]\)? *;/<= wd_in;/' $(ASAP7_VERILOG)/fakeram_256x128.v >> $@
 	printf '%s\n' \
 	  'module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);' \
 	  '  reg enable_latch;' \
 	  '  always_latch if (!CLK) enable_latch <= ENA | SE;' \
 	  '  assign GCLK = CLK & enable_latch;' \
-	  'endmodule' >> $@
-	grep -q 'wd_in | mem' $@ && { echo "fakeram write fix did not apply"; exit 1; } || true
+	  'endmodule' > $@
 
 # ---------------------------------------------------------------------------
 # Build
 # ---------------------------------------------------------------------------
-$(BENCH_PROGRAM): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_DIR)/kit_models.sv design.json
+$(BENCH_PROGRAM): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS) $(BENCH_DIR)/icg_model.sv design.json
 	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	  --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj \
-	  $(BENCH_DIR)/kit_models.sv $(BENCH_RTL) $(BENCH_FILES) \
+	  $(BENCH_PACKAGES) $(BENCH_DIR)/icg_model.sv $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_MODULES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
 bench-build: $(BENCH_PROGRAM)

@@ -52,7 +52,7 @@ top-do-synth:
 # -----------------------------------------------------------------------------
 # Lane abstract
 # -----------------------------------------------------------------------------
-# One openroad session per corner, so that each view keeps its own
+# One openroad process per corner, so that each view keeps its own
 # clock-to-output times.
 top-lane-abstract:
 	@test -n "$(TOP_LANE_DB)" || { echo "no lane database in build/hdec_lane"; exit 1; }
@@ -67,7 +67,7 @@ top-do-lane-abstract:
 	    > $(TOP_BUILD)/logs/lane_$$corner.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/lane_$$corner.log; exit 1; }; \
 	done
 
-# Each stage below runs flow/quezon_hdec/STAGE.tcl in one openroad session.
+# Each stage below runs flow/quezon_hdec/STAGE.tcl in one openroad process.
 top-do-%:
 	$(TOP_OPENROAD) $(TOP_FLOW)/$*.tcl > $(TOP_BUILD)/logs/$*.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/$*.log; exit 1; }

@@ -58,6 +58,7 @@ input_ns  = [0.0, 0.5]
 # -----------------------------------------------------------------------------
 [[macro]]
 name = "fakeram_256x64"
+model = "tb/models/fakeram_256x64.v"
 
 # -----------------------------------------------------------------------------
 # Scan

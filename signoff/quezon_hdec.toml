@@ -61,7 +61,7 @@ input_ns  = [0.0, 0.36]
 # Macros
 # -----------------------------------------------------------------------------
 # The lane views are the abstract that the top's flow writes from the lane's
-# latest database, one corner per session.
+# latest database, one corner per openroad process.
 [[macro]]
 name = "hdec_lane"
 lef  = "build/quezon_hdec/lane/hdec_lane.lef"
@@ -70,9 +70,11 @@ lib  = { slow = "build/quezon_hdec/lane/hdec_lane_slow.lib", typical = "build/qu
 
 [[macro]]
 name = "fakeram_256x64"
+model = "tb/models/fakeram_256x64.v"
 
 [[macro]]
 name = "fakeram_256x128"
+model = "tb/models/fakeram_256x128.v"
 
 # -----------------------------------------------------------------------------
 # Scan

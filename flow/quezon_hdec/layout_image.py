@@ -22,8 +22,9 @@ view = pya.LayoutView()
 view.load_layout(layout, options, True)
 view.max_hier()
 
-# Cells, macros and pins only: the grid above M6 would cover them.
-hidden = ("M7", "M8", "M9", "V6", "V7", "V8", "V9", "Pad")
+# Macros, cells and pins only: the rails and the grid above M6 would cover
+# them.
+hidden = ("M1", "M2", "M7", "M8", "M9", "V1", "V6", "V7", "V8", "V9", "Pad")
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()

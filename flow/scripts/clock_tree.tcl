@@ -1,0 +1,228 @@
+# =============================================================================
+# clock_tree.tcl : clock tree, then setup and hold repair
+# =============================================================================
+
+source flow/scripts/load.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report_base [file rootname $stage_out]
+
+# -----------------------------------------------------------------------------
+# Root clock gate
+# -----------------------------------------------------------------------------
+# The gate stands on the first row, over the clock pin, so that the free branch
+# ahead of it is a single short wire.
+set root_gate [$block findInst $root_clock_gate]
+if {$root_gate eq "NULL"} {
+  stop_flow "no root clock gate $root_clock_gate"
+}
+set clock_pin [lindex [[$block findBTerm $clock_port] getBPins] 0]
+set pin_box [$clock_pin getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set core [$block getCoreArea]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == [$core yMin]} {
+    set first_row $row
+  }
+}
+set site_width [[$first_row getSite] getWidth]
+
+$root_gate swapMaster [[ord::get_db] findMaster $root_gate_master]
+set gate_width [[$root_gate getMaster] getWidth]
+set gate_x [expr {($pin_x - $gate_width / 2 - [$core xMin]) / $site_width * $site_width + [$core xMin]}]
+$root_gate setPlacementStatus PLACED
+$root_gate setOrient [$first_row getOrient]
+$root_gate setLocation $gate_x [$core yMin]
+$root_gate setPlacementStatus FIRM
+puts [format "root clock gate %s (%s) at %.3f %.3f um" $root_clock_gate $root_gate_master \
+  [expr {double($gate_x) / $dbu}] [expr {double([$core yMin]) / $dbu}]]
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins
+# -----------------------------------------------------------------------------
+# The tree builder would give the SRAMs a macro tree of their own, clocked far
+# from their registers. Their clock pins come off the net for the build and
+# join the register tree afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm $sram_clock_pin]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    stop_flow "[$inst getName] has no clock"
+  }
+  dict set sram_clocks [$inst getName] [$net getName]
+  $pin disconnect
+}
+
+# -----------------------------------------------------------------------------
+# Tree
+# -----------------------------------------------------------------------------
+# The platform's clock wire estimate is a mean over layers. The tree is routed
+# on M5 and above, whose resistance is less than half of it.
+set_wire_rc -clock -layer $clock_wire_layer
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+report_cts -out_file $report_base.cts
+
+# -----------------------------------------------------------------------------
+# SRAM clocks onto the register tree
+# -----------------------------------------------------------------------------
+# Each SRAM gets a leaf buffer of its own beside its clock pin, the twin of
+# the nearest leaf buffer of its clock's tree and fed from the same branch,
+# so that it is clocked with the registers around it.
+proc tree_leaves {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set twins {}
+dict for {name net_name} $sram_clocks {
+  set pin [[$block findInst $name] findITerm $sram_clock_pin]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set twin ""
+  set twin_distance 0
+  foreach leaf [tree_leaves [$block findNet $net_name]] {
+    set driver [net_driver $leaf]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$twin eq "" || $distance < $twin_distance} {
+      set twin $driver
+      set twin_distance $distance
+    }
+  }
+  if {$twin eq ""} {
+    stop_flow "no leaf buffer under $net_name for $name"
+  }
+  dict set twins $name [list $twin $pin_x $pin_y]
+}
+
+set index 0
+dict for {name place} $twins {
+  lassign $place twin pin_x pin_y
+  set sram [$block findInst $name]
+  set branch [[$twin findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$twin getMaster] "clkbuf_sram_$index"]
+  set leaf [odb::dbNet_create $block "clknet_sram_$index"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $leaf
+  [$sram findITerm $sram_clock_pin] connect $leaf
+  incr index
+
+  # Beside the pin, outside the SRAM's halo, on the logic side
+  set sram_box [$sram getBBox]
+  set halo [expr {round($sram_halo * $dbu)}]
+  if {$pin_x > ([$sram_box xMin] + [$sram_box xMax]) / 2} {
+    set x [expr {[$sram_box xMax] + $halo}]
+  } else {
+    set x [expr {[$sram_box xMin] - $halo - [[$buffer getMaster] getWidth]}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clock from %s through %s, twin of %s" $name [$branch getName] [$buffer getName] [$twin getName]]
+}
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Budgets against the built tree
+# -----------------------------------------------------------------------------
+# Port budgets count from the mean register arrival once the tree exists.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+tee -variable sdc_messages -quiet [list read_sdc $sdc_file]
+check_sdc_messages $sdc_messages
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -setup > $report_base.skew
+report_clock_skew -hold >> $report_base.skew
+report_worst_slack -max
+report_worst_slack -min
+
+# -----------------------------------------------------------------------------
+# Repair at both corners
+# -----------------------------------------------------------------------------
+repair_design -verbose
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+  -max_utilization $repair_max_util -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+  -max_utilization $repair_max_util -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_constrained
+check_macros
+check_supplies
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_skew -setup >> $report_base.skew
+report_clock_min_period
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 1 > $report_base.setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 1 > $report_base.hold.rpt
+
+# Clock pin slew against the ASAP7 limit, read at the slow corner
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */$sram_clock_pin]] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "worst clock pin slew %.1f ps at %s" $worst_slew $worst_pin]
+
+write_db $stage_out
