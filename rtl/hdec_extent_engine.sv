@@ -365,7 +365,7 @@ module hdec_extent_engine
           end else if (cmd_start) begin
             counter   <= 10'd0;
             extent_id <= cmd_id;
-            state     <= (cmd_op == OP_ADD) ? RANGE_CHECK : READ;
+            state     <= state_t'((cmd_op == OP_ADD) ? RANGE_CHECK : READ);
           end
         end
 

@@ -5,10 +5,17 @@
 include = "signoff/hdec_lane.limits.toml"
 design = "designs/hdec_lane.json"
 
+# The power window is the peak phase of the workload run; the idle-power
+# check runs the same power check over the idle window with -D.
+[vars]
+power_run  = "test=workload"
+power_from = "peak_start_ns"
+power_to   = "peak_end_ns"
+
 [files]
 synth = "build/hdec_lane/1_synth.v"
-odb   = "build/hdec_lane/10_finish.odb"
-gds   = "build/hdec_lane/10_finish.gds"
+odb   = "build/hdec_lane/12_finish.odb"
+gds   = "build/hdec_lane/12_finish.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -76,6 +83,9 @@ reason = "the lane's flops become scan flops before placement and are stitched i
 # flow/scripts/ir_sources.tcl lists them from the power stage's database.
 [power]
 mode = "func"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 sources.VDD = [
   ["M6", 2.000, 88.377],
   ["M6", 21.968, 88.377],

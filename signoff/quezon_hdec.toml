@@ -6,6 +6,13 @@ include = "signoff/quezon_hdec.limits.toml"
 design = "design.json"
 patience = 3
 
+# The power window is the peak phase of the workload run; the idle-power
+# check runs the same power check over the idle window with -D.
+[vars]
+power_run  = "test=workload"
+power_from = "peak_start_ns"
+power_to   = "peak_end_ns"
+
 [files]
 synth = "build/quezon_hdec/1_synth.v"
 odb   = "build/quezon_hdec/6_final.odb"
@@ -128,6 +135,9 @@ reason = "answer held from the acknowledge until the next request; the fabric ha
 # build/quezon_hdec/power_sources.toml and stops when they differ.
 [power]
 mode = "func"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 sources.VDD = [
   ["M9", 22.500, 20.000],
   ["M9", 22.500, 25.000],

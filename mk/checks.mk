@@ -1,0 +1,136 @@
+# =============================================================================
+# mk/checks.mk : project sign-off scripts and their failing cases
+# =============================================================================
+
+CHECKS_DIR      := build/checks
+CHECKS_THREADS  := 2
+CHECKS_STA      := sta -no_init -threads $(CHECKS_THREADS) -exit
+CHECKS_OPENROAD := openroad -exit -no_init -threads $(CHECKS_THREADS)
+
+# Sign-off folders of the two levels, with the final netlists and parasitics
+LANE_SIGNOFF    := build/signoff/hdec_lane
+TOP_SIGNOFF     := build/signoff/quezon_hdec
+LANE_FINAL_V    := $(LANE_SIGNOFF)/layout/final.v
+TOP_FINAL_V     := $(TOP_SIGNOFF)/layout/final.v
+
+# Flow outputs: the lane at RTL freeze (scan flops in, nothing repaired yet)
+# and the chain lists of both levels
+UTILIZATION_DB  ?= build/hdec_lane/4_scan_swap.odb
+LANE_CHAINS     ?= build/hdec_lane/6_scan_stitch.chains
+TOP_CHAINS      ?= build/quezon_hdec/scan_chains.txt
+
+FLAT_MODES      := func shift
+FLAT_CORNERS    := SS TT FF
+
+# The idle window of the idle run, in place of the peak window
+IDLE_DEFINES    := -D power_run=test=idle -D power_from=idle_start_ns -D power_to=idle_end_ns
+
+CHECKS := checks-utilization checks-idle-power checks-skew checks-slvt checks-ir-sum \
+          checks-flat-timing checks-scan-shift checks-reset-x
+
+.PHONY: checks checks-cases checks-idle-runs $(CHECKS)
+
+# -----------------------------------------------------------------------------
+# All checks
+# -----------------------------------------------------------------------------
+# Every check runs even when an earlier one fails, and any failure fails the
+# target.
+checks:
+	@mkdir -p $(CHECKS_DIR)
+	@passed=0; failed=0; \
+	for check in $(CHECKS); do \
+	  if $(MAKE) --no-print-directory -f mk/checks.mk $$check > $(CHECKS_DIR)/$$check.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$check"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    reason=$$(grep -hE '^(FAIL|SIGNOFF)' $(CHECKS_DIR)/$$check.log | head -1); \
+	    echo "FAIL $$check: $${reason:-$$(tail -n 1 $(CHECKS_DIR)/$$check.log)}"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# -----------------------------------------------------------------------------
+# One target per check
+# -----------------------------------------------------------------------------
+checks-utilization:
+	UTILIZATION_DB=$(UTILIZATION_DB) $(CHECKS_OPENROAD) scripts/signoff_utilization.tcl
+
+checks-slvt:
+	python3 scripts/signoff_slvt.py $(LANE_FINAL_V) $(TOP_FINAL_V)
+
+checks-ir-sum:
+	python3 scripts/signoff_ir_sum.py $(LANE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
+
+# Power over the idle window, beside each level's whole run
+checks-idle-runs:
+	signoff run signoff/hdec_lane.toml -j $(CHECKS_THREADS) --only power $(IDLE_DEFINES) --out $(LANE_SIGNOFF).idle
+	signoff run signoff/quezon_hdec.toml -j $(CHECKS_THREADS) --only power $(IDLE_DEFINES) --out $(TOP_SIGNOFF).idle
+
+checks-idle-power: checks-idle-runs
+	python3 scripts/signoff_idle_power.py $(LANE_SIGNOFF)/report.json $(LANE_SIGNOFF).idle/report.json \
+	  $(TOP_SIGNOFF)/report.json $(TOP_SIGNOFF).idle/report.json
+
+checks-flat-timing:
+	@mkdir -p $(CHECKS_DIR)/flat_timing
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(CHECKS_DIR)/flat_timing/$$mode.$$corner.log; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(CHECKS_STA) scripts/signoff_flat_timing.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^(PASS|FAIL) flat_timing" $$log || { echo "FAIL flat_timing $$mode/$$corner: no verdict, see $$log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+checks-skew:
+	@mkdir -p $(CHECKS_DIR)/skew
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  log=$(CHECKS_DIR)/skew/$$corner.log; \
+	  FLAT_CORNER=$$corner $(CHECKS_STA) scripts/signoff_skew.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL) skew" $$log || { echo "FAIL skew func/$$corner: no verdict, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+checks-scan-shift:
+	python3 scripts/signoff_scan_shift.py $(CHECKS_DIR)/scan_lane $(LANE_FINAL_V) $(LANE_CHAINS)
+	python3 scripts/signoff_scan_shift.py $(CHECKS_DIR)/scan_top $(LANE_FINAL_V) $(LANE_CHAINS) $(TOP_FINAL_V) $(TOP_CHAINS)
+
+checks-reset-x:
+	python3 scripts/signoff_reset_x.py $(CHECKS_DIR)/reset_x
+
+# -----------------------------------------------------------------------------
+# Failing cases
+# -----------------------------------------------------------------------------
+# Each check, given its bad input from tests/cases, must fail with the
+# message that names the fault. A case that cannot run fails too.
+# $(call expect_failure,NAME,MESSAGE,COMMAND)
+expect_failure = \
+  log=$(CHECKS_DIR)/cases/$(1).log; \
+  if $(3) > $$log 2>&1; then echo "$(1): the bad input passed"; status=1; \
+  elif grep -q "$(2)" $$log; then echo "$(1): fails as it should ($$(grep -m1 '^FAIL' $$log))"; \
+  else echo "$(1): failed without '$(2)', see $$log"; status=1; fi
+
+checks-cases:
+	@mkdir -p $(CHECKS_DIR)/cases
+	@status=0; \
+	$(call expect_failure,utilization,is outside,\
+	  UTILIZATION_DB=$(UTILIZATION_DB) UTILIZATION_CASE=tests/cases/utilization_damage.tcl \
+	  $(CHECKS_OPENROAD) scripts/signoff_utilization.tcl); \
+	$(call expect_failure,idle_power,idle over,python3 scripts/signoff_idle_power.py \
+	  tests/cases/idle_power_lane_peak.json tests/cases/idle_power_lane_idle.json \
+	  tests/cases/idle_power_top_peak.json tests/cases/idle_power_top_idle.json); \
+	$(call expect_failure,skew,FAIL skew func/SS: skew,\
+	  FLAT_CORNER=SS FLAT_SDC=tests/cases/skew_slow_lane.sdc $(CHECKS_STA) scripts/signoff_skew.tcl); \
+	$(call expect_failure,slvt,over 32% SLVT,\
+	  python3 scripts/signoff_slvt.py tests/cases/slvt_lane.v tests/cases/slvt_top.v); \
+	$(call expect_failure,ir_sum,at 1.25 times peak power:,\
+	  python3 scripts/signoff_ir_sum.py tests/cases/ir_sum_lane.json tests/cases/ir_sum_top.json); \
+	$(call expect_failure,flat_timing,negative slack,\
+	  FLAT_CORNER=SS FLAT_SDC=tests/cases/flat_timing_short_period.sdc $(CHECKS_STA) scripts/signoff_flat_timing.tcl); \
+	$(call expect_failure,scan_shift,did not shift,python3 scripts/signoff_scan_shift.py \
+	  $(CHECKS_DIR)/cases/scan_shift tests/cases/scan_shift_cut.v tests/cases/scan_shift_cut.chains); \
+	$(call expect_failure,reset_x,unknown samples,python3 scripts/signoff_reset_x.py \
+	  $(CHECKS_DIR)/cases/reset_x rtl/hdec_sync.sv=tests/cases/reset_x_sync.sv); \
+	exit $$status

@@ -1,0 +1,121 @@
+# =============================================================================
+# signoff_flat_load.tcl : both levels read flat into sta
+# =============================================================================
+# Sourced by signoff_flat_timing.tcl and signoff_skew.tcl. The FLAT_* settings
+# are described in doc/checks.rst.
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc finish {verdict text} {
+  puts "$verdict $::check $::mode/$::corner: $text"
+  exit [expr {$verdict eq "PASS" ? 0 : 1}]
+}
+
+proc need {path what} {
+  if {![file isfile $path]} {
+    finish FAIL "no $what ($path)"
+  }
+  return $path
+}
+
+set corner   [setting FLAT_CORNER ""]
+set mode     [setting FLAT_MODE func]
+set lane_dir [setting FLAT_LANE_DIR build/signoff/hdec_lane]
+set top_dir  [setting FLAT_TOP_DIR build/signoff/quezon_hdec]
+set sdc      [setting FLAT_SDC constraints/quezon_hdec.$mode.sdc]
+set trial    [setting FLAT_TRIAL 0]
+if {$corner ni {SS TT FF}} {
+  finish FAIL "FLAT_CORNER must be SS, TT or FF"
+}
+
+set lane_netlist [need $lane_dir/layout/final.v "lane netlist"]
+set top_netlist  [need $top_dir/layout/final.v "top netlist"]
+need $sdc "SDC for mode $mode"
+if {!$trial} {
+  set lane_spef [need $lane_dir/parasitics/$corner.spef "lane parasitics"]
+  set top_spef  [need $top_dir/parasitics/$corner.spef "top parasitics"]
+}
+
+# -----------------------------------------------------------------------------
+# Liberty
+# -----------------------------------------------------------------------------
+# OpenSTA passes no rising edge through an ICG whose test or enable pin is
+# held at 1, which leaves every gated register untimed in shift mode. A
+# run-time copy of each SEQ view drops the condition on that arc.
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set copies build/checks/liberty
+file mkdir $copies
+set groups {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+
+foreach vt {L R SL} {
+  foreach {group release} $groups {
+    set lib asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$release
+    if {$group eq "SEQ"} {
+      if {![file exists $copies/$lib]} {
+        set stream [open $kit/$lib]
+        set text [read $stream]
+        close $stream
+        regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text
+        set stream [open $copies/$lib.part w]
+        puts -nonewline $stream $text
+        close $stream
+        file rename -force $copies/$lib.part $copies/$lib
+      }
+      read_liberty $copies/$lib
+    } else {
+      read_liberty $kit/$lib
+    }
+  }
+}
+
+# The SRAMs have a typical view only, which serves every corner.
+read_liberty $kit/fakeram_256x64.lib
+read_liberty $kit/fakeram_256x128.lib
+
+# -----------------------------------------------------------------------------
+# Netlists
+# -----------------------------------------------------------------------------
+read_verilog $lane_netlist
+read_verilog $top_netlist
+link_design quezon_hdec
+
+set lanes [get_cells -filter "ref_name == hdec_lane" *]
+if {[llength $lanes] != 4} {
+  finish FAIL "the top holds [llength $lanes] hdec_lane instances, not 4"
+}
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+proc read_parasitics {spef args} {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef {*}$args $spef
+  sta::set_path_divider /
+}
+
+if {!$trial} {
+  read_parasitics $top_spef
+  foreach lane $lanes {
+    read_parasitics $lane_spef -path [get_full_name $lane]
+  }
+  report_parasitic_annotation
+}
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+# The SDC propagates the clocks and takes port delays from the mean arrival
+# only once the tree is built.
+set ::clock_tree_built 1
+read_sdc $sdc
+
+# The top's SDC cannot name the lanes' SRAM, whose cells the top reads only
+# through the lane's Liberty, so the lane's 10% derate for its typical-only
+# view is set here.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
