@@ -22,9 +22,12 @@ without corrupting data, and Low for one that leaves a behaviour or check
 undefined. Bench runs are named by their plusargs test name. ``make formal``
 runs the decode proof and ``make model`` the protocol models.
 
-No run or proof named here has been made yet, so every row is open. A row is
-closed when its run passes. Findings 10 and 11 are covered by runs of the
-layout phase and stay open until then.
+A row is closed when every run that covers it passes. "RTL" marks a row whose
+bench runs pass on the RTL while its gate-level runs have not been made, and
+"early" a row held by the early sign-off run, whose whole timing runs are not
+yet made, and "placed" one whose timing part rests on placed timing only. Findings 10 and 11 are covered by runs of the layout phase and stay
+open until then. The state given is that of the runs recorded in the runs
+folder.
 
 First review
 ============
@@ -35,7 +38,7 @@ smaller points.
 ===  ============================================  ========  ========================================  ========================  ======
 No.  Failing case                                  Severity  Fix taken                                 Covered by                Status
 ===  ============================================  ========  ========================================  ========================  ======
-1    An idle lane receives one request. Its root   High      Enable built from skid valid, the         ``idle``, ``bist``        open
+1    An idle lane receives one request. Its root   High      Enable built from skid valid, the         ``idle``, ``bist``        closed
      clock gate took the enable only from the                occupancy counter, pending updates and
      input skid and capture flops, so the request            configuration, BIST busy and the
      stopped in stage D once the skid emptied.               synchronized reset, all on the
@@ -44,21 +47,21 @@ No.  Failing case                                  Severity  Fix taken          
      stopped the same way, and top registers
      gated by their own valid never reloaded.
 
-2    A lane idles with its root gate closed while  High      The synchronized reset is part of the     ``reset_core``            open
+2    A lane idles with its root gate closed while  High      The synchronized reset is part of the     ``reset_core``            closed
      ``core_rst_n`` is pulsed. A synchronous                 enable of every clock gate, root and
      reset needs a clock edge, so the lane kept              fine.
      its decoders, active bits and stage valids,
      the lanes disagreed, and the old owner's
      request still passed after the reset.
 
-3    Extent 0 is added, the core is reset, and     High      Full clear of all 1,024 entries of every  ``reset_core``, on RTL    open
+3    Extent 0 is added, the core is reset, and     High      Full clear of all 1,024 entries of every  ``reset_core``, on RTL    RTL
      the next ADD reuses ID 0. The table SRAMs               lane (four banks at once, 256 cycles)     and in the gate-level
      kept their contents, so blocks of the old               and of the master list after every core   runs from random memory
      extent came alive for their old owner. At               reset. Host ready stays low and commands  contents
      power-up a random word decodes cleanly with             are refused until it ends.
      a probability of 65/256.
 
-4    Each half of the register bridge was reset    High      Bridge reset as a pair, with each reset   ``reset_core``,           open
+4    Each half of the register bridge was reset    High      Bridge reset as a pair, with each reset   ``reset_core``,           closed
      by its own domain only. A core reset alone              synchronized into the other domain. An    ``reset_fabric``,
      replayed a write that had already been                  access in progress ends with ERROR, and   ``reset_both``
      answered with ERROR, and a fabric reset                 the minimum reset length covers the
@@ -66,7 +69,7 @@ No.  Failing case                                  Severity  Fix taken          
      no master had started.
 
 5    Credit and completion ready are withheld. A   High      Stall only at A, with the queues past C   ``make model``,           open
-     request that had read its entry waited                  sized for every request in R, E and C. A  ``backpressure``
+     request that had read its entry waited                  sized for every request in R, E and C. A  ``extent``
      between R and C while its extent was                    release frees the ID and blocks only
      released and the ID re-added (about 270                 after the requests checked before the
      cycles, while a DDR5 refresh withholds                  clear have left the block (epoch drain).
@@ -81,16 +84,16 @@ No.  Failing case                                  Severity  Fix taken          
      With the common 1-way setting every request             interleave on the DPA, whose bits are
      went to one port, at most 1.1 G/s.                      removed from the channel address.
 
-7    One head request per lane blocked the         Medium    A two-entry queue for each lane and       ``workload``              open
+7    One head request per lane blocked the         Medium    A two-entry queue for each lane and       ``workload``              closed
      crossbar. Uniform random traffic reached                port, with round-robin over the lanes at
      about 3.3 requests per cycle (3.6 G/s), and             each port.
      two aligned streams 3 per cycle.
 
-8    The throughput figure was taken over a        Medium    ``requests_per_ns`` is measured without   ``workload``              open
+8    The throughput figure was taken over a        Medium    ``requests_per_ns`` is measured without   ``workload``              closed
      window with table writes streaming, so it               table writes, and ``peak_start_ns``
      read below 4.4 G/s by construction.                     marks the peak phase for power.
 
-9    The stage table gives 11 cycles from the      Medium    Latency stated as 11 with three cycles    ``latency``, and setup    open
+9    The stage table gives 11 cycles from the      Medium    Latency stated as 11 with three cycles    ``latency``, and setup    placed
      handshake to the engine's sample, not 10, so            reserved. The SRAM's own input register   into the SRAM address
      a four-cycle reserve made 15 against the                is the stage A register.                  pins at SS in the lane's
      limit of 14. A flop in front of the SRAM                                                          timing run
@@ -107,13 +110,13 @@ No.  Failing case                                  Severity  Fix taken          
      apart), so the summed IR can pass while the                                                       phase)
      flat drop fails.
 
-12   After a core reset the credit counters had    Low       The channel engines share                 ``reset_core``            open
+12   After a core reset the credit counters had    Low       The channel engines share                 ``reset_core``            closed
      no defined relation to the free slots of the            ``core_rst_n``, and the credit counters
      channel engines, because it was not stated              restart at ``CHAN_CREDITS``.
      whether the engines are reset with the
      block.
 
-13   A flow SDC that held ``test_mode`` at 1 left  Low       The flow's SDC leaves ``scan_en`` and     Early sign-off run,       open
+13   A flow SDC that held ``test_mode`` at 1 left  Low       The flow's SDC leaves ``scan_en`` and     Early sign-off run,       early
      every register behind a clock gate untimed,             ``test_mode`` free, and the sign-off      timing runs in both
      because the timer passes no rising edge                 modes set them by case analysis.          modes
      through the kit's clock gate with its test
@@ -129,7 +132,7 @@ The cases of the second review are listed below.
 ===  ============================================  ========  ========================================  ========================  ======
 No.  Failing case                                  Severity  Fix taken                                 Covered by                Status
 ===  ============================================  ========  ========================================  ========================  ======
-1    BIST runs while extent 0 is active. It wiped  High      BIST holds and drains the lanes and       ``bist``                  open
+1    BIST runs while extent 0 is active. It wiped  High      BIST holds and drains the lanes and       ``bist``                  closed
      the extent list but left bit 0 of every                 refuses commands. The full clear follows
      active vector set, so the next ADD, which               it, including the active vector of every
      reuses ID 0, exposed each block as soon as              lane.
@@ -137,20 +140,20 @@ No.  Failing case                                  Severity  Fix taken          
      complete. Requests in flight during BIST
      also read test patterns as entries.
 
-2    Hosts 2 and 5 share an extent (owner mask     Medium    Regions hold a 16-bit host mask, and a    ``extent``                open
+2    Hosts 2 and 5 share an extent (owner mask     Medium    Regions hold a 16-bit host mask, and a    ``extent``                closed
      bits 2 and 5) whose entries name remap                  request matches when its host's bit is
      region 4. Region 4 held the single host ID              set.
      2, so every request of host 5 to the extent
      was rejected with REGION.
 
-3    A request stalled at A under back-pressure    High      Shadow registers, and a COMMIT that       ``commit``                open
+3    A request stalled at A under back-pressure    High      Shadow registers, and a COMMIT that       ``commit``                closed
      had matched decoder 1 in stage D. A register            holds every lane at I, drains D to C,
      write then changed decoder 1 in the lanes,              streams the configuration into all lanes
      and the request combined the old match with             and releases them in one cycle.
      the new DPA base, reaching a channel address
      that neither setting maps.
 
-4    The credit inputs and the host and AHB        Medium    450 ps input delay on ``chanP_credit``,   Early sign-off run,       open
+4    The credit inputs and the host and AHB        Medium    450 ps input delay on ``chanP_credit``,   Early sign-off run,       early
      outputs had no external delay in the SDC, so            and output delays of 360 ps on host       timing runs
      their paths were unconstrained. A long path             outputs and 900 ps on AHB outputs, in
      from ``chanP_credit`` to its counter, whose             the SDC. The sign-off limits list only
