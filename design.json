@@ -52,6 +52,7 @@
   "bench": {
     "top": "quezon_hdec_tb",
     "files": [
+      "tb/hdec_memory_fault.sv",
       "tb/hdec_ref_model.sv",
       "tb/hdec_release_monitor.sv",
       "tb/quezon_hdec_tb.sv"

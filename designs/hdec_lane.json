@@ -32,6 +32,7 @@
       "rtl/hdec_top_bist.sv",
       "rtl/hdec_core_regs.sv",
       "rtl/quezon_hdec.sv",
+      "tb/hdec_memory_fault.sv",
       "tb/hdec_ref_model.sv",
       "tb/hdec_release_monitor.sv",
       "tb/quezon_hdec_tb.sv"

@@ -109,14 +109,14 @@ No deadlock                                 Messages: every operation can finish
 Results
 =======
 
-Both models pass with the decisions of section 5. The runs are listed below
-(two threads, ``cc -O2 -mcx16``).
+Both models pass with the decisions of section 5. The runs of ``make model``
+are listed below (two threads each, ``cc -O2 -mcx16``).
 
 ==================  ============  ==============  ========  ==========
 Model               States        Rules fired     Time (s)  Result
 ==================  ============  ==============  ========  ==========
-``hdec_messages``   4,117,486     27,464,528      201       No error
-``hdec_pipeline``   9,430,508     24,354,036      112       No error
+``hdec_messages``   4,117,486     27,464,528      195       No error
+``hdec_pipeline``   9,430,508     24,354,036      141       No error
 ==================  ============  ==============  ========  ==========
 
 The message model spends about half of its time on the liveness proof. Before
@@ -249,35 +249,49 @@ Decode map proof
 ``formal/decode_map.sby`` proves on ``hdec_lane_decode`` that two different
 64-byte lines that hit the same decoder, pass the way check and have a block
 index in range never give the same port and channel address (plan review
-finding 6). One decoder is enabled at a free index. Its base, size, position
-and DPA base, CHAN_GRAN, BLOCK_SIZE and both lines are free, and each IW and
-IG code is one task.
+finding 6). One decoder is enabled at a free index. Its base, limit, position
+and DPA base, CHAN_GRAN, BLOCK_SIZE and both lines are free, and each legal IW
+and IG code is a task of its own.
 
-The pair does not close on z3 by itself, so it is split into lemmas on one
-copy, read inside the decode, and the pair task assumes them for both copies.
-The tasks are listed below.
+The pair does not close on z3 as a single problem, and the divide-by-three
+residue tree checked whole is a parity-like problem that neither z3 nor pdr
+closes. The proof is therefore a chain of lemmas on one copy, read inside the
+decode, in which each task assumes only what earlier tasks prove. The tasks
+are listed below in the order of the chain.
 
-================  ==========  ================================================================
-Task              Settings    Statement
-================  ==========  ================================================================
-``interleave``    all         With the index in range, the DPA is rebuilt from port and channel
-                              address as ``{ca[49:g], port, ca[g-1:0]}``
-``offset``        all         The DPA is the W2 DPA offset plus ``DPA_BASE << 28``
-``line_wW_gG``    each IW,    The line address is rebuilt from the DPA offset by the interface
-                  IG          rules, with the way taken from POSITION
-``map_wW_gG``     each IW,    Two different lines never share port and channel address
-                  IG
-``reach_wW_gG``   each IW,    Two lines of the decoder both reach stage A in range (the
-                  IG          assumptions are not empty)
-================  ==========  ================================================================
+==================  ==========  ===========  =======================================================
+Task                Settings    Engine       Statement
+==================  ==========  ===========  =======================================================
+``tree2`` to        all         pdr          Each level L of the residue tree slides,
+``tree32``,                                  ``sum[j] = d[j] + sum[j+1] - d[j+L]`` modulo 3, given
+``window``                                   the level below (``window`` carries level 8 through
+                                             the W1 register)
+``divide_wW_gG``    3, 6, 12    pdr          ``3 * (quotient >> m) + remainder = dividend >> m``
+                    ways                     with ``m`` = IG + k, given level 32
+``align_wW_gG``     3, 6, 12    z3, depth 5  The same in the terms of the DPA offset and POSITION
+                    ways
+``line_wW_gG``      each        z3, depth 5  The line address is rebuilt from the DPA offset by the
+                                             interface rules, with the way taken from POSITION
+``interleave``      all         z3, depth 5  With the index in range, the DPA is rebuilt from port
+                                             and channel address as ``{ca[49:g], port, ca[g-1:0]}``
+``offset``          all         z3, depth 5  The DPA is the W2 DPA offset plus ``DPA_BASE << 28``
+``map_wW_gG``       each        z3, depth 6  Two different lines never share port and channel
+                                             address, given interleave, offset and line
+``reach_wW_gG``     each        z3 cover     Two lines of the decoder both reach stage A in range,
+                                             so the assumptions are not empty
+==================  ==========  ===========  =======================================================
 
-All tasks use ``smtbmc z3``. Reset is step 0 and the held inputs reach W2 at
-step 4 and A at step 5, so the lemmas run to depth 5 and the pair to depth 6.
+Reset is step 0, and the held inputs reach W2 at step 4 and A at step 5.
+Later steps repeat the same values, so the bounded depths are complete. The
+pdr tasks hold for any register contents and are proved without a bound.
+
 A copy of the decode that leaves the port bits in the channel address
-(``make formal-fault``) fails ``interleave`` at step 4 and the bare pair at
-step 5. In that run the lines 0x043000400 and 0xC43000400 (HPA[51:6], decoder
-3, CHAN_GRAN 0, BLOCK_SIZE 14) both go to port 0 with channel address
-0x8400400.
+(``make formal-fault``) fails ``interleave`` at step 4 and the pair without
+lemmas at step 5. In that run the lines 0x043000400 and 0xC43000400
+(HPA[51:6], decoder 3, CHAN_GRAN 0, BLOCK_SIZE 14) both go to port 0 with
+channel address 0x8400400. The results of the full run are given below.
+
+FORMAL_RESULTS
 
 Running
 =======

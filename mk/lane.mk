@@ -130,7 +130,7 @@ lane-do-views:
 
 # Routed picture for the run records
 lane-image: lane-finish
-	STAGE_IN=$(LANE_BUILD)/12_finish.odb STAGE_OUT=$(LANE_BUILD)/12_finish.png \
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$(LANE_BUILD)/12_finish.odb STAGE_OUT=$(LANE_BUILD)/12_finish.png \
 	  $(LANE_OPENROAD) flow/scripts/routed_image.tcl > $(LANE_BUILD)/logs/image.log 2>&1
 
 # -----------------------------------------------------------------------------
@@ -139,14 +139,14 @@ lane-image: lane-finish
 LANE_CHECK_DB ?= $(LANE_BUILD)/6_scan_stitch.odb
 
 lane-check: lane-scan-stitch
-	CHECK_DB=$(LANE_CHECK_DB) openroad -exit -no_init scripts/check_floorplan.tcl \
+	CHECK_DB=$(LANE_CHECK_DB) openroad -exit -no_init -threads $(LANE_THREADS) scripts/check_floorplan.tcl \
 	  > $(LANE_BUILD)/logs/check_floorplan.log 2>&1 || { grep -E "FAIL|^     |Error" $(LANE_BUILD)/logs/check_floorplan.log; exit 1; }
 	@grep -E "^(PASS|FAIL|utilization|chain lengths)" $(LANE_BUILD)/logs/check_floorplan.log
 
 # The damaged copy must fail each of the checks that its case breaks.
 lane-check-case: lane-scan-stitch
 	! CHECK_DB=$(LANE_CHECK_DB) CHECK_CASE=tests/cases/check_floorplan_damage.tcl \
-	  openroad -exit -no_init scripts/check_floorplan.tcl > $(LANE_BUILD)/logs/check_floorplan_case.log 2>&1
+	  openroad -exit -no_init -threads $(LANE_THREADS) scripts/check_floorplan.tcl > $(LANE_BUILD)/logs/check_floorplan_case.log 2>&1
 	@grep -E "^(PASS|FAIL)" $(LANE_BUILD)/logs/check_floorplan_case.log | sed "s/^/damaged: /"
 	@for check in sram_stacks keep_out pins scan_chains; do \
 	  grep -q "^FAIL $$check" $(LANE_BUILD)/logs/check_floorplan_case.log \

@@ -75,29 +75,24 @@ model-faults:
 	exit $$status
 
 # -----------------------------------------------------------------------------
-# Decode map proof (sby, smtbmc z3), at most four solvers at once
+# Decode map proof (sby, z3 and pdr), at most four solvers at once
 # -----------------------------------------------------------------------------
 FORMAL_DIR  := build/formal
 FORMAL_JOBS := 4
-WAYS_CODES  := 8 9 10 0 1 2 3 4
-GRAN_CODES  := 0 1 2 3 4 5 6
 
-# Three-way settings first, since they take longest
-FORMAL_TASKS := interleave offset \
-  $(foreach w,$(WAYS_CODES),$(foreach g,$(GRAN_CODES),line_w$(w)_g$(g) map_w$(w)_g$(g) reach_w$(w)_g$(g)))
-
-# sby exits 0 only on PASS, so a failed, undecided or timed-out task fails
+# The task list comes from the sby file, three-way settings first
 formal:
 	@mkdir -p $(FORMAL_DIR)
-	@printf '%s\n' $(FORMAL_TASKS) \
-	  | xargs -P $(FORMAL_JOBS) -I {} sh -c \
+	@sby --dumptasks formal/decode_map.sby > $(FORMAL_DIR)/tasks.txt
+	@xargs -P $(FORMAL_JOBS) -I {} sh -c \
 	    'sby -f -d $(FORMAL_DIR)/{} formal/decode_map.sby {} > $(FORMAL_DIR)/{}.log 2>&1; echo "{} $$?"' \
-	  > $(FORMAL_DIR)/results.txt
-	@total=$$(wc -l < $(FORMAL_DIR)/results.txt); \
+	  < $(FORMAL_DIR)/tasks.txt > $(FORMAL_DIR)/results.txt
+	@expected=$$(wc -l < $(FORMAL_DIR)/tasks.txt); \
+	total=$$(wc -l < $(FORMAL_DIR)/results.txt); \
 	failed=$$(awk '$$2 != 0' $(FORMAL_DIR)/results.txt | wc -l); \
 	awk '$$2 != 0 {print "FAIL " $$1 " (sby exit " $$2 "), see $(FORMAL_DIR)/" $$1 ".log"}' $(FORMAL_DIR)/results.txt; \
 	echo "formal: $$((total - failed)) passed, $$failed failed"; \
-	[ "$$total" -eq $(words $(FORMAL_TASKS)) ] && [ "$$failed" -eq 0 ]
+	[ "$$expected" -gt 0 ] && [ "$$total" -eq "$$expected" ] && [ "$$failed" -eq 0 ]
 
 # A copy of the decode that leaves the port bits in the channel address must
 # fail both the interleave proof and the bare pair check

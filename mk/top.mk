@@ -1,5 +1,5 @@
 # =============================================================================
-# mk/top.mk : quezon_hdec flow from RTL through placement
+# mk/top.mk : quezon_hdec flow from RTL to GDS
 # =============================================================================
 
 TOP_BUILD    := build/quezon_hdec
@@ -18,20 +18,31 @@ TOP_ORFS     := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_FLOW)/conf
 TOP_RESULTS  := $(TOP_BUILD)/orfs/results/asap7/quezon_hdec/base
 TOP_REPORTS  := $(TOP_BUILD)/orfs/reports/asap7/quezon_hdec/base
 
-# The lane abstract comes from the lane's latest database: placed, else
-# globally placed, else floorplanned.
-TOP_LANE_DB  ?= $(firstword $(wildcard build/hdec_lane/7_detail_place.odb \
-                  build/hdec_lane/5_global_place.odb build/hdec_lane/2_floorplan.odb))
-TOP_LANE     := $(TOP_BUILD)/lane
-TOP_LANE_SDC ?= flow/hdec_lane/flow.sdc constraints/hdec_lane.common.sdc
+# The lane views are the lane's own hand-off views once they exist. Until then
+# they are an abstract of the lane's latest database, whose clock latency
+# stands in for the views' as well.
+TOP_LANE_VIEWS   := build/hdec_lane/views
+TOP_LANE_FINAL   := build/hdec_lane/12_finish.odb
+TOP_LANE_GDS     := build/hdec_lane/12_finish.gds
+TOP_LANE_FILES   := $(addprefix $(TOP_LANE_VIEWS)/,hdec_lane.lef hdec_lane_slow.lib hdec_lane_typical.lib \
+                    hdec_lane_fast.lib hdec_lane.sdc)
+TOP_LANE_HANDOFF ?= $(if $(and $(wildcard $(TOP_LANE_FILES)),$(wildcard $(TOP_LANE_FINAL))),1,)
+TOP_LANE_DB      ?= $(if $(TOP_LANE_HANDOFF),$(TOP_LANE_FINAL),$(firstword $(wildcard \
+                      $(addprefix build/hdec_lane/,11_eco.odb 10_detail_route.odb 9_global_route.odb \
+                      8_clock_tree.odb 7_detail_place.odb 5_global_place.odb 2_floorplan.odb))))
+TOP_LANE         := $(TOP_BUILD)/lane
+TOP_LANE_SDC     ?= flow/hdec_lane/flow.sdc constraints/hdec_lane.common.sdc
+TOP_LANE_INPUTS  := $(TOP_LANE_DB) $(if $(TOP_LANE_HANDOFF),$(TOP_LANE_FILES),$(TOP_LANE_SDC))
 
 TOP_COMMON   := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_FLOW)/flow.sdc \
                 constraints/quezon_hdec.common.sdc $(TOP_LANE)/hdec_lane.lef.hash
 
 .PHONY: top top-synth top-do-synth top-lane-abstract top-do-lane-abstract top-floorplan \
-        top-power top-scan-swap top-global-place top-scan-stitch top-detail-place top-image top-early ci-top
+        top-power top-scan-swap top-global-place top-scan-stitch top-detail-place top-image top-early ci-top \
+        top-clock-tree top-clock-repair top-global-route top-detail-route top-eco top-finish top-gds top-do-gds \
+        top-routed-image top-signoff
 
-top: top-detail-place
+top: top-gds
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -53,19 +64,38 @@ top-do-synth:
 # Lane abstract
 # -----------------------------------------------------------------------------
 # One openroad process per corner, so that each view keeps its own
-# clock-to-output times.
+# clock-to-output times. The lane's register latency is read from the same
+# database for the top's clock tree.
 top-lane-abstract:
 	@test -n "$(TOP_LANE_DB)" || { echo "no lane database in build/hdec_lane"; exit 1; }
 	@mkdir -p $(TOP_LANE) $(TOP_BUILD)/logs
-	$(TOP_STAGE) $(TOP_LANE)/hdec_lane.lef $(TOP_LANE_DB) $(TOP_LANE_SDC) $(TOP_FLOW)/settings.tcl \
-	  $(TOP_FLOW)/load.tcl $(TOP_FLOW)/lane_abstract.tcl -- $(MAKE) --no-print-directory top-do-lane-abstract
+	$(TOP_STAGE) $(TOP_LANE)/hdec_lane.lef $(TOP_LANE_INPUTS) $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl \
+	  $(TOP_FLOW)/lane_abstract.tcl $(TOP_FLOW)/lane_latency.tcl -- $(MAKE) --no-print-directory top-do-lane-abstract
 
 top-do-lane-abstract:
+	rm -f $(TOP_LANE)/latency*.tcl
+ifeq ($(TOP_LANE_HANDOFF),1)
+	@echo "lane views from $(TOP_LANE_VIEWS), latency from $(TOP_LANE_DB)" | tee $(TOP_LANE)/source.txt
+	cp $(TOP_LANE_FILES) $(TOP_LANE)/
+	for corner in slow fast; do \
+	  LANE_DB=$(TOP_LANE_DB) LANE_SDC=$(TOP_LANE)/hdec_lane.sdc LANE_SPEF=$(TOP_LANE_VIEWS)/hdec_lane_$$corner.spef \
+	    LANE_CORNER=$$corner $(TOP_OPENROAD) $(TOP_FLOW)/lane_latency.tcl > $(TOP_BUILD)/logs/lane_latency_$$corner.log 2>&1 \
+	    || { tail -30 $(TOP_BUILD)/logs/lane_latency_$$corner.log; exit 1; }; \
+	done
+else
 	@echo "lane abstract from $(TOP_LANE_DB)" | tee $(TOP_LANE)/source.txt
 	for corner in slow typical fast; do \
 	  LANE_DB=$(TOP_LANE_DB) LANE_SDC=$(firstword $(TOP_LANE_SDC)) LANE_CORNER=$$corner $(TOP_OPENROAD) $(TOP_FLOW)/lane_abstract.tcl \
 	    > $(TOP_BUILD)/logs/lane_$$corner.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/lane_$$corner.log; exit 1; }; \
 	done
+	for corner in slow fast; do \
+	  LANE_DB=$(TOP_LANE_DB) LANE_SDC=$(TOP_LANE)/hdec_lane.abstract.sdc LANE_CORNER=$$corner \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/lane_latency.tcl > $(TOP_BUILD)/logs/lane_latency_$$corner.log 2>&1 \
+	    || { tail -30 $(TOP_BUILD)/logs/lane_latency_$$corner.log; exit 1; }; \
+	done
+endif
+	cat $(TOP_LANE)/latency_slow.tcl $(TOP_LANE)/latency_fast.tcl > $(TOP_LANE)/latency.tcl
+	cat $(TOP_LANE)/latency.tcl
 
 # Each stage below runs flow/quezon_hdec/STAGE.tcl in one openroad process.
 top-do-%:
@@ -102,10 +132,77 @@ top-detail-place: top-scan-stitch
 	$(TOP_STAGE) $(TOP_BUILD)/3_3_detail_place.odb $(TOP_BUILD)/3_2_scan_stitch.odb.hash $(TOP_COMMON) \
 	  $(TOP_FLOW)/detail_place.tcl -- $(MAKE) --no-print-directory top-do-detail_place
 
+# -----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# -----------------------------------------------------------------------------
+top-clock-tree: top-detail-place
+	$(TOP_STAGE) $(TOP_BUILD)/4_1_clock_tree.odb $(TOP_BUILD)/3_3_detail_place.odb.hash $(TOP_COMMON) \
+	  $(TOP_LANE)/latency.tcl $(TOP_FLOW)/clock_tree.tcl -- $(MAKE) --no-print-directory top-do-clock_tree
+
+top-clock-repair: top-clock-tree
+	$(TOP_STAGE) $(TOP_BUILD)/4_2_clock_repair.odb $(TOP_BUILD)/4_1_clock_tree.odb.hash $(TOP_COMMON) \
+	  $(TOP_FLOW)/clock_repair.tcl -- $(MAKE) --no-print-directory top-do-clock_repair
+
+top-global-route: top-clock-repair
+	$(TOP_STAGE) $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/4_2_clock_repair.odb.hash $(TOP_COMMON) \
+	  $(TOP_FLOW)/global_route.tcl -- $(MAKE) --no-print-directory top-do-global_route
+
+top-detail-route: top-global-route
+	$(TOP_STAGE) $(TOP_BUILD)/5_2_detail_route.odb $(TOP_BUILD)/5_1_global_route.odb.hash $(TOP_COMMON) \
+	  $(TOP_FLOW)/detail_route.tcl -- $(MAKE) --no-print-directory top-do-detail_route
+
+top-eco: top-detail-route
+	$(TOP_STAGE) $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_2_detail_route.odb.hash $(TOP_COMMON) \
+	  $(TOP_FLOW)/eco.tcl -- $(MAKE) --no-print-directory top-do-eco
+
+top-finish: top-eco
+	$(TOP_STAGE) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/5_3_eco.odb.hash $(TOP_COMMON) \
+	  $(TOP_FLOW)/finish.tcl -- $(MAKE) --no-print-directory top-do-finish
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+# KLayout reads the LEFs relative to the DEF's folder, so the technology file
+# is written there. The lanes come from the lane's final GDS; the fakeram
+# views have no GDS, so the SRAMs stream as empty cells.
+TOP_PLATFORM  = $(FLOW_HOME)/platforms/asap7
+TOP_GDS_LEFS  = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(TOP_PLATFORM)/lef/fakeram_256x128.lef $(abspath $(TOP_LANE)/hdec_lane.lef)
+TOP_GDS_CELLS = $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+top-gds: top-finish
+	@test -f $(TOP_LANE_GDS) || { echo "no lane GDS at $(TOP_LANE_GDS)"; exit 1; }
+	$(TOP_STAGE) $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.odb.hash $(TOP_LANE_GDS) -- \
+	  $(MAKE) --no-print-directory top-do-gds
+
+top-do-gds:
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $(TOP_BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=quezon_hdec \
+	  -rd in_def=$(TOP_BUILD)/6_final.def -rd in_files="$(TOP_GDS_CELLS) $(TOP_LANE_GDS)" -rd seal_file= \
+	  -rd out_file=$(TOP_BUILD)/6_final.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_final_gds.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/6_final_gds.log; exit 1; }
+	@grep -E "ERROR|All LEF cells|orphan" $(TOP_BUILD)/logs/6_final_gds.log || true
+
 # Picture of the placed top for the run records
 top-image: top-detail-place
 	klayout -zz -rd layout=$(TOP_BUILD)/3_3_detail_place.def -rd image=$(TOP_BUILD)/3_3_detail_place.png \
 	  -rd lane_lef=$(abspath $(TOP_LANE)/hdec_lane.lef) -r $(TOP_FLOW)/layout_image.py
+
+# Picture of the routed top without the grid above M6
+top-routed-image: top-finish
+	klayout -zz -rd layout=$(TOP_BUILD)/6_final.def -rd image=$(TOP_BUILD)/6_final.png \
+	  -rd lane_lef=$(abspath $(TOP_LANE)/hdec_lane.lef) -rd hidden=M1,M8,M9,V1,V8,V9,Pad \
+	  -r $(TOP_FLOW)/layout_image.py
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# The whole run takes hours, most of it in drc, so it stays out of CI.
+top-signoff: top-gds
+	signoff run signoff/quezon_hdec.toml -j $(TOP_THREADS) --out build/signoff/quezon_hdec
 
 # -----------------------------------------------------------------------------
 # Landing checks

@@ -25,3 +25,33 @@ at the fast corner. A dash means that the stage was not reached.
      - Overflow
      - DRC
      - Area (um2)
+   * - hdec_lane-first-synthesis
+     - hdec_lane
+     - cac23ae
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,995 (cells)
+   * - hdec_lane-first-placement
+     - hdec_lane
+     - cac23ae
+     - detailed placement
+     - +69.4 (ideal clocks)
+     - 0
+     - -9.8 (FF, ideal clocks)
+     - \-
+     - \-
+     - 11,334 (core)
+   * - quezon_hdec-first-placement
+     - quezon_hdec
+     - 28e1861
+     - detailed placement
+     - +102.8 (ideal clocks)
+     - 0
+     - not run
+     - \-
+     - \-
+     - 6,063 (top cells)

@@ -67,6 +67,11 @@ input_ns  = [0.0, 0.5]
 name = "fakeram_256x64"
 model = "tb/models/fakeram_256x64.v"
 
+# Master list memory of the top, which the lane's bench simulates around it
+[[macro]]
+name = "fakeram_256x128"
+model = "tb/models/fakeram_256x128.v"
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
@@ -87,6 +92,13 @@ workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
 sources.VDD = [
+  ["M6", 2.000, 93.777],
+  ["M6", 21.968, 93.777],
+  ["M6", 41.936, 93.777],
+  ["M6", 61.904, 93.777],
+  ["M6", 81.872, 93.777],
+  ["M6", 101.840, 93.777],
+  ["M6", 121.808, 93.777],
   ["M6", 2.000, 88.377],
   ["M6", 21.968, 88.377],
   ["M6", 41.936, 88.377],
@@ -208,6 +220,12 @@ sources.VDD = [
   ["M6", 121.808, 1.977],
 ]
 sources.VSS = [
+  ["M6", 11.984, 93.393],
+  ["M6", 31.952, 93.393],
+  ["M6", 51.920, 93.393],
+  ["M6", 71.888, 93.393],
+  ["M6", 91.856, 93.393],
+  ["M6", 111.824, 93.393],
   ["M6", 11.984, 87.993],
   ["M6", 31.952, 87.993],
   ["M6", 51.920, 87.993],
@@ -311,3 +329,4 @@ sources.VSS = [
   ["M6", 91.856, 1.593],
   ["M6", 111.824, 1.593],
 ]
+

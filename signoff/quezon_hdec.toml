@@ -67,13 +67,14 @@ input_ns  = [0.0, 0.36]
 # -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
-# The lane views are the abstract that the top's flow writes from the lane's
-# latest database, one corner per openroad process.
+# The lane's views are written one corner per openroad session from its final
+# database, and its GDS is the one merged into the top's.
 [[macro]]
-name = "hdec_lane"
-lef  = "build/quezon_hdec/lane/hdec_lane.lef"
-gds  = "build/hdec_lane/6_final.gds"
-lib  = { slow = "build/quezon_hdec/lane/hdec_lane_slow.lib", typical = "build/quezon_hdec/lane/hdec_lane_typical.lib", fast = "build/quezon_hdec/lane/hdec_lane_fast.lib" }
+name   = "hdec_lane"
+lef    = "$lane_views/hdec_lane.lef"
+gds    = "build/hdec_lane/12_finish.gds"
+lib    = { slow = "$lane_views/hdec_lane_slow.lib", typical = "$lane_views/hdec_lane_typical.lib", fast = "$lane_views/hdec_lane_fast.lib" }
+report = "build/signoff/hdec_lane/report.json"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -702,6 +702,63 @@ module quezon_hdec_tb;
     for (int l = 0; l < LANES; l++) lane_pattern[l] = PATTERN_OFF;
   endfunction
 
+  // Probes are listed first and made into requests by flush_probes alone.
+  // Functions are inlined into each unrolled loop that calls them, and the
+  // request builder at every probe site grew the main process past what the
+  // C++ compiler can take.
+  typedef struct {
+    int          lane;
+    bit          by_address;
+    logic [23:0] high;
+    int          block;
+    int          host;
+    int          tag;
+    int          write;
+  } probe_t;
+
+  probe_t probe_list [$];
+
+  // Lane -1 is every lane. Host, tag and write of -1 are random.
+  function automatic probe_t new_probe(int lane);
+    probe_t probe;
+    probe.lane = lane;
+    probe.by_address = 1'b0;
+    probe.high = '0;
+    probe.block = 0;
+    probe.host = -1;
+    probe.tag = -1;
+    probe.write = -1;
+    return probe;
+  endfunction
+
+  // By address: any decoder, the rest of the address random. By block: a
+  // line of that block through decoder 0.
+  function automatic void flush_probes();
+    probe_t probe;
+    request_t request;
+    int host;
+    while (probe_list.size() != 0) begin
+      probe = probe_list.pop_front();
+      for (int l = 0; l < LANES; l++) begin
+        if (probe.lane < 0 || probe.lane == l) begin
+          host = probe.host < 0 ? $urandom_range(15) : probe.host;
+          if (probe.by_address) begin
+            request = '0;
+            request.hpa = {probe.high, 22'($urandom), 6'd0};
+            request.tag = next_tag(l, 1'($urandom_range(1)));
+            request.opcode = 3'($urandom_range(7));
+            request.host_id = 4'(host);
+          end else begin
+            request = make_request(l, probe.block, -1, host, probe.write < 0 ? 1'($urandom_range(1)) : 1'(probe.write), 1'b0);
+            request.poison = 1'($urandom_range(1));
+          end
+          if (probe.tag >= 0) request.tag = 12'(probe.tag);
+          lane_queue[l].push_back(request);
+        end
+      end
+    end
+  endfunction
+
   function automatic longint total_accepted();
     return lane_accepted[0] + lane_accepted[1] + lane_accepted[2] + lane_accepted[3];
   endfunction
@@ -1427,7 +1484,10 @@ module quezon_hdec_tb;
     run_jobs();
   endtask
 
-  // CTRL with both bits set starts BIST only
+  // CTRL with both bits set starts BIST only. BIST_FAIL must name exactly
+  // the memories with an armed fault.
+  logic [17:0] bist_fail_expected;
+
   task automatic do_bist(logic [31:0] control);
     int version;
     longint start;
@@ -1464,7 +1524,7 @@ module quezon_hdec_tb;
     end
     close_version(version);
     post_expect(ADDR_CORE_STATUS, 32'h4, 32'hF);
-    post_expect(ADDR_BIST_FAIL, 32'h0);
+    post_expect(ADDR_BIST_FAIL, 32'(bist_fail_expected));
     post_expect(ADDR_IRQ_STATUS, 32'h2, 32'h2);
     post_write(ADDR_IRQ_STATUS, 32'h2);
     run_jobs();
@@ -1874,15 +1934,20 @@ module quezon_hdec_tb;
     $display("decode vectors: %0d checked", checked);
   endtask
 
+  // Rounds from 7 on give every decoder 3, 6 and 12 ways at granularities
+  // that move the interleave field over the dividend.
   task automatic decode_round(int round);
-    localparam int IW_CODES [8] = '{0, 1, 2, 3, 4, 8, 9, 10};
-    localparam int GRANS    [7] = '{0, 1, 2, 3, 5, 7, 4};
-    localparam int SIZES    [7] = '{0, 1, 3, 13, 2, 15, 4};
+    localparam int IW_CODES  [8] = '{0, 1, 2, 3, 4, 8, 9, 10};
+    localparam int THREE_WAY [3] = '{8, 9, 10};
+    localparam int GRANS     [7] = '{0, 1, 2, 3, 5, 7, 4};
+    localparam int SIZES     [7] = '{0, 1, 3, 13, 2, 15, 4};
     decoder_t decoder;
     int iw;
+    int ig;
     for (int d = 0; d < DECODERS; d++) begin
-      iw = IW_CODES[(d + round) % 8];
-      decoder = make_decoder(24'h100 + 24'(16 * d), 24'd8, 4'(iw), 3'(round), 4'($urandom_range(ways_of(4'(iw)) - 1)),
+      iw = round < 7 ? IW_CODES[(d + round) % 8] : THREE_WAY[(d + round) % 3];
+      ig = round < 7 ? round : (d + round) % 7;
+      decoder = make_decoder(24'h100 + 24'(16 * d), 24'd8, 4'(iw), 3'(ig), 4'($urandom_range(ways_of(4'(iw)) - 1)),
                              15'(d));
       if (d == 7) decoder.base = 24'h134;
       if (round == 2 && d == 5) decoder.iw = 4'd5;
@@ -1893,8 +1958,8 @@ module quezon_hdec_tb;
       end
       write_decoder(d, decoder);
     end
-    reg_write(ADDR_CHAN_GRAN, GRANS[round]);
-    reg_write(ADDR_BLOCK_SIZE, SIZES[round]);
+    reg_write(ADDR_CHAN_GRAN, GRANS[round % 7]);
+    reg_write(ADDR_BLOCK_SIZE, SIZES[round % 7]);
     commit_config();
     alias_line.delete();
     for (int l = 0; l < LANES; l++) set_lane(l, PATTERN_DECODE, 100, 0, 0, 0, 16'hFFFF, 50);
@@ -1907,7 +1972,7 @@ module quezon_hdec_tb;
     request_t request;
     int rejected;
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = 150000;
     check_decode_vectors();
     power_up(1'b0);
     write_region(0, make_region(16'hFFFF, 12'h000, 12'hFFF, 12'h000));
@@ -1916,7 +1981,7 @@ module quezon_hdec_tb;
 
     // Every way count and granularity, with priority, mismatch, range and illegal codes
     alias_check = 1'b1;
-    for (int round = 0; round < 7; round++) decode_round(round);
+    for (int round = 0; round < 14; round++) decode_round(round);
 
     // 16-way aliasing: offsets 0x000 and 0x800 must not meet
     for (int d = 1; d < DECODERS; d++) reg_write(addr_dec_size(d), 32'd0);
@@ -1940,9 +2005,229 @@ module quezon_hdec_tb;
     end
     alias_check = 1'b0;
     drain();
+
+    decoder_edges();
+    block_sizes(id);
+    region_sweep();
   endtask
 
   localparam logic [7:0] IW16_SETTINGS [3] = '{8'h00, 8'h08, 8'h40};
+
+  // ---------------------------------------------------------------------------
+  // Decoder range edges
+  // ---------------------------------------------------------------------------
+  task automatic wait_all_lanes_quiet(int limit);
+    for (int l = 0; l < LANES; l++) wait_lane_quiet(l, limit);
+  endtask
+
+  // One request at HPA[51:28] = high into every lane, the rest of it random
+  function automatic void probe_all_lanes(logic [23:0] high);
+    probe_t probe;
+    probe = new_probe(-1);
+    probe.by_address = 1'b1;
+    probe.high = high;
+    probe_list.push_back(probe);
+  endfunction
+
+  // Both compares of a decoder at its edges, and with the first difference
+  // from BASE or from BASE + SIZE at every third bit in turn
+  function automatic void probe_decoder_edges(decoder_t decoder, int round);
+    logic [24:0] base;
+    logic [24:0] limit;
+    logic [24:0] points [$];
+    base = {1'b0, decoder.base};
+    limit = base + {1'b0, decoder.size};
+    points = '{base - 25'd1, base, base + 25'd1, limit - 25'd2, limit - 25'd1, limit, limit + 25'd1};
+    for (int j = round % 3; j < 25; j += 3) begin
+      points.push_back(base ^ (25'd1 << j));
+      points.push_back(limit ^ (25'd1 << j));
+    end
+    foreach (points[i]) begin
+      if (!points[i][24]) probe_all_lanes(points[i][23:0]);
+    end
+  endfunction
+
+  // Bases sit in eighths of the HPA space, decoder 0 in the top one, so no
+  // base lies inside the range of a lower-numbered decoder. The first 24
+  // rounds give every decoder every single-bit SIZE, with offsets of all
+  // zeros, all ones or random bits. The last eight shuffle the eighths and
+  // keep each range inside its own.
+  decoder_t edge_decoder [DECODERS];
+
+  function automatic void edge_setup();
+    for (int d = 0; d < DECODERS; d++) begin
+      edge_decoder[d] = make_decoder(24'h0, 24'd0, 4'd0, 3'($urandom_range(6)), 4'd0, 15'd0);
+      write_decoder(d, edge_decoder[d]);
+    end
+    post_write(ADDR_CHAN_GRAN, 32'($urandom_range(7)));
+    post_write(ADDR_BLOCK_SIZE, 32'd13);
+  endfunction
+
+  function automatic void edge_round(int round);
+    int slot [DECODERS];
+    logic [20:0] offset;
+    slot = '{7, 6, 5, 4, 3, 2, 1, 0};
+    if (round >= 24) slot.shuffle();
+    for (int d = 0; d < DECODERS; d++) begin
+      case (round % 4)
+        0:       offset = '0;
+        1:       offset = '1;
+        default: offset = 21'($urandom);
+      endcase
+      if (round < 24) begin
+        edge_decoder[d].base = {3'(slot[d]), offset};
+        edge_decoder[d].size = 24'd1 << ((3 * d + round) % 24);
+      end else begin
+        edge_decoder[d].base = {3'(slot[d]), 1'b0, offset[19:0]};
+        edge_decoder[d].size = 24'($urandom_range(20'hFFFFF, 1));
+      end
+      post_write(addr_dec_base(d), 32'(edge_decoder[d].base));
+      post_write(addr_dec_size(d), 32'(edge_decoder[d].size));
+    end
+  endfunction
+
+  function automatic void edge_probes(int round);
+    for (int d = 0; d < DECODERS; d++) probe_decoder_edges(edge_decoder[d], round);
+  endfunction
+
+  task automatic decoder_edges();
+    edge_setup();
+    for (int round = 0; round < 32; round++) begin
+      edge_round(round);
+      commit_config();
+      edge_probes(round);
+      flush_probes();
+      wait_all_lanes_quiet(3000);
+    end
+    $display("decoder edges: 32 rounds");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Block index at every block size
+  // ---------------------------------------------------------------------------
+  // Block 0 belongs to host 0 and every other block to host 1, so a table
+  // read at block 0 instead of block 2^k, or the other way round, is seen.
+  function automatic void probe_index_bits();
+    probe_t probe;
+    for (int k = -1; k < 10; k++) begin
+      probe = new_probe(-1);
+      probe.block = k < 0 ? 0 : 1 << k;
+      probe.host = k < 0 ? 0 : 1;
+      probe_list.push_back(probe);
+    end
+  endfunction
+
+  task automatic block_sizes(logic [7:0] whole_table);
+    logic [7:0] first;
+    logic [7:0] rest;
+
+    for (int d = 1; d < DECODERS; d++) post_write(addr_dec_size(d), 32'd0);
+    write_decoder(0, make_decoder(24'h20_0000, 24'h8000, 4'd0, 3'($urandom_range(6)), 4'd0, 15'd0));
+    extent_release(whole_table);
+    extent_add(make_extent(0, 1, 16'h0001, 16'h0001, 1'b0, 0), first);
+    extent_add(make_extent(1, 1023, 16'h0002, 16'h0002, 1'b0, 0), rest);
+    for (int size = 0; size < 16; size++) begin
+      post_write(ADDR_BLOCK_SIZE, 32'(size));
+      post_write(ADDR_CHAN_GRAN, 32'($urandom_range(7)));
+      commit_config();
+      probe_index_bits();
+      flush_probes();
+      wait_all_lanes_quiet(1000);
+    end
+    extent_release(first);
+    extent_release(rest);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Remap regions
+  // ---------------------------------------------------------------------------
+  // Extent r covers REGION_BLOCKS blocks from REGION_BLOCKS * r and names
+  // region r. The last one names region 20, which never matches.
+  localparam int REGION_BLOCKS = 8;
+  localparam int NO_REGION     = 20;
+
+  function automatic void probe_region(int extent, logic [11:0] tag, int host);
+    probe_t probe;
+    probe = new_probe(-1);
+    probe.block = REGION_BLOCKS * extent + $urandom_range(REGION_BLOCKS - 1);
+    probe.host = host;
+    probe.tag = int'(tag);
+    probe_list.push_back(probe);
+  endfunction
+
+  // Round 0 gives every region its own tag range with gaps between them,
+  // round 1 random overlapping ranges with some regions invalid.
+  function automatic void region_setup(int round);
+    region_t region;
+    logic [11:0] low;
+    logic [11:0] high;
+    for (int r = 0; r < REGIONS; r++) begin
+      if (round == 0) begin
+        low = 12'(256 * r + 16 + $urandom_range(96));
+        high = low + 12'($urandom_range(110, 1));
+      end else begin
+        low = 12'($urandom_range(4000));
+        high = low + 12'($urandom_range(4095 - int'(low)));
+      end
+      region = make_region(16'($urandom_range(16'hFFFE, 1)), low, high, 12'($urandom));
+      if (round == 1 && r % 5 == 4) region.valid = 1'b0;
+      write_region(r, region);
+    end
+  endfunction
+
+  // Each range is tried one below, at and one above both ends, and with
+  // every host.
+  function automatic void region_probes();
+    region_t region;
+    logic [11:0] tags [7];
+    for (int r = 0; r < REGIONS; r++) begin
+      region = model.region[r];
+      tags = '{region.tag_low - 12'd1, region.tag_low, region.tag_low + 12'd1,
+               12'((int'(region.tag_low) + int'(region.tag_high)) / 2),
+               region.tag_high - 12'd1, region.tag_high, region.tag_high + 12'd1};
+      foreach (tags[t]) probe_region(r, tags[t], pick_host(region.host_mask));
+      for (int h = 0; h < 16; h++) begin
+        probe_region(r, 12'($urandom_range(int'(region.tag_high), int'(region.tag_low))), h);
+      end
+    end
+    for (int i = 0; i < 8; i++) probe_region(REGIONS, 12'($urandom), $urandom_range(15));
+  endfunction
+
+  function automatic void region_extent_move(extent_t extent);
+    post_write(ADDR_EXT_START, 32'(extent.start));
+    post_write(ADDR_EXT_ATTR, {19'd0, extent.remap, 7'd0, extent.poison});
+  endfunction
+
+  task automatic region_sweep();
+    extent_t extent;
+    logic [7:0] id;
+
+    write_decoder(0, make_decoder(24'h100, 24'd4, 4'd0, 3'd0, 4'd0, 15'd0));
+    post_write(ADDR_CHAN_GRAN, 32'($urandom_range(7)));
+    post_write(ADDR_BLOCK_SIZE, 32'd0);
+    commit_config();
+
+    // One extent for each region, written once and then moved
+    extent = make_extent(0, REGION_BLOCKS, 16'hFFFF, 16'hFFFF, 1'b0, 0);
+    write_extent_registers(extent);
+    for (int r = 0; r <= REGIONS; r++) begin
+      extent.start = 10'(REGION_BLOCKS * r);
+      extent.poison = 1'(r % 3 == 1);
+      extent.remap = 5'(r < REGIONS ? r : NO_REGION);
+      region_extent_move(extent);
+      start_add(extent);
+      finish_command(id);
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      region_setup(round);
+      commit_config();
+      region_probes();
+      flush_probes();
+      wait_all_lanes_quiet(3000);
+    end
+    drain();
+  endtask
 
   // ===========================================================================
   // Run: extent
@@ -2004,7 +2289,7 @@ module quezon_hdec_tb;
     longint host_before [16];
     int filled;
 
-    watchdog_cycles = 150000;
+    watchdog_cycles = 250000;
     power_up(1'b0);
     configure_standard();
 
@@ -2056,7 +2341,10 @@ module quezon_hdec_tb;
     // A request held across a release and a re-add of its ID
     held_across_release();
 
-    // Full: every ID allocated
+    // Full: every ID allocated, and each new extent read at once. Decoder 0
+    // now covers the whole table.
+    post_write(addr_dec_size(0), 32'd4);
+    commit_config();
     extent = make_extent(768, 1, 16'h8000, 16'h8000, 1'b0, 0);
     write_extent_registers(extent);
     filled = 0;
@@ -2066,6 +2354,8 @@ module quezon_hdec_tb;
       reg_write(ADDR_EXT_START, 32'(block));
       start_add(extent);
       finish_command(id);
+      post_extent_read(int'(id));
+      flush_probes();
       filled++;
     end
     $display("extent list filled with %0d more extents", filled);
@@ -2079,6 +2369,55 @@ module quezon_hdec_tb;
     finish_command(id);
     if (id != 8'd77) fail($sformatf("ADD into a full list after releasing 77 took %0d", id));
     extent_query(8'd77);
+
+    // Every other extent stays active through a release, whichever ID it has
+    extent_release(8'd5);
+    probe_every_extent();
+    extent_release(8'd200);
+    probe_every_extent();
+
+    // Every ID released alone, lowest first, and the extents whose IDs differ
+    // from it in one bit read after it
+    for (int e = 0; e < EXTENTS; e++) begin
+      if (model.extent[e].allocated) begin
+        extent_release(8'(e));
+        for (int k = 0; k < 8; k++) post_extent_read(e ^ (1 << k));
+        flush_probes();
+      end
+    end
+    wait_all_lanes_quiet(3000);
+  endtask
+
+  // Extent e, if allocated, read at its first block by one of its owners
+  function automatic void post_extent_read(int e);
+    probe_t probe;
+    if (model.extent[e].allocated) begin
+      probe = new_probe(-1);
+      probe.block = int'(model.extent[e].start);
+      probe.host = pick_host(model.extent[e].owner);
+      probe.write = 0;
+      probe_list.push_back(probe);
+    end
+  endfunction
+
+  // One read of the first block of each allocated extent, by one of its
+  // owners, in every lane. Decoder 0 must cover the whole table.
+  function automatic int post_every_extent();
+    int probes;
+    probes = 0;
+    for (int e = 0; e < EXTENTS; e++) begin
+      if (model.extent[e].allocated) probes++;
+      post_extent_read(e);
+    end
+    return probes;
+  endfunction
+
+  task automatic probe_every_extent();
+    int probes;
+    probes = post_every_extent();
+    flush_probes();
+    wait_all_lanes_quiet(3000);
+    $display("%0d extents read in every lane", probes);
   endtask
 
   // ===========================================================================
@@ -2562,7 +2901,7 @@ module quezon_hdec_tb;
     logic [7:0] id;
     logic [7:0] result_id;
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     power_up(1'b0);
     configure_standard();
     add_standard_extents();
@@ -2593,6 +2932,86 @@ module quezon_hdec_tb;
     run_bist(CTRL_BIST_START | CTRL_COMMIT);
     reg_expect(ADDR_IRQ_STATUS, 32'h0, 32'h4);
     wait_core(100);
+    drain();
+
+    faulty_memories();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Faulty memories
+  // ---------------------------------------------------------------------------
+  function automatic string lane_memory(int lane, int bank);
+    return $sformatf("u_lane%0d.u_table.g_bank[%0d].u_sram.u_mem", lane, bank);
+  endfunction
+
+  localparam string DESCRIPTOR_MEMORY = "u_core_regs.u_engine.u_descriptor_mem.u_mem";
+  localparam string TAG_MEMORY        = "u_core_regs.u_engine.u_tag_mem.u_mem";
+
+  function automatic void post_around_stuck_bit(int block);
+    probe_t probe;
+    for (int i = 0; i < 32; i++) begin
+      probe = new_probe(0);
+      probe.block = i < 16 ? block : 200 + i % 8;
+      probe.host = i < 16 ? 0 : 2 * (i % 2);
+      probe.write = i < 16 ? i % 2 : 0;
+      probe_list.push_back(probe);
+    end
+  endfunction
+
+  // Each lane has one coupling fault, whose victim above its aggressor only
+  // March C-'s descending r1 w0 element finds, and stuck bits in its other
+  // banks. The master list has one of each.
+  function automatic void arm_every_memory();
+    int word;
+    int bit_index;
+    for (int l = 0; l < LANES; l++) begin
+      for (int b = 0; b < 4; b++) begin
+        word = $urandom_range(200);
+        bit_index = $urandom_range(63);
+        if (b == l) begin
+          hdec_memory_fault::arm_coupling(lane_memory(l, b), word, word + $urandom_range(55, 1), bit_index);
+        end else begin
+          hdec_memory_fault::arm_stuck(lane_memory(l, b), word, bit_index, 1'((l + b) % 2));
+        end
+      end
+    end
+    hdec_memory_fault::arm_coupling(DESCRIPTOR_MEMORY, 17, 230, $urandom_range(127));
+    hdec_memory_fault::arm_stuck(TAG_MEMORY, $urandom_range(255), $urandom_range(127), 1'b1);
+  endfunction
+
+  task automatic faulty_memories();
+    logic [7:0] id;
+    int block;
+    longint passed;
+
+    // The owner bit of host 0 (entry bit 8) stuck at 0 in one entry of lane
+    // 0. BIST names that bank alone, and after the clear SEC-DED corrects the
+    // entry, so the block still passes host 0.
+    block = 4 * 50 + 3;
+    hdec_memory_fault::arm_stuck(lane_memory(0, 3), 50, 8, 1'b0);
+    bist_fail_expected = 18'h0_0008;
+    run_bist();
+    extent_add(make_extent(200, 8, 16'h0005, 16'h0001, 1'b0, 0), id);
+    passed = lane_passed[0];
+    post_around_stuck_bit(block);
+    flush_probes();
+    wait_lane_quiet(0, 400);
+    if (lane_passed[0] - passed != 32) fail($sformatf("%0d of 32 requests passed around the stuck owner bit", lane_passed[0] - passed));
+    hdec_memory_fault::disarm();
+
+    // A fault in every memory
+    arm_every_memory();
+    bist_fail_expected = 18'h3_FFFF;
+    run_bist();
+    hdec_memory_fault::disarm();
+    bist_fail_expected = '0;
+
+    // The cleared block works again
+    extent_query(8'd0);
+    extent_add(make_extent(300, 16, 16'h000F, 16'h000F, 1'b1, 0), id);
+    if (id != 0) fail($sformatf("first ADD after the faulty BIST took extent %0d, expected 0", id));
+    for (int l = 0; l < LANES; l++) set_lane(l, PATTERN_BLOCKS, 100, 0, 296, 319, 16'h000F, 30);
+    wait_core(200);
     drain();
   endtask
 
@@ -2775,6 +3194,8 @@ module quezon_hdec_tb;
     hold_expected = 1'b0;
     alias_check = 1'b0;
     fair_armed = 1'b0;
+    bist_fail_expected = '0;
+    hdec_memory_fault::disarm();
     dropped_by_reset = 0;
     rate_violations = 0;
     ecc_corrected_expected = 0;

@@ -10,6 +10,11 @@ set sdc_file          flow/hdec_lane/flow.sdc
 # -----------------------------------------------------------------------------
 set vt_flavours       {L R SL}
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+
+# The kit's hold buffers fall under the weak cells above. Hold repair alone
+# may use them, since they give the most delay for their area: they took
+# 1,329 hold buffers after the tree where BUFx2 took 3,056.
+set hold_cells        {HB*xp67_ASAP7_75t_*}
 set macro_lefs        [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef]
 
 # The SRAM has a typical view only, which serves both corners.
@@ -99,6 +104,10 @@ set clock_port        core_clk
 set root_clock_gate   u_root_gate/u_icg
 set root_gate_master  ICGx4_ASAP7_75t_L
 set sram_clock_pin    clk
+set sram_clock_buffer BUFx4f_ASAP7_75t_L
+set sram_buffer_delay 30
+set sram_clock_ps_per_um 0.5
+set sram_clock_candidates 6
 set clock_wire_layer  M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers     {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}

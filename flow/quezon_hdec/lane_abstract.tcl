@@ -37,7 +37,14 @@ set sdc $lane_view_dir/hdec_lane.abstract.sdc
 set file [open $sdc w]
 puts -nonewline $file [inline_sdc $::env(LANE_SDC)]
 close $file
+set tree [has_clock_tree]
+if { $tree } {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
+if { $tree } {
+  set_propagated_clock [all_clocks]
+}
 
 # -----------------------------------------------------------------------------
 # Views
@@ -55,7 +62,12 @@ if { $placed } {
 }
 
 # The model carries the lane's own latency, not the source latency at the top.
+# Without a tree in the lane, the estimate stands in as ideal latency, so
+# that the top's tree and the model agree on where the lane registers are.
 set_clock_latency -source 0 [all_clocks]
+if { !$tree } {
+  set_clock_latency [dict get $lane_latency_estimate $corner] [all_clocks]
+}
 write_timing_model -library_name hdec_lane_$corner $lane_view_dir/hdec_lane_$corner.lib
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $lane_view_dir/hdec_lane.lef

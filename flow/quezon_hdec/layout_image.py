@@ -1,7 +1,7 @@
 # =============================================================================
 # layout_image.py : small picture of a placed quezon_hdec DEF
 # =============================================================================
-# klayout -zz -rd layout=IN.def -rd image=OUT.png -rd lane_lef=LANE.lef -r layout_image.py
+# klayout -zz -rd layout=IN.def -rd image=OUT.png -rd lane_lef=LANE.lef [-rd hidden=M8,M9] -r layout_image.py
 
 import os
 import pya
@@ -22,9 +22,12 @@ view = pya.LayoutView()
 view.load_layout(layout, options, True)
 view.max_hier()
 
-# Macros, cells and pins only: the rails and the grid above M6 would cover
-# them.
-hidden = ("M1", "M2", "M7", "M8", "M9", "V1", "V6", "V7", "V8", "V9", "Pad")
+# By default macros, cells and pins only: the rails and the grid above M6
+# would cover them. A routed picture names its own hidden layers.
+try:
+    hidden = tuple(hidden.split(","))
+except NameError:
+    hidden = ("M1", "M2", "M7", "M8", "M9", "V1", "V6", "V7", "V8", "V9", "Pad")
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()

@@ -5,6 +5,9 @@
 source flow/quezon_hdec/settings.tcl
 
 set build_dir     build/quezon_hdec
+if { [info exists ::env(TOP_BUILD_DIR)] } {
+  set build_dir $::env(TOP_BUILD_DIR)
+}
 set platform_dir  $::env(FLOW_HOME)/platforms/asap7
 set lane_view_dir $build_dir/lane
 
@@ -48,15 +51,45 @@ proc read_top_libraries { } {
   read_liberty $lane_view_dir/hdec_lane_slow.lib
 }
 
+# From the clock tree on, setup is repaired at the slow corner and hold at
+# both. The SRAM has a typical view only, which serves both corners.
+proc read_corner_libraries { } {
+  global platform_dir lane_view_dir list_master
+  read_cell_lefs
+  read_lef $platform_dir/lef/$list_master.lef
+  read_lef $lane_view_dir/hdec_lane.lef
+  define_corners slow fast
+  foreach {corner code} {slow SS fast FF} {
+    foreach lib [corner_libs $code] {
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$list_master.lib
+    read_liberty -corner $corner $lane_view_dir/hdec_lane_$corner.lib
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Stage databases
 # -----------------------------------------------------------------------------
-proc load_stage { name } {
+# Stages before the clock tree load the slow corner with ideal clocks. Later
+# ones load both corners and read the SDC with the tree built, so that port
+# budgets count from the mean register arrival.
+proc load_stage { name {timing placed} } {
   global build_dir
-  read_top_libraries
+  if { $timing eq "placed" } {
+    read_top_libraries
+  } else {
+    read_corner_libraries
+  }
   read_db $build_dir/$name.odb
-  read_sdc flow/quezon_hdec/flow.sdc
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  if { $timing eq "clocked" } {
+    set ::clock_tree_built 1
+  }
+  read_sdc flow/quezon_hdec/flow.sdc
+  if { $timing eq "clocked" } {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc save_stage { name } {
@@ -92,6 +125,16 @@ proc m7_strap_pitch { lane_width } {
       return $pitch
     }
   }
+}
+
+# A database with clock tree buffers, as the tree builder names them
+proc has_clock_tree { } {
+  foreach inst [[block] getInsts] {
+    if { [string match clkbuf* [$inst getName]] } {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc is_scan_flop { inst } {

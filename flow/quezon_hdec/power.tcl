@@ -90,6 +90,49 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# -----------------------------------------------------------------------------
+# M7 straps over the lanes
+# -----------------------------------------------------------------------------
+# The lane's own IR run is fed where these straps cross its M6 pins, so their
+# centres are written in lane coordinates for the lane flow. Every lane must
+# see them at the same places.
+proc m7_centres_over { inst net } {
+  set box [$inst getBBox]
+  set centres {}
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if { [$wire isVia] || [[$wire getTechLayer] getName] ne "M7" } {
+        continue
+      }
+      set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      if { $centre > [$box xMin] && $centre < [$box xMax] &&
+           [$wire yMin] <= [$box yMin] && [$wire yMax] >= [$box yMax] } {
+        lappend centres [format %.3f [dbu [expr {$centre - [$box xMin]}]]]
+      }
+    }
+  }
+  return [lsort -real -unique $centres]
+}
+
+set lane_straps {}
+foreach name $lane_instances {
+  set inst [[block] findInst $name]
+  set straps [list VDD [m7_centres_over $inst VDD] VSS [m7_centres_over $inst VSS]]
+  if { [dict size $lane_straps] && $straps ne [dict get $lane_straps [lindex $lane_instances 0]] } {
+    error "$name sees M7 straps at $straps, [lindex $lane_instances 0] at [dict get $lane_straps [lindex $lane_instances 0]]"
+  }
+  dict set lane_straps $name $straps
+}
+set straps [dict get $lane_straps [lindex $lane_instances 0]]
+set file [open $build_dir/m7_over_lane.tcl w]
+puts $file "# M7 straps of quezon_hdec over every hdec_lane, strap centres in lane coordinates (um)"
+puts $file [format "set m7_strap_pitch %.3f" $m7_pitch]
+puts $file [format "set m7_strap_phase {VDD %.3f VSS %.3f}" [lindex [dict get $straps VDD] 0] [lindex [dict get $straps VSS] 0]]
+puts $file "set m7_strap_width $m7_width"
+puts $file "set m7_strap_centres {VDD {[dict get $straps VDD]} VSS {[dict get $straps VSS]}}"
+close $file
+puts "M7 over each lane: VDD at [dict get $straps VDD], VSS at [dict get $straps VSS]"
+
 source flow/quezon_hdec/bumps.tcl
 write_bump_sources $build_dir/power_sources.toml
 check_bump_sources $build_dir/power_sources.toml signoff/quezon_hdec.toml

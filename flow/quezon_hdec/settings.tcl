@@ -91,4 +91,61 @@ set scan_enable_port  scan_en
 # -----------------------------------------------------------------------------
 set place_density     0.55
 set setup_margin      0.0
-set repair_max_util   70
+set repair_max_util   85
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Tree wires are estimated on M5, whose resistance is under half the
+# platform's mean, and the tree is routed on M4 and above.
+set clock_wire_layer       M5
+set min_clock_layer        M4
+set clock_root_buffer      BUFx16f_ASAP7_75t_L
+set clock_buffers          {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_feed_buffer      BUFx12f_ASAP7_75t_L
+set clock_cluster_size     20
+set clock_cluster_diameter 40
+set clock_max_wire         150
+
+# Lane latency by corner, assumed while the lane database has no clock tree
+# of its own: the register mean of a trial lane tree
+set lane_latency_estimate  {slow 300.0 typical 230.0 fast 180.0}
+
+# Each master list SRAM clock pin is fed from the tree net whose arrival best
+# meets the register mean, in at most this many trials.
+set clock_feed_candidates  5
+
+# The lane registers' mean is brought within the tolerance of the top's in
+# at most this many delay buffers after the root.
+set clock_align_tolerance  10.0
+set clock_align_steps      12
+
+# Leaves more than the tolerance ahead of the target percentile of all leaf
+# arrivals get a delay buffer, for at most the given number of rounds.
+set clock_delay_buffer       BUFx6f_ASAP7_75t_L
+set clock_balance_percentile 0.97
+set clock_balance_tolerance  12.0
+set clock_balance_rounds     4
+
+# Hold is repaired to 10 ps over the 8 ps uncertainty at both corners, since
+# parasitics from routing move it by a few ps.
+set hold_margin            10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+set route_adjustment        0.25
+set route_layer_adjustments {}
+set route_end_iteration     64
+
+# -----------------------------------------------------------------------------
+# Routed repair
+# -----------------------------------------------------------------------------
+# The routed database is repaired when setup fails or hold falls under this
+# floor on extracted parasitics.
+set eco_hold_floor    2
+
+# -----------------------------------------------------------------------------
+# Finish
+# -----------------------------------------------------------------------------
+set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -76,29 +76,24 @@ report_cts -out_file $report_base.cts
 # -----------------------------------------------------------------------------
 # SRAM clocks onto the register tree
 # -----------------------------------------------------------------------------
-# Each SRAM gets a leaf buffer of its own beside its clock pin, the twin of
-# the nearest leaf buffer of its clock's tree and fed from the same branch,
-# so that it is clocked with the registers around it.
-proc tree_leaves {net} {
-  set leaves {}
+# Each SRAM gets a clock buffer of its own beside its clock pin. The buffer is
+# fed from the net of its clock's tree that brings the pin closest to the
+# mean register arrival at the slow corner.
+proc tree_nets {net} {
+  set found {}
   set nets [list $net]
   while {[llength $nets]} {
     set nets [lassign $nets net]
-    set sinks 0
+    lappend found $net
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
+          ![string match clkbuf_sram_* [$inst getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
-      } else {
-        incr sinks
       }
     }
-    if {$sinks} {
-      lappend leaves $net
-    }
   }
-  return $leaves
+  return $found
 }
 
 proc net_driver {net} {
@@ -110,42 +105,49 @@ proc net_driver {net} {
   return ""
 }
 
-set twins {}
+proc slow_arrival {pin_name} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  return [sta::time_sta_ui [dict get [lindex [dict values $arrival] 0] slow]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set mean [mean_clock_arrival $clock_port slow]
+puts [format "mean register arrival %.1f ps at the slow corner" $mean]
+
+set index 0
 dict for {name net_name} $sram_clocks {
-  set pin [[$block findInst $name] findITerm $sram_clock_pin]
+  set sram [$block findInst $name]
+  set pin [$sram findITerm $sram_clock_pin]
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set twin ""
-  set twin_distance 0
-  foreach leaf [tree_leaves [$block findNet $net_name]] {
-    set driver [net_driver $leaf]
+
+  # Candidates are ranked by the late arrival at their driver, one buffer
+  # short of the mean, and by distance, then tried.
+  set candidates {}
+  foreach net [tree_nets [$block findNet $net_name]] {
+    set driver [net_driver $net]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
     lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$twin eq "" || $distance < $twin_distance} {
-      set twin $driver
-      set twin_distance $distance
-    }
+    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    set arrival [get_property [get_pins "[string map {\\ {}} [$driver getName]]/Y"] arrival_max_rise]
+    set score [expr {abs($arrival + $sram_buffer_delay - $mean) + $sram_clock_ps_per_um * $distance}]
+    lappend candidates [list $score $net]
   }
-  if {$twin eq ""} {
-    stop_flow "no leaf buffer under $net_name for $name"
+  set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$sram_clock_candidates - 1}]]
+  if {![llength $candidates]} {
+    stop_flow "no clock buffer under $net_name for $name"
   }
-  dict set twins $name [list $twin $pin_x $pin_y]
-}
 
-set index 0
-dict for {name place} $twins {
-  lassign $place twin pin_x pin_y
-  set sram [$block findInst $name]
-  set branch [[$twin findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$twin getMaster] "clkbuf_sram_$index"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "clkbuf_sram_$index"]
   set leaf [odb::dbNet_create $block "clknet_sram_$index"]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $branch
-  [$buffer findITerm Y] connect $leaf
-  [$sram findITerm $sram_clock_pin] connect $leaf
   incr index
+  $leaf setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf
+  $pin connect $leaf
 
   # Beside the pin, outside the SRAM's halo, on the logic side
   set sram_box [$sram getBBox]
@@ -157,7 +159,21 @@ dict for {name place} $twins {
   }
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "%s clock from %s through %s, twin of %s" $name [$branch getName] [$buffer getName] [$twin getName]]
+
+  set pin_name "[string map {\\ {}} $name]/$sram_clock_pin"
+  set best ""
+  foreach candidate $candidates {
+    set net [lindex $candidate 1]
+    [$buffer findITerm A] connect $net
+    set miss [expr {[slow_arrival $pin_name] - $mean}]
+    if {$best eq "" || abs($miss) < abs($best_miss)} {
+      set best $net
+      set best_miss $miss
+    }
+    [$buffer findITerm A] disconnect
+  }
+  [$buffer findITerm A] connect $best
+  puts [format "%s clock from %s through %s, %+.1f ps from the mean" $name [$best getName] [$buffer getName] $best_miss]
 }
 detailed_placement
 
@@ -186,8 +202,10 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
   -max_utilization $repair_max_util -verbose
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -max_utilization $repair_max_util -verbose
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

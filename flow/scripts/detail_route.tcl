@@ -15,10 +15,7 @@ if {![grt::have_routes]} {
 # Route
 # -----------------------------------------------------------------------------
 detailed_route \
-  -bottom_routing_layer $min_route_layer \
-  -top_routing_layer $max_route_layer \
   -output_drc $report_base.drc.rpt \
-  -output_maze $report_base.maze.log \
   -drc_report_iter_step 5 \
   -droute_end_iter $route_end_iteration \
   -verbose 1

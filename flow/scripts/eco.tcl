@@ -49,8 +49,10 @@ if {$setup_slack < 0 || $hold_slack < $eco_hold_floor} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
     -max_utilization $repair_max_util -verbose
+  unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_utilization $repair_max_util -verbose
+  set_dont_use [get_lib_cells $hold_cells]
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -87,8 +89,6 @@ if {$setup_slack < 0 || $hold_slack < $eco_hold_floor} {
   global_route -end_incremental -congestion_report_file $report_base.congestion.rpt
 
   detailed_route \
-    -bottom_routing_layer $min_route_layer \
-    -top_routing_layer $max_route_layer \
     -output_drc $report_base.drc.rpt \
     -droute_end_iter $route_end_iteration \
     -verbose 1

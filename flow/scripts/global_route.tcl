@@ -34,8 +34,10 @@ global_route -end_incremental -congestion_report_file $report_base.congestion_de
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
   -max_utilization $repair_max_util -verbose
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -max_utilization $repair_max_util -verbose
+set_dont_use [get_lib_cells $hold_cells]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_base.congestion_timing.rpt

@@ -1,0 +1,470 @@
+# =============================================================================
+# clock_tree.tcl : core and fabric clock trees, lane and SRAM feeds
+# =============================================================================
+
+source flow/quezon_hdec/load.tcl
+load_stage 3_3_detail_place corners
+set_dont_use $dont_use_cells
+source $lane_view_dir/latency.tcl
+
+set reports $build_dir/reports
+file mkdir $reports
+set summary [open $reports/4_1_clock.txt w]
+
+proc note { text } {
+  global summary
+  puts $text
+  puts $summary $text
+}
+
+# -----------------------------------------------------------------------------
+# Macro clock pins off the tree
+# -----------------------------------------------------------------------------
+# The tree builder would put the lanes and the master list SRAMs on a macro
+# tree of their own, clocked apart from the registers. Their pins leave the
+# net while the tree is built and are fed from it afterwards.
+set held {}
+foreach inst [[block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if { $master eq $lane_master } {
+    set pin core_clk
+  } elseif { $master eq $list_master } {
+    set pin clk
+  } else {
+    continue
+  }
+  set iterm [$inst findITerm $pin]
+  if { [$iterm getNet] eq "NULL" } {
+    error "[$inst getName]/$pin has no clock"
+  }
+  dict set held [$inst getName] [list $pin [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+
+# -----------------------------------------------------------------------------
+# Trees
+# -----------------------------------------------------------------------------
+set_wire_rc -clock -layer $clock_wire_layer
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -dont_use_dummy_load
+report_cts -out_file $reports/4_1_cts.rpt
+detailed_placement
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Tree queries
+# -----------------------------------------------------------------------------
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_buffer { inst } {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# Nets of a clock reached from its port through buffers only, so never behind
+# a clock gate, in order from the port
+proc ungated_nets { port } {
+  set nets {}
+  set queue [list [[[block] findBTerm $port] getNet]]
+  while { [llength $queue] } {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [is_buffer $inst] } {
+        set output [[net_driver_of $inst] getNet]
+        if { $output ne "NULL" } {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc net_driver_of { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+proc pin_arrival { name } {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc iterm_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc iterm_centre { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# -----------------------------------------------------------------------------
+# Trunk and root
+# -----------------------------------------------------------------------------
+# The core clock pin sits on the south edge below the channel between the
+# lower lanes. Two strong repeaters stand in that channel, one at its mouth
+# and one where it opens into the band, and the root buffer stands at the die
+# centre, so that the clock runs up the channel and nowhere over a lane. The
+# tree builder's own roots hang on the root buffer.
+set lower_west [[block] findInst [lindex $lane_instances 2]]
+set lower_east [[block] findInst [lindex $lane_instances 3]]
+set upper_west [[block] findInst [lindex $lane_instances 0]]
+set channel_x  [dbu [expr {([[$lower_west getBBox] xMax] + [[$lower_east getBBox] xMin]) / 2}]]
+set band_y     [dbu [expr {([[$lower_west getBBox] yMax] + [[$upper_west getBBox] yMin]) / 2}]]
+set trunk_points [list \
+  clktrunk_0 [list $channel_x [expr {[dbu [[$lower_west getBBox] yMin]] + 2.0}]] \
+  clktrunk_1 [list $channel_x [expr {[dbu [[$lower_west getBBox] yMax]] - 2.0}]] \
+  clkroot    [list $channel_x $band_y]]
+# insert_buffer may number the net that it is given, so each new net is found
+# from a load of the old one.
+proc insert_driver { net master name point } {
+  set load ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set load $iterm
+    }
+  }
+  insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -location $point \
+    -buffer_name $name -net_name clknet_[string range $name 3 end]
+  return [$load getNet]
+}
+
+set net [[[block] findBTerm core_clk] getNet]
+foreach {name point} $trunk_points {
+  set net [insert_driver $net $clock_root_buffer $name $point]
+}
+set root_net $net
+repair_clock_nets -max_wire_length $clock_max_wire
+detailed_placement
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Leaf balance
+# -----------------------------------------------------------------------------
+# The tree builder leaves the branches behind clock gates about 40 ps later
+# than the free ones, which alone breaks the 100 ps skew across the
+# hierarchy. Every leaf net whose registers arrive early gets a delay buffer
+# between its driver and its registers, in rounds, until its mean lies within
+# the tolerance of the target percentile of all leaves.
+proc leaf_arrivals { clock } {
+  set leaves {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set net [$iterm getNet]
+    dict lappend leaves [$net getName] [get_property $pin arrival_max_rise]
+  }
+  return $leaves
+}
+
+proc mean { values } {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc spread_note { clock } {
+  set all {}
+  dict for {name values} [leaf_arrivals $clock] {
+    lappend all {*}$values
+  }
+  note [format "%-10s registers %5d, arrival %6.1f to %6.1f ps, mean %6.1f ps" $clock [llength $all] \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [mean $all]]
+  return [mean $all]
+}
+
+# The target is taken once, from the tree as built, so that delayed leaves
+# do not pull it up in later rounds.
+set inserted 0
+foreach clock {core_clk fabric_clk} {
+  spread_note $clock
+  set weighted {}
+  dict for {name values} [leaf_arrivals $clock] {
+    set leaf_mean [mean $values]
+    foreach value $values {
+      lappend weighted $leaf_mean
+    }
+  }
+  set weighted [lsort -real $weighted]
+  set target [lindex $weighted [expr {int($clock_balance_percentile * ([llength $weighted] - 1))}]]
+
+  for { set round 1 } { $round <= $clock_balance_rounds } { incr round } {
+    set early 0
+    dict for {name values} [leaf_arrivals $clock] {
+      if { [mean $values] < $target - $clock_balance_tolerance } {
+        insert_buffer -buffer_cell $clock_delay_buffer -net [get_nets $name] \
+          -buffer_name clkdelay_${inserted} -net_name clknet_delay_${inserted}
+        incr inserted
+        incr early
+      }
+    }
+    note [format "%-10s round %d: target %6.1f ps, %d early leaves delayed" $clock $round $target $early]
+    if { !$early } {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  spread_note $clock
+}
+
+# -----------------------------------------------------------------------------
+# Lane branch
+# -----------------------------------------------------------------------------
+# The lanes are fed from the root through a branch of their own: one buffer
+# for the two lanes of each column, at the band centre below their pins, and
+# one buffer at each lane pin, just outside the lane edge. Lanes 0 and 2 and
+# lanes 1 and 3 face each other across the band, so each column's two feeds
+# are equally far from its buffer.
+proc place_outside { buffer macro pin } {
+  global lane_halo
+  set box [$macro getBBox]
+  lassign [iterm_centre $pin] x y
+  set gap [um [expr {$lane_halo + 0.6}]]
+  set width [[$buffer getMaster] getWidth]
+  set edges [list \
+    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $gap - $width}] $y] \
+    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $gap}] $y] \
+    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $gap - [[$buffer getMaster] getHeight]}]] \
+    [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $gap}]]]
+  set best ""
+  foreach {distance place} $edges {
+    if { $best eq "" || $distance < [lindex $best 0] } {
+      set best [list $distance $place]
+    }
+  }
+  lassign [lindex $best 1] bx by
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+}
+
+proc clock_buffer { master name input x y } {
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create [block] clknet_[string range $name 3 end]]
+  $output setSigType CLOCK
+  if { $input ne "" } {
+    [$buffer findITerm A] connect $input
+  }
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set tree_loads {}
+foreach iterm [$root_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend tree_loads [iterm_name $iterm]
+  }
+}
+
+set lane_pins {}
+foreach column {0 1} pair [list [list [lindex $lane_instances 0] [lindex $lane_instances 2]] \
+                               [list [lindex $lane_instances 1] [lindex $lane_instances 3]]] {
+  set xs {}
+  foreach name $pair {
+    set pin [[[block] findInst $name] findITerm core_clk]
+    lappend xs [lindex [iterm_centre $pin] 0]
+  }
+  set column_x [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
+  set side [clock_buffer $clock_feed_buffer clklanes_$column $root_net $column_x [um $band_y]]
+  foreach name $pair {
+    set macro [[block] findInst $name]
+    set pin [$macro findITerm core_clk]
+    set feed [clock_buffer $clock_feed_buffer clkfeed_$name [[$side findITerm Y] getNet] 0 0]
+    place_outside $feed $macro $pin
+    $pin connect [[$feed findITerm Y] getNet]
+    lappend lane_pins "$name/core_clk"
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Lane alignment
+# -----------------------------------------------------------------------------
+# The lane registers sit the lane's own latency behind its pin. Whichever
+# side is early, the top's tree or the lane branch, gets one more delay buffer
+# right after the root, until the lane registers' mean lies within the
+# tolerance of the top registers' mean.
+proc alignment { } {
+  global lane_pins lane_latency
+  set pins {}
+  foreach pin $lane_pins {
+    lappend pins [expr {[pin_arrival $pin] + [dict get $lane_latency slow]}]
+  }
+  return [list [mean $pins] [mean_register_arrival core_clk]]
+}
+
+proc mean_register_arrival { clock } {
+  set values {}
+  dict for {name arrivals} [leaf_arrivals $clock] {
+    lappend values {*}$arrivals
+  }
+  return [mean $values]
+}
+
+set chains [dict create tree [list $root_net $tree_loads] lanes [list $root_net {clklanes_0/A clklanes_1/A}]]
+for { set step 0 } { $step < $clock_align_steps } { incr step } {
+  lassign [alignment] lanes_mean tree_mean
+  note [format "alignment %d: lane registers %6.1f ps, top registers %6.1f ps" $step $lanes_mean $tree_mean]
+  if { abs($lanes_mean - $tree_mean) <= $clock_align_tolerance } {
+    break
+  }
+  set side [expr {$lanes_mean > $tree_mean ? "tree" : "lanes"}]
+  lassign [dict get $chains $side] net loads
+  insert_buffer -buffer_cell $clock_feed_buffer -load_pins [get_pins $loads] \
+    -buffer_name clkalign_${side}_$step -net_name clknet_align_${side}_$step
+  set first [lindex $loads 0]
+  set net [[[[block] findInst [file dirname $first]] findITerm [file tail $first]] getNet]
+  dict set chains $side [list $net $loads]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# -----------------------------------------------------------------------------
+# Master list SRAM feeds
+# -----------------------------------------------------------------------------
+# Each SRAM clock pin gets a buffer of its own just outside its pin edge, fed
+# from the ungated tree net whose arrival best meets the top registers' mean.
+# Trials time the pin and correct the delay model (driver arrival, a fixed
+# part and 0.3 ps per um to the driver) before the next candidate is chosen.
+proc choose_feed { buffer pin_name target count } {
+  global candidates
+  set input [$buffer findITerm A]
+  lassign [iterm_centre $input] bx by
+  set fixed 25.0
+  set tried {}
+  set best ""
+  for { set trial 0 } { $trial < $count } { incr trial } {
+    set pick ""
+    foreach candidate $candidates {
+      lassign $candidate net arrival x y
+      if { [dict exists $tried [$net getName]] } {
+        continue
+      }
+      set distance [dbu [expr {abs($x - $bx) + abs($y - $by)}]]
+      set error [expr {abs($arrival + $fixed + 0.3 * $distance - $target)}]
+      if { $pick eq "" || $error < [lindex $pick 0] } {
+        set pick [list $error $net $arrival $distance]
+      }
+    }
+    if { $pick eq "" } {
+      break
+    }
+    lassign $pick error net arrival distance
+    dict set tried [$net getName] 1
+    if { [$input getNet] ne "NULL" } {
+      $input disconnect
+    }
+    $input connect $net
+    estimate_parasitics -placement
+    set timed [pin_arrival $pin_name]
+    set fixed [expr {$timed - $arrival - 0.3 * $distance}]
+    if { $best eq "" || abs($timed - $target) < abs([lindex $best 1] - $target) } {
+      set best [list $net $timed]
+    }
+    if { abs($timed - $target) < 5.0 } {
+      break
+    }
+  }
+  $input disconnect
+  $input connect [lindex $best 0]
+}
+
+set lane_branch [list clknet_lanes_0 clknet_lanes_1]
+set candidates {}
+foreach net [ungated_nets core_clk] {
+  set driver [net_driver $net]
+  if { $driver ne "" && ![string match clknet_lanes_* [$net getName]] &&
+       ![string match clknet_feed_* [$net getName]] && ![string match clknet_align_lanes* [$net getName]] } {
+    lappend candidates [list $net [pin_arrival [iterm_name $driver]] {*}[iterm_centre $driver]]
+  }
+}
+
+set register_mean [mean_register_arrival core_clk]
+set list_pins {}
+dict for {name entry} $held {
+  lassign $entry pin_name original
+  set macro [[block] findInst $name]
+  if { [[$macro getMaster] getName] ne $list_master } {
+    continue
+  }
+  set pin [$macro findITerm $pin_name]
+  set feed [clock_buffer $clock_feed_buffer clkfeed_[string map {/ _} $name] "" 0 0]
+  place_outside $feed $macro $pin
+  $pin connect [[$feed findITerm Y] getNet]
+  choose_feed $feed "$name/$pin_name" $register_mean $clock_feed_candidates
+  lappend list_pins [list $feed "$name/$pin_name"]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Legalization moves the feeds, so one that lands more than 10 ps off is
+# chosen once more.
+foreach entry $list_pins {
+  lassign $entry feed pin_name
+  if { abs([pin_arrival $pin_name] - $register_mean) > 10.0 } {
+    choose_feed $feed $pin_name $register_mean $clock_feed_candidates
+  }
+}
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Clock report
+# -----------------------------------------------------------------------------
+set net [[[block] findBTerm core_clk] getNet]
+note "core_clk trunk:"
+while { 1 } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] != 1 } {
+    break
+  }
+  set inst [[lindex $loads 0] getInst]
+  lassign [$inst getLocation] x y
+  note [format "  %-24s %-22s at %7.2f %7.2f um, output %6.1f ps" [$inst getName] [[$inst getMaster] getName] \
+    [dbu $x] [dbu $y] [pin_arrival [iterm_name [net_driver_of $inst]]]]
+  set net [[net_driver_of $inst] getNet]
+}
+spread_note core_clk
+spread_note fabric_clk
+note "macro clock pins (slow corner):"
+foreach pin $lane_pins {
+  set arrival [pin_arrival $pin]
+  note [format "  %-48s %6.1f ps, lane registers %6.1f ps (%+.1f against the top)" $pin $arrival \
+    [expr {$arrival + [dict get $lane_latency slow]}] \
+    [expr {$arrival + [dict get $lane_latency slow] - $register_mean}]]
+}
+foreach entry $list_pins {
+  set pin [lindex $entry 1]
+  set arrival [pin_arrival $pin]
+  note [format "  %-48s %6.1f ps (%+.1f against the top)" $pin $arrival [expr {$arrival - $register_mean}]]
+}
+
+close $summary
+save_stage 4_1_clock_tree

@@ -1,0 +1,69 @@
+# =============================================================================
+# global_route.tcl : global route on M2 to M7, repair, antennas
+# =============================================================================
+
+source flow/quezon_hdec/load.tcl
+load_stage 4_2_clock_repair clocked
+set_dont_use $dont_use_cells
+set reports $build_dir/reports
+file mkdir $reports
+
+# -----------------------------------------------------------------------------
+# Route
+# -----------------------------------------------------------------------------
+# M1 holds the cell pins and M8 and M9 carry power only. Over the lanes only
+# M7 is free, so every east-west bus has to turn inside the band.
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# -----------------------------------------------------------------------------
+# Repair on global route parasitics
+# -----------------------------------------------------------------------------
+# Every repair moves or adds cells, so the nets it touches are routed again
+# before the next step reads them.
+global_route -start_incremental
+repair_design -max_utilization $repair_max_util
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_max_util
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization $repair_max_util
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+# The ASAP7 technology LEF states no antenna rules and the kit has no diode,
+# so the check must find nothing; a violation would mean a changed LEF.
+if { [check_antennas -report_file $reports/5_1_antenna.rpt] } {
+  error "antenna violations, see $reports/5_1_antenna.rpt"
+}
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+global_connect
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input fanout} \
+  -format full_clock_expanded > $reports/5_1_setup.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap input fanout} \
+  -format full_clock_expanded > $reports/5_1_hold.rpt
+
+save_stage 5_1_global_route
