@@ -55,3 +55,13 @@ at the fast corner. A dash means that the stage was not reached.
      - \-
      - \-
      - 6,063 (top cells)
+   * - hdec_lane-clock-tree
+     - hdec_lane
+     - 0651161
+     - global route
+     - +0.1 (estimated parasitics)
+     - 0
+     - +3.5 (FF)
+     - see record
+     - \-
+     - 12,028 (core)
