@@ -15,8 +15,9 @@ nearest the 24,000 cells planned per lane.
 Results
 =======
 
-The cells of each unit at the two settings are listed below. SRAM wrappers
-count their BIST multiplexers.
+The cells of each unit at the two settings are listed below, as Yosys's
+hierarchy report counts them with their submodules. The lane total also holds
+the lane's own logic and the root clock gate.
 
 ==============================  ==========  ==========
 Unit                            16 regions  24 regions
@@ -24,8 +25,8 @@ Unit                            16 regions  24 regions
 ``u_config``                    6,465       7,682
 ``u_remap``                     2,086       3,063
 ``u_decode``                    4,726       4,710
-``u_check`` with its queues     2,669       2,669
-``u_table`` with four wrappers  2,020       2,020
+``u_check`` with its queues     797         797
+``u_table`` with four wrappers  1,356       1,356
 ``u_bist``                      478         478
 Lane total                      19,893      22,073
 Area with SRAMs (um2)           5,480       5,770
