@@ -291,7 +291,21 @@ lemmas at step 5. In that run the lines 0x043000400 and 0xC43000400
 (HPA[51:6], decoder 3, CHAN_GRAN 0, BLOCK_SIZE 14) both go to port 0 with
 channel address 0x8400400. The results of the full run are given below.
 
-FORMAL_RESULTS
+=============  =====  ================  ===============  ======
+Task kind      Tasks  Longest task (s)  Solver time (s)  Result
+=============  =====  ================  ===============  ======
+tree, window   6      59                163              PASS
+interleave     1      17                17               PASS
+offset         1      16                16               PASS
+divide         21     471               4,460            PASS
+align          21     87                1,273            PASS
+line           56     549               9,202            PASS
+map            56     795               7,156            PASS
+reach          56     38                856              PASS
+=============  =====  ================  ===============  ======
+
+All 218 tasks pass, in 98 minutes with four solvers at once. Every cover task
+reached its cover point, so no proof passes on empty assumptions.
 
 Running
 =======
@@ -305,7 +319,7 @@ name.
 Target              Action
 ==================  ===================================================================
 ``model``           Generates, compiles and runs both models (about 6 minutes)
-``model-faults``    Undoes each decision in turn and requires its error
-``formal``          Runs every proof task, at most four solvers at once
+``model-faults``    Undoes each decision in turn and requires its error (17 runs)
+``formal``          Runs every proof task, at most four solvers at once (about 100 minutes)
 ``formal-fault``    Runs the interleave and bare pair tasks on the broken decode copy
 ==================  ===================================================================

@@ -47,7 +47,7 @@ module decode_map_prop
 
   // Checks. The pair check assumes the lemmas that the others prove, each of
   // which assumes at most the one before it: tree levels 2, 4 and 8 in W1,
-  // the registered window, levels 16 and 32 in W2, divide, then line.
+  // the registered window, levels 16 and 32 in W2, divide, align, then line.
   // The bare pair check has no such help and runs on faulty copies only,
   // where a counterexample comes quickly.
   localparam int CHECK_PAIR       = 0;
