@@ -759,8 +759,11 @@ module hdec_core_regs
           end
         end
 
+        // Requests that passed their checks before the hold may still wait
+        // for credit in the crossbar. BIST starts only once both epochs have
+        // drained, since the clear after it frees every block for new owners.
         BIST_DRAIN: begin
-          if (lanes_drained) begin
+          if (lanes_drained && (epoch_drained == 2'b11)) begin
             bist_start <= 1'b1;
             control    <= BIST_RUN;
           end

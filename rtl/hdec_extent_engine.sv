@@ -77,9 +77,8 @@ module hdec_extent_engine
   localparam logic [2:0] RESULT_BAD_RANGE = 3'd4;
 
   // Cycles from the last table write of an ADD to its activation, both as
-  // seen at the lane inputs. The lane's read-to-check distance plus one makes
-  // 3, and the fourth cycle is margin until the pipeline model fixes the
-  // figure.
+  // seen at the lane inputs. The pipeline model needs at least 2, and the
+  // other two cycles are margin.
   localparam int ACTIVATE_DELAY = 4;
   localparam int SETTLE_BITS    = $clog2(ACTIVATE_DELAY);
 
