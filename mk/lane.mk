@@ -22,7 +22,7 @@ LANE_COMMON   := $(LANE_FLOW)/settings.tcl flow/scripts/load.tcl flow/scripts/ch
 
 .PHONY: lane lane-synth lane-floorplan lane-power lane-scan-swap lane-global-place \
         lane-scan-stitch lane-detail-place lane-check lane-check-case lane-early ci-lane \
-        lane-do-synth lane-clock-tree lane-global-route lane-detail-route lane-eco lane-finish \
+        lane-do-synth lane-clock-tree lane-global-route lane-detail-route lane-eco lane-do-eco lane-finish \
         lane-gds lane-do-gds lane-views lane-do-views lane-image lane-signoff
 
 lane: lane-gds lane-views
@@ -81,8 +81,17 @@ lane-global-route: lane-clock-tree
 lane-detail-route: lane-global-route
 	$(call lane_stage,10_detail_route,9_global_route.odb,detail_route)
 
+# Two sessions: the first extracts and chooses flavour swaps, the second makes
+# them on the routed database, whose router patches extraction would drop.
 lane-eco: lane-detail-route
-	$(call lane_stage,11_eco,10_detail_route.odb,eco)
+	$(LANE_STAGE) --log $(LANE_BUILD)/logs/11_eco.log $(LANE_BUILD)/11_eco.odb $(LANE_BUILD)/10_detail_route.odb \
+	  $(LANE_COMMON) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl -- $(MAKE) --no-print-directory lane-do-eco
+
+lane-do-eco:
+	STAGE_IN=$(LANE_BUILD)/10_detail_route.odb STAGE_OUT=$(LANE_BUILD)/11_eco.swaps \
+	  $(LANE_OPENROAD) flow/scripts/eco.tcl
+	STAGE_IN=$(LANE_BUILD)/10_detail_route.odb STAGE_OUT=$(LANE_BUILD)/11_eco.odb ECO_SWAPS=$(LANE_BUILD)/11_eco.swaps \
+	  $(LANE_OPENROAD) flow/scripts/eco_apply.tcl
 
 lane-finish: lane-eco
 	$(call lane_stage,12_finish,11_eco.odb,finish)
@@ -128,10 +137,11 @@ lane-do-views:
 	    $(LANE_OPENROAD) flow/scripts/views.tcl || exit 1; \
 	done
 
-# Routed picture for the run records
+# Routed picture for the run records, cut to 64 colours
 lane-image: lane-finish
 	QT_QPA_PLATFORM=offscreen STAGE_IN=$(LANE_BUILD)/12_finish.odb STAGE_OUT=$(LANE_BUILD)/12_finish.png \
 	  $(LANE_OPENROAD) flow/scripts/routed_image.tcl > $(LANE_BUILD)/logs/image.log 2>&1
+	convert $(LANE_BUILD)/12_finish.png -colors 64 runs/img/hdec_lane-routed.png
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -164,7 +164,9 @@ top-finish: top-eco
 # -----------------------------------------------------------------------------
 # KLayout reads the LEFs relative to the DEF's folder, so the technology file
 # is written there. The lanes come from the lane's final GDS; the fakeram
-# views have no GDS, so the SRAMs stream as empty cells.
+# views have no GDS, so the SRAMs stream as empty cells. With TOP_LANE_GDS
+# set empty, a top built on a lane abstract streams the lanes as empty cells
+# too.
 TOP_PLATFORM  = $(FLOW_HOME)/platforms/asap7
 TOP_GDS_LEFS  = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                 $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -172,14 +174,14 @@ TOP_GDS_LEFS  = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 TOP_GDS_CELLS = $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 top-gds: top-finish
-	@test -f $(TOP_LANE_GDS) || { echo "no lane GDS at $(TOP_LANE_GDS)"; exit 1; }
+	@test -z "$(TOP_LANE_GDS)" || test -f $(TOP_LANE_GDS) || { echo "no lane GDS at $(TOP_LANE_GDS)"; exit 1; }
 	$(TOP_STAGE) $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.odb.hash $(TOP_LANE_GDS) -- \
 	  $(MAKE) --no-print-directory top-do-gds
 
 top-do-gds:
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $(TOP_BUILD)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=quezon_hdec \
+	GDS_ALLOW_EMPTY='$(if $(TOP_LANE_GDS),,hdec_lane|)fakeram.*' klayout -zz -rd design_name=quezon_hdec \
 	  -rd in_def=$(TOP_BUILD)/6_final.def -rd in_files="$(TOP_GDS_CELLS) $(TOP_LANE_GDS)" -rd seal_file= \
 	  -rd out_file=$(TOP_BUILD)/6_final.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_final_gds.log 2>&1 \

@@ -82,6 +82,19 @@ stage  = "layout"
 reason = "the lane's flops become scan flops before placement and are stitched into four chains after it; inferred clock gates take test_mode at the swap"
 
 # -----------------------------------------------------------------------------
+# Unread inputs
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["req_hpa[0]", "req_hpa[1]", "req_hpa[2]", "req_hpa[3]", "req_hpa[4]", "req_hpa[5]"]
+reason = "a request addresses a 64 B line, so the interface ignores HPA bits 5:0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no configuration register that the lane copies has a field above bit 27 (REG_TAGS ends at TAG_HIGH, bits 27:16)"
+
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 # The lane is fed where the top's M7 straps cross its M6 supply pins, as
@@ -92,132 +105,132 @@ workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
 sources.VDD = [
-  ["M6", 2.000, 93.777],
-  ["M6", 21.968, 93.777],
-  ["M6", 41.936, 93.777],
-  ["M6", 61.904, 93.777],
-  ["M6", 81.872, 93.777],
-  ["M6", 101.840, 93.777],
-  ["M6", 121.808, 93.777],
-  ["M6", 2.000, 88.377],
-  ["M6", 21.968, 88.377],
-  ["M6", 41.936, 88.377],
-  ["M6", 61.904, 88.377],
-  ["M6", 81.872, 88.377],
-  ["M6", 101.840, 88.377],
-  ["M6", 121.808, 88.377],
-  ["M6", 2.000, 82.977],
-  ["M6", 21.968, 82.977],
-  ["M6", 41.936, 82.977],
-  ["M6", 61.904, 82.977],
-  ["M6", 81.872, 82.977],
-  ["M6", 101.840, 82.977],
-  ["M6", 121.808, 82.977],
-  ["M6", 2.000, 77.577],
-  ["M6", 21.968, 77.577],
-  ["M6", 41.936, 77.577],
-  ["M6", 61.904, 77.577],
-  ["M6", 81.872, 77.577],
-  ["M6", 101.840, 77.577],
-  ["M6", 121.808, 77.577],
-  ["M6", 2.000, 72.177],
-  ["M6", 21.968, 72.177],
-  ["M6", 41.936, 72.177],
-  ["M6", 61.904, 72.177],
-  ["M6", 81.872, 72.177],
-  ["M6", 101.840, 72.177],
-  ["M6", 121.808, 72.177],
-  ["M6", 2.000, 66.777],
-  ["M6", 21.968, 66.777],
-  ["M6", 41.936, 66.777],
-  ["M6", 61.904, 66.777],
-  ["M6", 81.872, 66.777],
-  ["M6", 101.840, 66.777],
-  ["M6", 121.808, 66.777],
-  ["M6", 2.000, 61.377],
-  ["M6", 21.968, 61.377],
-  ["M6", 41.936, 61.377],
-  ["M6", 61.904, 61.377],
-  ["M6", 81.872, 61.377],
-  ["M6", 101.840, 61.377],
-  ["M6", 121.808, 61.377],
-  ["M6", 2.000, 55.977],
-  ["M6", 21.968, 55.977],
-  ["M6", 41.936, 55.977],
-  ["M6", 61.904, 55.977],
-  ["M6", 81.872, 55.977],
-  ["M6", 101.840, 55.977],
-  ["M6", 121.808, 55.977],
-  ["M6", 2.000, 50.577],
-  ["M6", 21.968, 50.577],
-  ["M6", 41.936, 50.577],
-  ["M6", 61.904, 50.577],
-  ["M6", 81.872, 50.577],
-  ["M6", 101.840, 50.577],
-  ["M6", 121.808, 50.577],
-  ["M6", 2.000, 45.177],
-  ["M6", 21.968, 45.177],
-  ["M6", 41.936, 45.177],
-  ["M6", 61.904, 45.177],
-  ["M6", 81.872, 45.177],
-  ["M6", 101.840, 45.177],
-  ["M6", 121.808, 45.177],
-  ["M6", 2.000, 39.777],
-  ["M6", 21.968, 39.777],
-  ["M6", 41.936, 39.777],
-  ["M6", 61.904, 39.777],
-  ["M6", 81.872, 39.777],
-  ["M6", 101.840, 39.777],
-  ["M6", 121.808, 39.777],
-  ["M6", 2.000, 34.377],
-  ["M6", 21.968, 34.377],
-  ["M6", 41.936, 34.377],
-  ["M6", 61.904, 34.377],
-  ["M6", 81.872, 34.377],
-  ["M6", 101.840, 34.377],
-  ["M6", 121.808, 34.377],
-  ["M6", 2.000, 28.977],
-  ["M6", 21.968, 28.977],
-  ["M6", 41.936, 28.977],
-  ["M6", 61.904, 28.977],
-  ["M6", 81.872, 28.977],
-  ["M6", 101.840, 28.977],
-  ["M6", 121.808, 28.977],
-  ["M6", 2.000, 23.577],
-  ["M6", 21.968, 23.577],
-  ["M6", 41.936, 23.577],
-  ["M6", 61.904, 23.577],
-  ["M6", 81.872, 23.577],
-  ["M6", 101.840, 23.577],
-  ["M6", 121.808, 23.577],
-  ["M6", 2.000, 18.177],
-  ["M6", 21.968, 18.177],
-  ["M6", 41.936, 18.177],
-  ["M6", 61.904, 18.177],
-  ["M6", 81.872, 18.177],
-  ["M6", 101.840, 18.177],
-  ["M6", 121.808, 18.177],
-  ["M6", 2.000, 12.777],
-  ["M6", 21.968, 12.777],
-  ["M6", 41.936, 12.777],
-  ["M6", 61.904, 12.777],
-  ["M6", 81.872, 12.777],
-  ["M6", 101.840, 12.777],
-  ["M6", 121.808, 12.777],
-  ["M6", 2.000, 7.377],
-  ["M6", 21.968, 7.377],
-  ["M6", 41.936, 7.377],
-  ["M6", 61.904, 7.377],
-  ["M6", 81.872, 7.377],
-  ["M6", 101.840, 7.377],
-  ["M6", 121.808, 7.377],
-  ["M6", 2.000, 1.977],
-  ["M6", 21.968, 1.977],
-  ["M6", 41.936, 1.977],
-  ["M6", 61.904, 1.977],
-  ["M6", 81.872, 1.977],
-  ["M6", 101.840, 1.977],
-  ["M6", 121.808, 1.977],
+  ["M6", 2.000, 94.065],
+  ["M6", 21.968, 94.065],
+  ["M6", 41.936, 94.065],
+  ["M6", 61.904, 94.065],
+  ["M6", 81.872, 94.065],
+  ["M6", 101.840, 94.065],
+  ["M6", 121.808, 94.065],
+  ["M6", 2.000, 88.665],
+  ["M6", 21.968, 88.665],
+  ["M6", 41.936, 88.665],
+  ["M6", 61.904, 88.665],
+  ["M6", 81.872, 88.665],
+  ["M6", 101.840, 88.665],
+  ["M6", 121.808, 88.665],
+  ["M6", 2.000, 83.265],
+  ["M6", 21.968, 83.265],
+  ["M6", 41.936, 83.265],
+  ["M6", 61.904, 83.265],
+  ["M6", 81.872, 83.265],
+  ["M6", 101.840, 83.265],
+  ["M6", 121.808, 83.265],
+  ["M6", 2.000, 77.865],
+  ["M6", 21.968, 77.865],
+  ["M6", 41.936, 77.865],
+  ["M6", 61.904, 77.865],
+  ["M6", 81.872, 77.865],
+  ["M6", 101.840, 77.865],
+  ["M6", 121.808, 77.865],
+  ["M6", 2.000, 72.465],
+  ["M6", 21.968, 72.465],
+  ["M6", 41.936, 72.465],
+  ["M6", 61.904, 72.465],
+  ["M6", 81.872, 72.465],
+  ["M6", 101.840, 72.465],
+  ["M6", 121.808, 72.465],
+  ["M6", 2.000, 67.065],
+  ["M6", 21.968, 67.065],
+  ["M6", 41.936, 67.065],
+  ["M6", 61.904, 67.065],
+  ["M6", 81.872, 67.065],
+  ["M6", 101.840, 67.065],
+  ["M6", 121.808, 67.065],
+  ["M6", 2.000, 61.665],
+  ["M6", 21.968, 61.665],
+  ["M6", 41.936, 61.665],
+  ["M6", 61.904, 61.665],
+  ["M6", 81.872, 61.665],
+  ["M6", 101.840, 61.665],
+  ["M6", 121.808, 61.665],
+  ["M6", 2.000, 56.265],
+  ["M6", 21.968, 56.265],
+  ["M6", 41.936, 56.265],
+  ["M6", 61.904, 56.265],
+  ["M6", 81.872, 56.265],
+  ["M6", 101.840, 56.265],
+  ["M6", 121.808, 56.265],
+  ["M6", 2.000, 50.865],
+  ["M6", 21.968, 50.865],
+  ["M6", 41.936, 50.865],
+  ["M6", 61.904, 50.865],
+  ["M6", 81.872, 50.865],
+  ["M6", 101.840, 50.865],
+  ["M6", 121.808, 50.865],
+  ["M6", 2.000, 45.465],
+  ["M6", 21.968, 45.465],
+  ["M6", 41.936, 45.465],
+  ["M6", 61.904, 45.465],
+  ["M6", 81.872, 45.465],
+  ["M6", 101.840, 45.465],
+  ["M6", 121.808, 45.465],
+  ["M6", 2.000, 40.065],
+  ["M6", 21.968, 40.065],
+  ["M6", 41.936, 40.065],
+  ["M6", 61.904, 40.065],
+  ["M6", 81.872, 40.065],
+  ["M6", 101.840, 40.065],
+  ["M6", 121.808, 40.065],
+  ["M6", 2.000, 34.665],
+  ["M6", 21.968, 34.665],
+  ["M6", 41.936, 34.665],
+  ["M6", 61.904, 34.665],
+  ["M6", 81.872, 34.665],
+  ["M6", 101.840, 34.665],
+  ["M6", 121.808, 34.665],
+  ["M6", 2.000, 29.265],
+  ["M6", 21.968, 29.265],
+  ["M6", 41.936, 29.265],
+  ["M6", 61.904, 29.265],
+  ["M6", 81.872, 29.265],
+  ["M6", 101.840, 29.265],
+  ["M6", 121.808, 29.265],
+  ["M6", 2.000, 23.865],
+  ["M6", 21.968, 23.865],
+  ["M6", 41.936, 23.865],
+  ["M6", 61.904, 23.865],
+  ["M6", 81.872, 23.865],
+  ["M6", 101.840, 23.865],
+  ["M6", 121.808, 23.865],
+  ["M6", 2.000, 18.465],
+  ["M6", 21.968, 18.465],
+  ["M6", 41.936, 18.465],
+  ["M6", 61.904, 18.465],
+  ["M6", 81.872, 18.465],
+  ["M6", 101.840, 18.465],
+  ["M6", 121.808, 18.465],
+  ["M6", 2.000, 13.065],
+  ["M6", 21.968, 13.065],
+  ["M6", 41.936, 13.065],
+  ["M6", 61.904, 13.065],
+  ["M6", 81.872, 13.065],
+  ["M6", 101.840, 13.065],
+  ["M6", 121.808, 13.065],
+  ["M6", 2.000, 7.665],
+  ["M6", 21.968, 7.665],
+  ["M6", 41.936, 7.665],
+  ["M6", 61.904, 7.665],
+  ["M6", 81.872, 7.665],
+  ["M6", 101.840, 7.665],
+  ["M6", 121.808, 7.665],
+  ["M6", 2.000, 2.265],
+  ["M6", 21.968, 2.265],
+  ["M6", 41.936, 2.265],
+  ["M6", 61.904, 2.265],
+  ["M6", 81.872, 2.265],
+  ["M6", 101.840, 2.265],
+  ["M6", 121.808, 2.265],
 ]
 sources.VSS = [
   ["M6", 11.984, 93.393],
@@ -329,4 +342,5 @@ sources.VSS = [
   ["M6", 91.856, 1.593],
   ["M6", 111.824, 1.593],
 ]
+
 

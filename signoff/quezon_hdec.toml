@@ -4,7 +4,7 @@
 
 include = "signoff/quezon_hdec.limits.toml"
 design = "design.json"
-patience = 3
+patience = 8
 
 # The power window is the peak phase of the workload run; the idle-power
 # check runs the same power check over the idle window with -D.
@@ -71,9 +71,9 @@ input_ns  = [0.0, 0.36]
 # database, and its GDS is the one merged into the top's.
 [[macro]]
 name   = "hdec_lane"
-lef    = "$lane_views/hdec_lane.lef"
+lef    = "build/hdec_lane/views/hdec_lane.lef"
 gds    = "build/hdec_lane/12_finish.gds"
-lib    = { slow = "$lane_views/hdec_lane_slow.lib", typical = "$lane_views/hdec_lane_typical.lib", fast = "$lane_views/hdec_lane_fast.lib" }
+lib    = { slow = "build/hdec_lane/views/hdec_lane_slow.lib", typical = "build/hdec_lane/views/hdec_lane_typical.lib", fast = "build/hdec_lane/views/hdec_lane_fast.lib" }
 report = "build/signoff/hdec_lane/report.json"
 
 [[macro]]
@@ -95,6 +95,14 @@ stage  = "layout"
 reason = "the top's flops become scan flops and are stitched into five chains after placement; inferred clock gates take test_mode at the same step"
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "bursts are taken as single transfers and HPROT is ignored; HTRANS bit 1 alone tells a transfer from IDLE or BUSY, which both get a zero-wait OKAY"
+
+# -----------------------------------------------------------------------------
 # Clock crossings
 # -----------------------------------------------------------------------------
 [[crossing]]
@@ -109,14 +117,15 @@ from   = ["u_bridge.request", "u_bridge.acknowledge"]
 reason = "four-phase request and acknowledge levels of the register bridge"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["core_rst_sync_n", "fabric_rst_sync_n"]
-reason = "each synchronized reset also enters the other domain, so that the bridge halves are reset as a pair"
+scheme = "reset"
+from   = ["u_core_rst_sync.q", "u_fabric_rst_sync.q"]
+modes  = ["func"]
+reason = "each synchronized reset also enters the other domain's two-flop synchronizer, so that the bridge halves are reset as a pair"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["core_ready", "core_irq"]
-reason = "core status levels read by the AHB slave"
+from   = ["u_core_regs.core_ready", "u_core_regs.irq"]
+reason = "core status levels read by the AHB slave through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"

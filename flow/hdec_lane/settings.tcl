@@ -59,13 +59,17 @@ set max_route_layer   M6
 # Power grid
 # -----------------------------------------------------------------------------
 # M1 and M2 rails, M5 and M6 straps. The M6 straps are the lane's supply pins.
+# With straps of 0.12 and 0.288 um, VSS dropped 0.685% at the east SRAMs,
+# 9 um from the nearest M7 crossing, against the lane's 0.6%. The straps are
+# about twice as wide, which still leaves M5 and M6 three quarters of their
+# tracks. pdngen takes M5 widths in steps of 0.096 um from 0.024 um.
 set rail_width        0.018
 set row_pitch         0.54
-set m5_width          0.12
+set m5_width          0.216
 set m5_spacing        0.072
 set m5_pitch          5.4
 set m5_offset         0.9
-set m6_width          0.288
+set m6_width          0.576
 set m6_spacing        0.096
 set m6_pitch          5.4
 set m6_offset         0.513
@@ -113,6 +117,9 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers     {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_cluster_size     20
 set clock_cluster_diameter 40
+set clock_chain_offset -10
+set clock_chain_step  15
+set clock_chain_rounds 8
 
 # Hold is repaired to 8 ps over the 8 ps uncertainty at both corners, since
 # the top reads hold inside the lane 4 to 6 ps worse than the lane alone.
@@ -131,10 +138,15 @@ set route_end_iteration 64
 # Routed repair
 # -----------------------------------------------------------------------------
 # The routed database is repaired when setup fails or hold falls under the
-# margin that the top's own reading of the lane needs.
+# margin that the top's own reading of the lane needs. A flavour swap keeps
+# the other check eco_guard ps clear.
 set eco_hold_floor    6
+set eco_guard         5
+set eco_passes        4
 
 # -----------------------------------------------------------------------------
 # Finish
 # -----------------------------------------------------------------------------
-set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# A gap takes fill of its neighbours' implant, so every flavour is offered.
+set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                       FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -17,8 +17,6 @@ if { ![grt::have_routes] } {
 # -----------------------------------------------------------------------------
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 detailed_route \
-  -bottom_routing_layer $min_route_layer \
-  -top_routing_layer $max_route_layer \
   -output_drc $reports/5_2_drc.rpt \
   -output_maze $reports/5_2_maze.log \
   -drc_report_iter_step 5 \

@@ -5,6 +5,7 @@
 source flow/quezon_hdec/load.tcl
 load_stage 5_2_detail_route clocked
 set_dont_use $dont_use_cells
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 set reports $build_dir/reports
 file mkdir $reports
 
@@ -90,8 +91,6 @@ if { $setup < 0 || $hold < $eco_hold_floor } {
   global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
 
   detailed_route \
-    -bottom_routing_layer $min_route_layer \
-    -top_routing_layer $max_route_layer \
     -output_drc $reports/5_3_drc.rpt \
     -droute_end_iter $route_end_iteration \
     -verbose 1

@@ -26,7 +26,7 @@ if { $channel > $lane_channel_max || $m7_pitch > $m7_pitch_max } {
   error "lane step $lane_step um leaves a channel of $channel um and an M7 pitch of $m7_pitch um"
 }
 
-set lane_x0    [snap_up $edge_margin_x $m7_track_pitch]
+set lane_x0    [snap_up $edge_margin_x $lane_grid]
 set lower_y    $edge_margin_y
 set band_y0    [expr {$lower_y + $lane_height}]
 set band_y1    [expr {$band_y0 + $band_height}]
@@ -77,18 +77,23 @@ if { [llength $list_rams] != 2 } {
 set list_width  [dbu [[[ord::get_db] findMaster $list_master] getWidth]]
 set list_height [dbu [[[ord::get_db] findMaster $list_master] getHeight]]
 set centre_x    [expr {$lane_x0 + $lane_width + $channel / 2.0}]
-set list_y      [expr {$band_y0 + ($band_height - $list_height) / 2.0}]
+# The SRAM pins are on M4, so the SRAM origins sit on the M4 track pitch.
+set list_y      [expr {floor(($band_y0 + ($band_height - $list_height) / 2.0) / $m4_track_pitch) * $m4_track_pitch}]
 set strap_x0    [expr {$lane_x0 + $m7_lane_phase - $list_strap_inset}]
 
-proc on_strap_grid { x } {
+# Rounded away from the engine, so that the gap never shrinks below list_gap
+proc on_strap_grid { x direction } {
   global strap_x0 m7_pitch
-  return [expr {$strap_x0 + round(($x - $strap_x0) / $m7_pitch) * $m7_pitch}]
+  set steps [$direction [expr {($x - $strap_x0) / $m7_pitch}]]
+  return [expr {$strap_x0 + $steps * $m7_pitch}]
 }
+proc down { value } { return [expr {floor($value + 1e-9)}] }
+proc up { value } { return [expr {ceil($value - 1e-9)}] }
 
 place_macro -macro_name [lindex $list_rams 0] -orientation MY -exact \
-  -location [list [on_strap_grid [expr {$centre_x - $list_gap / 2.0 - $list_width}]] $list_y]
+  -location [list [on_strap_grid [expr {$centre_x - $list_gap / 2.0 - $list_width}] down] $list_y]
 place_macro -macro_name [lindex $list_rams 1] -orientation R0 -exact \
-  -location [list [on_strap_grid [expr {$centre_x + $list_gap / 2.0}]] $list_y]
+  -location [list [on_strap_grid [expr {$centre_x + $list_gap / 2.0}] up] $list_y]
 
 # -----------------------------------------------------------------------------
 # Rows and taps

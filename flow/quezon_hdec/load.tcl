@@ -114,13 +114,13 @@ proc block { } {
 }
 
 # Both lanes of a row must meet the M7 straps at the same places, so the lane
-# step is a whole number of M7 pitches, each a whole number of tracks and no
-# wider than m7_pitch_max.
+# step is a whole number of M7 pitches, each on the lane grid and no wider
+# than m7_pitch_max.
 proc m7_strap_pitch { lane_width } {
-  global lane_channel m7_pitch_max m7_track_pitch
+  global lane_channel m7_pitch_max lane_grid
   for { set count 1 } { 1 } { incr count } {
     set pitch [expr {($lane_width + $lane_channel) / $count}]
-    set pitch [expr {ceil($pitch / $m7_track_pitch - 1e-9) * $m7_track_pitch}]
+    set pitch [expr {ceil($pitch / $lane_grid - 1e-9) * $lane_grid}]
     if { $pitch <= $m7_pitch_max } {
       return $pitch
     }

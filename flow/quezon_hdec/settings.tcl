@@ -36,10 +36,17 @@ set list_gap          24.0
 set list_halo         2.0
 set list_strap_inset  4.0
 
+# Lane origins, the lane step and the M7 strap pitch stay on a 0.192 um grid,
+# common to the M5 (0.048 um) and M7 (0.064 um) tracks, so that every lane's
+# M5 pins land on the top's M5 tracks. Off the grid, the router finds no
+# access to some of them (DRT-0073).
+set lane_grid         0.192
+
 # Routing
 set min_route_layer   M2
 set max_route_layer   M7
 set m7_track_pitch    0.064
+set m4_track_pitch    0.048
 
 # Pin layers by edge
 set pin_layer_h       M4
@@ -148,4 +155,6 @@ set eco_hold_floor    2
 # -----------------------------------------------------------------------------
 # Finish
 # -----------------------------------------------------------------------------
-set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold flavour needs fill of its own implant.
+set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                       FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

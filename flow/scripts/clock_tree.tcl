@@ -74,6 +74,113 @@ clock_tree_synthesis \
 report_cts -out_file $report_base.cts
 
 # -----------------------------------------------------------------------------
+# Delay chains
+# -----------------------------------------------------------------------------
+# The tree builder pads the registers and clock gates on the clock port with
+# chains of delay buffers to meet the gated branch, and it overshoots: the
+# port registers on the free branch arrived 50 ps after the mean at sign-off,
+# over the 45 ps allowed. A chain loses its first buffer while the registers
+# below it arrive later than the mean plus clock_chain_offset at the slow
+# corner. The flow's clock wires read about 13 ps slower than extracted ones,
+# so the offset is below zero.
+proc chain_heads {block} {
+  set heads {}
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} {
+      lappend heads $inst
+    }
+  }
+  return $heads
+}
+
+# Register clock pins below a net, through buffers and clock gates
+proc chain_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks "[string map {\\ {}} [$inst getName]]/CLK"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The buffer's loads move to its input net, and the buffer and its net go.
+proc bypass {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc slow_latencies {} {
+  estimate_parasitics -placement
+  set found {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $::clock_port] {
+    dict set found [get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return $found
+}
+
+set_propagated_clock [all_clocks]
+set removed 0
+for {set round 0} {$round < $clock_chain_rounds} {incr round} {
+  set latencies [slow_latencies]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+  set trimmed 0
+  foreach head [chain_heads $block] {
+    set times {}
+    foreach sink [chain_sinks [[$head findITerm Y] getNet]] {
+      if {[dict exists $latencies $sink]} {
+        lappend times [dict get $latencies $sink]
+      }
+    }
+    if {![llength $times]} continue
+    set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+    if {$late > $clock_chain_offset + $clock_chain_step / 2.0} {
+      puts [format "delay chain at %s: %d registers %+.1f ps from the mean, one buffer out" \
+        [$head getName] [llength $times] $late]
+      bypass $head
+      incr trimmed
+    }
+  }
+  incr removed $trimmed
+  if {!$trimmed} break
+}
+puts "delay chains: $removed buffers out"
+
+# -----------------------------------------------------------------------------
 # SRAM clocks onto the register tree
 # -----------------------------------------------------------------------------
 # Each SRAM gets a clock buffer of its own beside its clock pin. The buffer is
@@ -96,15 +203,6 @@ proc tree_nets {net} {
   return $found
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 proc slow_arrival {pin_name} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -112,7 +210,6 @@ proc slow_arrival {pin_name} {
   return [sta::time_sta_ui [dict get [lindex [dict values $arrival] 0] slow]]
 }
 
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set mean [mean_clock_arrival $clock_port slow]
 puts [format "mean register arrival %.1f ps at the slow corner" $mean]

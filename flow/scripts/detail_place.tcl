@@ -8,6 +8,10 @@ set report_base [file rootname $stage_out]
 # -----------------------------------------------------------------------------
 # Electrical repair
 # -----------------------------------------------------------------------------
+# Every port meets a buffer of its own, so that the level above sees one
+# known load or drive at each pin.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design -verbose
 foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {

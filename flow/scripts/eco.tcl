@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl : timing repair on the routed database with extracted parasitics
+# eco.tcl : flavour swaps that repair the routed database
 # =============================================================================
 
 set ::clock_tree_built 1
@@ -8,124 +8,117 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set report_base [file rootname $stage_out]
 
+# -----------------------------------------------------------------------------
 # Extracted parasitics, read once for each corner
-proc extract_corners {spef} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
-# Cells and where they stand, to find what a repair touched
-proc cell_places {block} {
-  set places {}
-  foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $places
-}
-
+# -----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
-extract_corners $report_base.before.spef
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-
-# -----------------------------------------------------------------------------
-# Repair
-# -----------------------------------------------------------------------------
-# Only a failing database is touched. Unchanged cells stay locked while the
-# new and resized ones are legalized, and every net on a cell that changed
-# loses its wires, so that the router takes it up again.
-if {$setup_slack < 0 || $hold_slack < $eco_hold_floor} {
-  set before [cell_places $block]
-
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
-    -max_utilization $repair_max_util -verbose
-  unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
-    -max_utilization $repair_max_util -verbose
-  set_dont_use [get_lib_cells $hold_cells]
-
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [dict size $touched] nets to route again"
-  global_route -end_incremental -congestion_report_file $report_base.congestion.rpt
-
-  detailed_route \
-    -output_drc $report_base.drc.rpt \
-    -droute_end_iter $route_end_iteration \
-    -verbose 1
-
-  set markers 0
-  if {[file exists $report_base.drc.rpt]} {
-    set report [open $report_base.drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $report]]
-    close $report
-  }
-  if {$markers} {
-    stop_flow "$markers routing violations after the repair, see $report_base.drc.rpt"
-  }
-  if {[check_antennas -report_file $report_base.antenna.rpt]} {
-    stop_flow "antenna violations, see $report_base.antenna.rpt"
-  }
-
-  extract_corners $report_base.after.spef
-} else {
-  puts "eco: nothing to repair"
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $report_base.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $report_base.spef
 }
 
-global_connect
-check_placement -verbose
-check_supplies
+proc worst {side} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+}
 
-# -----------------------------------------------------------------------------
-# Reports
-# -----------------------------------------------------------------------------
-report_design_area
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+puts [format "routed: setup %.1f ps, hold %.1f ps" [worst max] [worst min]]
+
+# -----------------------------------------------------------------------------
+# Threshold voltage swaps
+# -----------------------------------------------------------------------------
+# A router run on this database routes every net again over the old wires, so
+# the repair keeps every pin where it is. The kit's flavours of a cell share
+# one layout, so a cell on a failing path takes a slower flavour for hold or
+# a faster one for setup, and no wire changes. A swap is made only where the
+# other side keeps its guard, and the swaps stop after a few passes.
+
+proc flavour_twin {master step} {
+  set order {R L SL}
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem flavour]} {
+    return ""
+  }
+  set index [expr {[lsearch $order $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  return [[ord::get_db] findMaster $stem[lindex $order $index]]
+}
+
+proc path_cells {endpoint side} {
+  set scene [expr {$side eq "min" ? "fast" : "slow"}]
+  set path [find_timing_paths -path_delay $side -scenes $scene -to $endpoint]
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isSequential]} {
+      lappend cells [list $inst $pin]
+    }
+  }
+  return $cells
+}
+
+proc failing_endpoints {side floor} {
+  set scene [expr {$side eq "min" ? "fast" : "slow"}]
+  set found {}
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $floor] {
+    lappend found [get_property $path endpoint]
+  }
+  return $found
+}
+
+# side: min for hold, max for setup. Returns the number of swaps.
+proc swap_pass {side floor guard} {
+  set step [expr {$side eq "min" ? -1 : 1}]
+  set other [expr {$side eq "min" ? "slack_max" : "slack_min"}]
+  set swaps 0
+  foreach endpoint [failing_endpoints $side $floor] {
+    foreach cell [path_cells $endpoint $side] {
+      lassign $cell inst pin
+      set twin [flavour_twin [$inst getMaster] $step]
+      if {$twin eq "" || [get_property $pin $other] < $guard} continue
+      puts "eco: [$inst getName] [[$inst getMaster] getName] -> [$twin getName]"
+      $inst swapMaster $twin
+      lappend ::swapped [$inst getName] [$twin getName]
+      incr swaps
+      if {[get_property $endpoint slack_$side] >= $floor} break
+    }
+  }
+  return $swaps
+}
+
+set swapped {}
+for {set pass 1} {$pass <= $eco_passes && ([worst max] < 0 || [worst min] < $eco_hold_floor)} {incr pass} {
+  set swaps [swap_pass min $eco_hold_floor $eco_guard]
+  incr swaps [swap_pass max 0 [expr {$eco_hold_floor + $eco_guard}]]
+  puts [format "eco pass %d: %d swaps, setup %.1f ps, hold %.1f ps" $pass $swaps [worst max] [worst min]]
+  if {!$swaps} break
+}
+
+# -----------------------------------------------------------------------------
+# Reports and the swap list
+# -----------------------------------------------------------------------------
+# Extraction has dropped the router's patches from this session's database,
+# so only the list of swaps is written. eco_apply.tcl makes them on the
+# routed database as it was read.
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew capacitance fanout} -digits 1 > $report_base.setup.rpt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew capacitance fanout} -digits 1 > $report_base.hold.rpt
 
-write_db $stage_out
+set file [open $stage_out w]
+foreach {name master} $swapped {
+  puts $file "$name $master"
+}
+close $file

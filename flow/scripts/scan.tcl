@@ -42,3 +42,34 @@ proc remove_idle_ties {block} {
   }
   return $removed
 }
+
+# A net that nothing reads loses its driver when that is a buffer, an
+# inverter or a tie cell, and so on back along the chain. The RTL ties each
+# scan output low through a buffer, and that chain would otherwise keep the
+# port's name and drive it too in the written netlist.
+proc remove_dead_drivers {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[llength [$net getBTerms]]} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads} continue
+    if {$driver ne "" && [regexp {^(BUF|INV|TIE)} [[$driver getMaster] getName]]} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+  }
+}

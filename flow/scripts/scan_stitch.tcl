@@ -134,8 +134,12 @@ dict for {clock bits} $scan_chains {
       }
     }
     set scan_out [$block findBTerm "scan_out\[$bit\]"]
+    set tied [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $previous
+    if {$tied ne "NULL"} {
+      remove_dead_drivers $tied
+    }
 
     # SDFH has QN only, so every flop inverts and a chain of odd length
     # returns its input inverted at scan_out.
