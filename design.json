@@ -61,7 +61,7 @@
     "data": [
       "tests/cases/decode_vectors.txt"
     ],
-    "seconds": 6,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=latency",

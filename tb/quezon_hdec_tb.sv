@@ -784,6 +784,33 @@ module quezon_hdec_tb;
   bit     fair_armed;
   int     fair_others  [LANES];
 
+  // Transfers to one block by host, for order across an owner change
+  int     watch_block;
+  longint watch_count  [16];
+  longint watch_first  [16];
+  longint watch_last   [16];
+
+  function automatic void watch(int block);
+    watch_block = block;
+    foreach (watch_count[h]) begin
+      watch_count[h] = 0;
+      watch_first[h] = -1;
+      watch_last[h] = -1;
+    end
+  endfunction
+
+  function automatic void watch_transfer(outcome_t seen);
+    logic [52:0] dpa;
+    int host;
+    if (watch_block < 0) return;
+    dpa = dpa_of_transfer(seen.port, seen.dpa, model.chan_gran);
+    if ((dpa >> block_shift(model.block_size)) != 53'(watch_block)) return;
+    host = int'(seen.host_id);
+    if (watch_count[host] == 0) watch_first[host] = core_cycle;
+    watch_last[host] = core_cycle;
+    watch_count[host]++;
+  endfunction
+
   // ===========================================================================
   // Core clock edge: sample, then drive
   // ===========================================================================
@@ -948,6 +975,7 @@ module quezon_hdec_tb;
               end
             end
           end
+          watch_transfer(seen);
           observe_outcome(seen);
         end
       end
@@ -1485,8 +1513,15 @@ module quezon_hdec_tb;
   endtask
 
   // CTRL with both bits set starts BIST only. BIST_FAIL must name exactly
-  // the memories with an armed fault.
+  // the memories with an armed fault. BIST counts as a release of every
+  // extent, since a request that passed before it must leave first.
   logic [17:0] bist_fail_expected;
+
+  function automatic void check_faults_taken();
+    string missed;
+    missed = hdec_memory_fault::unclaimed();
+    if (missed != "") fail($sformatf("armed faults not taken by exactly one memory model:%s", missed));
+  endfunction
 
   task automatic do_bist(logic [31:0] control);
     int version;
@@ -1494,7 +1529,7 @@ module quezon_hdec_tb;
     longint poll_start;
     logic [31:0] data;
     model.clear_tables();
-    version = push_version(1'b1, 1'b0);
+    version = push_version(1'b1, 1'b1);
     reg_write(ADDR_CTRL, control);
     ready_low_until = core_cycle + BIST_CYCLES + CLEAR_CYCLES;
     ready_watch_from = core_cycle;
@@ -1523,6 +1558,7 @@ module quezon_hdec_tb;
       end
     end
     close_version(version);
+    check_faults_taken();
     post_expect(ADDR_CORE_STATUS, 32'h4, 32'hF);
     post_expect(ADDR_BIST_FAIL, 32'(bist_fail_expected));
     post_expect(ADDR_IRQ_STATUS, 32'h2, 32'h2);
@@ -2934,7 +2970,92 @@ module quezon_hdec_tb;
     wait_core(100);
     drain();
 
+    bist_behind_held_request();
     faulty_memories();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // BIST behind a request held for credit
+  // ---------------------------------------------------------------------------
+  // Host 0 uses up port 0's credits on one block, so that its last requests
+  // wait in the crossbar when BIST is started. BIST must not start before
+  // they have left, because the clear after it frees the block for host 1.
+  localparam int HELD_BLOCK    = 40;
+  localparam int HELD_REQUESTS = 12;
+  localparam int NEXT_REQUESTS = 8;
+
+  task automatic bist_behind_held_request();
+    logic [7:0] id;
+    logic [31:0] data;
+    int version;
+    longint start;
+    longint bist_ended;
+    longint credit_back;
+
+    extent_add(make_extent(HELD_BLOCK, 1, 16'h0001, 16'h0001, 1'b0, 0), id);
+    drain();
+    watch(HELD_BLOCK);
+    credit_mode[0] = CREDIT_WITHHELD;
+    for (int i = 0; i < HELD_REQUESTS; i++) lane_queue[0].push_back(make_request(0, HELD_BLOCK, 0, 0, 1'(i % 2), 1'b0));
+    wait_core(60);
+    if (watch_count[0] >= HELD_REQUESTS) fail("no host 0 request was left waiting for port 0's credit");
+
+    // Start BIST and keep the credit back for longer than BIST and the
+    // clear take
+    model.clear_tables();
+    version = push_version(1'b1, 1'b1);
+    reg_write(ADDR_CTRL, CTRL_BIST_START);
+    ready_low_until = core_cycle + BIST_CYCLES + CLEAR_CYCLES;
+    start = core_cycle;
+    bist_ended = -1;
+    while (core_cycle - start < BIST_CYCLES + CLEAR_CYCLES + 1000) begin
+      reg_read(ADDR_CORE_STATUS, data);
+      if (bist_ended < 0 && data[CORE_BIST_DONE]) begin
+        bist_ended = core_cycle;
+        fail($sformatf("BIST ended %0d cycles after its start while %0d host 0 requests that passed before it still waited for credit on port 0",
+                       core_cycle - start, HELD_REQUESTS - watch_count[0]));
+      end else if (bist_ended < 0 && (data & 32'hF) != 32'h2) begin
+        fail($sformatf("CORE_STATUS %08h while BIST waits for port 0's credit, expected BIST_BUSY alone", data));
+      end
+      if (bist_ended >= 0 && !data[CORE_CLEARING]) break;
+    end
+
+    // Credit back: the held requests leave, then BIST and the clear run
+    if (bist_ended < 0) begin
+      credit_mode[0] = CREDIT_AT_ONCE;
+      credit_back = core_cycle;
+      forever begin
+        reg_read(ADDR_CORE_STATUS, data);
+        if (!data[CORE_BIST_BUSY] && !data[CORE_CLEARING]) break;
+        if (core_cycle - credit_back > 8000) begin
+          fail($sformatf("BIST and its clear still running 8,000 cycles after port 0's credit returned (CORE_STATUS %08h)", data));
+          break;
+        end
+      end
+      if (watch_count[0] != HELD_REQUESTS) fail($sformatf("%0d of %0d host 0 requests left before BIST ended", watch_count[0], HELD_REQUESTS));
+    end
+    close_version(version);
+    post_expect(ADDR_CORE_STATUS, 32'h4, 32'hF);
+    post_expect(ADDR_BIST_FAIL, 32'h0);
+    post_expect(ADDR_IRQ_STATUS, 32'h2, 32'h2);
+    post_write(ADDR_IRQ_STATUS, 32'h2);
+    run_jobs();
+
+    // Next owner of the block, on port 1, before port 0's credit returns
+    extent_add(make_extent(HELD_BLOCK, 1, 16'h0002, 16'h0002, 1'b0, 0), id);
+    if (id != 0) fail($sformatf("first ADD after BIST took extent %0d, expected 0", id));
+    for (int i = 0; i < NEXT_REQUESTS; i++) lane_queue[1].push_back(make_request(1, HELD_BLOCK, 1, 1, 1'b0, 1'b0));
+    wait_core(100);
+    credit_mode[0] = CREDIT_AT_ONCE;
+    drain();
+    if (watch_count[0] != HELD_REQUESTS || watch_count[1] != NEXT_REQUESTS) begin
+      fail($sformatf("block %0d saw %0d host 0 and %0d host 1 transfers, expected %0d and %0d", HELD_BLOCK,
+                     watch_count[0], watch_count[1], HELD_REQUESTS, NEXT_REQUESTS));
+    end else if (watch_last[0] >= watch_first[1]) begin
+      fail($sformatf("host 0 request to block %0d sent at cycle %0d, after host 1's first at cycle %0d with the block reallocated by BIST",
+                     HELD_BLOCK, watch_last[0], watch_first[1]));
+    end
+    watch(-1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3194,6 +3315,7 @@ module quezon_hdec_tb;
     hold_expected = 1'b0;
     alias_check = 1'b0;
     fair_armed = 1'b0;
+    watch(-1);
     bist_fail_expected = '0;
     hdec_memory_fault::disarm();
     dropped_by_reset = 0;

@@ -61,6 +61,7 @@ module fakeram_256x64 (
     if (seen_generation != hdec_memory_fault::generation) begin
       seen_generation = hdec_memory_fault::generation;
       found = hdec_memory_fault::find(path);
+      hdec_memory_fault::take(path, found);
       kind = 0;
       if (found >= 0) begin
         kind      = hdec_memory_fault::faults[found].kind;
