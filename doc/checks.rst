@@ -38,10 +38,20 @@ used by both the skew and the flat timing script.
 Running
 =======
 
+``make signoff`` builds both levels from a clean checkout to GDS and hand-off
+views, runs ``signoff`` on the lane and then on the top (``-j 8``, out folders
+``build/signoff/hdec_lane`` and ``build/signoff/quezon_hdec``), and then runs
+``make checks``. A failing verdict does not stop the run. The target fails at
+the end when either report is missing or says FAIL, or when ``make checks``
+fails. ``make -n signoff`` prints the whole chain without running a stage.
+
 ``make checks`` runs every script, goes on after a failure, keeps each log as
-``build/checks/TARGET.log`` and fails when any script fails. Both levels'
-sign-off runs must come first, because most scripts read their out folders.
-Every tool runs on two threads. The targets are listed below.
+``build/checks/TARGET.log`` and prints one line per script. A failing script
+whose name (``utilization``, ``idle_power``, ``skew``, ``slvt``, ``ir_sum``,
+``flat_timing``, ``scan_shift`` or ``reset_x``) begins a row of
+``signoff/pending`` is reported as OPEN. Any other failure fails the target,
+and so does a pending row under a script that passes. Every tool runs on two
+threads. The targets are listed below.
 
 =======================  ==========================================================================
 Target                   Runs
@@ -53,18 +63,22 @@ Target                   Runs
 ``checks-ir-sum``        the script on both sign-off reports
 ``checks-flat-timing``   ``sta`` once for each mode and corner (six runs)
 ``checks-scan-shift``    Icarus on the lane alone, then on the top with four lanes linked
-``checks-reset-x``       Icarus on the RTL of ``design.json``
-``checks-cases``         every script on its bad input (section 5)
+``checks-reset-x``       Icarus on the RTL of ``design.json``, in the landing checks
+``checks-cases``         six scripts on their bad inputs (section 5), in the landing checks
+``checks-cases-final``   skew and flat timing on their bad inputs, once both final views exist
 =======================  ==========================================================================
 
 The inputs of each script are listed below. ``NAME`` is ``hdec_lane`` or
-``quezon_hdec``.
+``quezon_hdec``. ``LANE_SIGNOFF`` and ``TOP_SIGNOFF`` on the make command line
+point the scripts at other sign-off folders. The SLVT, IR and idle power
+scripts print the lane's figures before they read the top, so that a lane run
+can be judged alone.
 
 =======================  ========================================================================
 Script                   Reads
 =======================  ========================================================================
 utilization              ``build/hdec_lane/4_scan_swap.odb``
-idle power               ``build/signoff/NAME/report.json`` and ``build/signoff/NAME.idle/report.json``
+idle power               ``build/signoff/NAME/report.json`` and ``build/signoff/NAME.checks-idle/report.json``
 skew, flat timing        ``build/signoff/NAME/layout/final.v``,
                          ``build/signoff/NAME/parasitics/CORNER.spef``,
                          ``constraints/quezon_hdec.MODE.sdc``, the kit's and fakeram Liberty
@@ -84,9 +98,10 @@ Utilization
 The lane at RTL freeze is its database after the scan swap: every cell of the
 synthesized netlist with its flops as scan flops, the taps and the four SRAMs,
 before placement adds any buffer. Cells, taps and SRAMs are summed over the
-core area, with fill and decap left out. One point of the 11,334 um2 core is
-about 113 um2 of cells, so the outline must be set again when the cell area
-at freeze moves by more than that.
+core area, with fill and decap left out. One point of the 12,025 um2 core is
+about 120 um2 of cells, so the outline must be set again when the cell area
+at freeze moves by more than that. The script also requires exactly four
+SRAMs.
 
 Idle power
 ----------
@@ -97,7 +112,7 @@ over the peak window of the workload run (``peak_start_ns`` to
 idle window of the idle run (``idle_start_ns`` to ``idle_end_ns``), in which
 both clocks run and no traffic flows. Both configurations must therefore take
 the power window from ``[vars]``, as below, and ``checks-idle-runs`` overrides
-the entries with ``-D`` and writes to ``build/signoff/NAME.idle``.
+the entries with ``-D`` and writes to ``build/signoff/NAME.checks-idle``.
 
 .. code-block:: toml
 
@@ -217,17 +232,17 @@ Failing cases
 =============
 
 Each script was seen to fail on the bad input below. ``make checks-cases``
-repeats them and fails unless every case fails with the message given.
-Skew and flat timing have no final views yet, so their cases were seen only in
-trial runs on the placed netlists. Icarus cannot build line 368 of
-``rtl/hdec_extent_engine.sv``, which assigns a conditional expression of two
-state names to the state variable without a cast. The reset case was
-therefore seen with a scratch copy of that file that adds the cast.
+repeats all but the skew and flat timing cases in about ten seconds, and fails
+unless every case fails with the message given. ``make checks-cases-final``
+does the same for skew and flat timing, which read both levels' final views.
+Until those exist, these two cases fail for the missing netlist and have been
+seen to fail their own way only in trial runs (``FLAT_TRIAL``) on placed
+netlists.
 
 ============================  ======================================  ===========================================
 Script                        Bad input in ``tests/cases/``           Failure
 ============================  ======================================  ===========================================
-``signoff_utilization.tcl``   ``utilization_damage.tcl``: one SRAM    ``45.7% is outside 54% +- 1``
+``signoff_utilization.tcl``   ``utilization_damage.tcl``: one SRAM    ``3 SRAMs in the lane, not 4``
                               taken out of the lane
 ``signoff_idle_power.py``     ``idle_power_*.json``: the top idles    ``idle over 15% of peak:
                               at 18% of its peak                      quezon_hdec (own) 18.0%, whole (4 lanes)

@@ -431,10 +431,10 @@ Memory BIST
 Writing 1 to ``CTRL.BIST_START`` holds request acceptance in all lanes, waits
 until accepted requests have passed their checks and every request that passed
 has left its channel port, and runs March C- over all 18 memories at once. A
-request held for channel credit therefore delays the start of BIST. ``CORE_STATUS.BIST_BUSY`` is 1 throughout. At the end,
-``BIST_FAIL`` holds one bit per memory (1 for a failure), ``BIST_DONE`` and
-``IRQ_STATUS.BIST_DONE`` are set, and the clear after BIST follows.
-Every extent is gone afterwards. A run takes about 2,600 cycles.
+request held for channel credit therefore delays the start of BIST.
+``CORE_STATUS.BIST_BUSY`` is 1 throughout. At the end, ``BIST_FAIL`` holds one
+bit per memory (1 for a failure), ``BIST_DONE`` and ``IRQ_STATUS.BIST_DONE``
+are set, and the clear after BIST follows. Every extent is gone afterwards. A run takes about 2,600 cycles.
 
 ECC injection and counters
 --------------------------

@@ -142,7 +142,7 @@ RELEASE frees the ID only when the old epoch is      required               ``RE
 drained
 RELEASE scrubs the entries before the ID is freed    required               ``RELEASE_SCRUBS``
 Clear after every core reset before ``ready``        required               ``CLEAR_AFTER_RESET``
-BIST starts only when the lanes are idle and both    required (new)         ``BIST_WAITS_DRAIN``
+BIST starts only when the lanes are idle and both    required               ``BIST_WAITS_DRAIN``
 epochs are drained
 A request enters R only with room in the output and  required               ``GATE_ON_COMPLETION``
 the completion queue for it and for R, E and C
