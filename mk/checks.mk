@@ -28,27 +28,46 @@ IDLE_DEFINES    := -D power_run=test=idle -D power_from=idle_start_ns -D power_t
 CHECKS := checks-utilization checks-idle-power checks-skew checks-slvt checks-ir-sum \
           checks-flat-timing checks-scan-shift checks-reset-x
 
-.PHONY: checks checks-cases checks-idle-runs $(CHECKS)
+.PHONY: checks checks-cases checks-cases-final checks-idle-runs $(CHECKS)
 
 # -----------------------------------------------------------------------------
 # All checks
 # -----------------------------------------------------------------------------
-# Every check runs even when an earlier one fails, and any failure fails the
-# target.
+# Every check runs even when an earlier one fails. A failing check whose name
+# (utilization, idle_power and so on) is a row of signoff/pending is open, any
+# other failure fails the target, and so does a row under a passing check.
+# A dry run lists each check's commands instead, because the loop below would
+# run the sub-makes and overwrite the logs.
+PENDING := signoff/pending
+
+ifneq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
+checks: $(CHECKS)
+else
 checks:
 	@mkdir -p $(CHECKS_DIR)
-	@passed=0; failed=0; \
+	@passed=0; open=0; failed=0; \
 	for check in $(CHECKS); do \
+	  key=$$(echo $${check#checks-} | tr - _); \
+	  row=$$(grep -sE "^$$key[[:space:]]" $(PENDING) | head -1); \
 	  if $(MAKE) --no-print-directory -f mk/checks.mk $$check > $(CHECKS_DIR)/$$check.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "PASS $$check"; \
+	    if [ -n "$$row" ]; then \
+	      failed=$$((failed + 1)); echo "FAIL $$check: passes, but $(PENDING) still lists it"; \
+	    else \
+	      passed=$$((passed + 1)); echo "PASS $$check: $$(grep -hE '^PASS' $(CHECKS_DIR)/$$check.log | head -1)"; \
+	    fi; \
 	  else \
-	    failed=$$((failed + 1)); \
 	    reason=$$(grep -hE '^(FAIL|SIGNOFF)' $(CHECKS_DIR)/$$check.log | head -1); \
-	    echo "FAIL $$check: $${reason:-$$(tail -n 1 $(CHECKS_DIR)/$$check.log)}"; \
+	    reason=$${reason:-$$(tail -n 1 $(CHECKS_DIR)/$$check.log)}; \
+	    if [ -n "$$row" ]; then \
+	      open=$$((open + 1)); echo "OPEN $$check: $$reason"; \
+	    else \
+	      failed=$$((failed + 1)); echo "FAIL $$check: $$reason"; \
+	    fi; \
 	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$open open, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endif
 
 # -----------------------------------------------------------------------------
 # One target per check
@@ -62,14 +81,18 @@ checks-slvt:
 checks-ir-sum:
 	python3 scripts/signoff_ir_sum.py $(LANE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
 
-# Power over the idle window, beside each level's whole run
+# Power over the idle window, beside each level's whole run. A failed run
+# leaves no figures, which the script then reports, so it runs in any case.
+LANE_IDLE := $(LANE_SIGNOFF).checks-idle
+TOP_IDLE  := $(TOP_SIGNOFF).checks-idle
+
 checks-idle-runs:
-	signoff run signoff/hdec_lane.toml -j $(CHECKS_THREADS) --only power $(IDLE_DEFINES) --out $(LANE_SIGNOFF).idle
-	signoff run signoff/quezon_hdec.toml -j $(CHECKS_THREADS) --only power $(IDLE_DEFINES) --out $(TOP_SIGNOFF).idle
+	-signoff run signoff/hdec_lane.toml -j $(CHECKS_THREADS) --only power $(IDLE_DEFINES) --out $(LANE_IDLE)
+	-signoff run signoff/quezon_hdec.toml -j $(CHECKS_THREADS) --only power $(IDLE_DEFINES) --out $(TOP_IDLE)
 
 checks-idle-power: checks-idle-runs
-	python3 scripts/signoff_idle_power.py $(LANE_SIGNOFF)/report.json $(LANE_SIGNOFF).idle/report.json \
-	  $(TOP_SIGNOFF)/report.json $(TOP_SIGNOFF).idle/report.json
+	python3 scripts/signoff_idle_power.py $(LANE_SIGNOFF)/report.json $(LANE_IDLE)/report.json \
+	  $(TOP_SIGNOFF)/report.json $(TOP_IDLE)/report.json
 
 checks-flat-timing:
 	@mkdir -p $(CHECKS_DIR)/flat_timing
@@ -112,25 +135,33 @@ expect_failure = \
   elif grep -q "$(2)" $$log; then echo "$(1): fails as it should ($$(grep -m1 '^FAIL' $$log))"; \
   else echo "$(1): failed without '$(2)', see $$log"; status=1; fi
 
+# These need only the sources and the lane's scan-swapped database, which the
+# landing checks build, and take seconds.
 checks-cases:
 	@mkdir -p $(CHECKS_DIR)/cases
 	@status=0; \
-	$(call expect_failure,utilization,is outside,\
+	$(call expect_failure,utilization,3 SRAMs in the lane,\
 	  UTILIZATION_DB=$(UTILIZATION_DB) UTILIZATION_CASE=tests/cases/utilization_damage.tcl \
 	  $(CHECKS_OPENROAD) scripts/signoff_utilization.tcl); \
 	$(call expect_failure,idle_power,idle over,python3 scripts/signoff_idle_power.py \
 	  tests/cases/idle_power_lane_peak.json tests/cases/idle_power_lane_idle.json \
 	  tests/cases/idle_power_top_peak.json tests/cases/idle_power_top_idle.json); \
-	$(call expect_failure,skew,FAIL skew func/SS: skew,\
-	  FLAT_CORNER=SS FLAT_SDC=tests/cases/skew_slow_lane.sdc $(CHECKS_STA) scripts/signoff_skew.tcl); \
 	$(call expect_failure,slvt,over 32% SLVT,\
 	  python3 scripts/signoff_slvt.py tests/cases/slvt_lane.v tests/cases/slvt_top.v); \
 	$(call expect_failure,ir_sum,at 1.25 times peak power:,\
 	  python3 scripts/signoff_ir_sum.py tests/cases/ir_sum_lane.json tests/cases/ir_sum_top.json); \
-	$(call expect_failure,flat_timing,negative slack,\
-	  FLAT_CORNER=SS FLAT_SDC=tests/cases/flat_timing_short_period.sdc $(CHECKS_STA) scripts/signoff_flat_timing.tcl); \
 	$(call expect_failure,scan_shift,did not shift,python3 scripts/signoff_scan_shift.py \
 	  $(CHECKS_DIR)/cases/scan_shift tests/cases/scan_shift_cut.v tests/cases/scan_shift_cut.chains); \
 	$(call expect_failure,reset_x,unknown samples,python3 scripts/signoff_reset_x.py \
 	  $(CHECKS_DIR)/cases/reset_x rtl/hdec_sync.sv=tests/cases/reset_x_sync.sv); \
+	exit $$status
+
+# Skew and flat timing read both levels' final views and parasitics.
+checks-cases-final:
+	@mkdir -p $(CHECKS_DIR)/cases
+	@status=0; \
+	$(call expect_failure,skew,FAIL skew func/SS: skew,\
+	  FLAT_CORNER=SS FLAT_SDC=tests/cases/skew_slow_lane.sdc $(CHECKS_STA) scripts/signoff_skew.tcl); \
+	$(call expect_failure,flat_timing,negative slack,\
+	  FLAT_CORNER=SS FLAT_SDC=tests/cases/flat_timing_short_period.sdc $(CHECKS_STA) scripts/signoff_flat_timing.tcl); \
 	exit $$status

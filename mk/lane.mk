@@ -129,13 +129,19 @@ lane-views: lane-finish
 	$(LANE_STAGE) --log $(LANE_BUILD)/logs/views.log $(LANE_VIEWS)/hdec_lane.lef $(LANE_BUILD)/12_finish.odb \
 	  $(LANE_COMMON) flow/scripts/views.tcl -- $(MAKE) --no-print-directory lane-do-views
 
-# One openroad session for each corner
+# One openroad session for each corner. The set is written to a scratch
+# folder and moved into place at the end, because the top reads the views as
+# soon as they exist and must never see a half-written set.
 lane-do-views:
-	@mkdir -p $(LANE_VIEWS)
+	rm -rf $(LANE_VIEWS).new && mkdir -p $(LANE_VIEWS).new
 	for corner in slow typical fast; do \
-	  STAGE_IN=$(LANE_BUILD)/12_finish.odb VIEW_DIR=$(LANE_VIEWS) VIEW_CORNER=$$corner \
+	  STAGE_IN=$(LANE_BUILD)/12_finish.odb VIEW_DIR=$(LANE_VIEWS).new VIEW_CORNER=$$corner \
 	    $(LANE_OPENROAD) flow/scripts/views.tcl || exit 1; \
 	done
+	rm -rf $(LANE_VIEWS).old
+	if [ -d $(LANE_VIEWS) ]; then mv $(LANE_VIEWS) $(LANE_VIEWS).old; fi
+	mv $(LANE_VIEWS).new $(LANE_VIEWS)
+	rm -rf $(LANE_VIEWS).old
 
 # Routed picture for the run records, cut to 64 colours
 lane-image: lane-finish

@@ -32,11 +32,51 @@ ci:
 # -----------------------------------------------------------------------------
 # Whole sign-off
 # -----------------------------------------------------------------------------
+# Both levels from a clean checkout to GDS and views, ECOs included, then the
+# sign-off runs and the project's own scripts. A failing verdict stops
+# nothing, so that every run and script leaves its figures, and the last step
+# fails on any of them.
+SIGNOFF_JOBS := 8
+
+.PHONY: lane-final top-final
+
+# make runs every recipe line that holds $(MAKE) even under -n, and the stage
+# wrapper would then stop the dry run at the first output that is not built.
+# Under -n the wrapper is replaced by its command alone, so that the whole
+# chain is printed and no stamp or log is touched.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+ifneq ($(DRY_RUN),)
+LANE_STAGE := sh -c 'while [ "$$1" != "--" ]; do shift; done; shift; exec "$$@"' stage
+TOP_STAGE  := $(LANE_STAGE)
+endif
+
+lane-final: lane-gds lane-views
+
+# The top is parsed again once the lane is final, because its lane views are
+# chosen when mk/top.mk is read and would otherwise be an abstract of an older
+# lane database.
+top-final: lane-final
+	$(MAKE) --no-print-directory top-gds
+
 signoff-lane: lane-final
-	signoff run signoff/hdec_lane.toml -j 8 --out build/signoff/hdec_lane
+	-signoff run signoff/hdec_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/hdec_lane
 
 signoff-top: top-final signoff-lane
-	signoff run signoff/quezon_hdec.toml -j 8 --out build/signoff/quezon_hdec
+	-signoff run signoff/quezon_hdec.toml -j $(SIGNOFF_JOBS) --out build/signoff/quezon_hdec
 
+# A report that is missing or says FAIL fails the target, as does any script.
+ifneq ($(DRY_RUN),)
+signoff: signoff-top checks
+else
 signoff: signoff-top
-	$(MAKE) checks
+	@status=0; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	for name in hdec_lane quezon_hdec; do \
+	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	    build/signoff/$$name/report.json 2>/dev/null || echo "no report"); \
+	  echo "$$name: $$verdict"; \
+	  case $$verdict in PASS|OPEN) ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
+endif

@@ -34,8 +34,11 @@ TOP_LANE         := $(TOP_BUILD)/lane
 TOP_LANE_SDC     ?= flow/hdec_lane/flow.sdc constraints/hdec_lane.common.sdc
 TOP_LANE_INPUTS  := $(TOP_LANE_DB) $(if $(TOP_LANE_HANDOFF),$(TOP_LANE_FILES),$(TOP_LANE_SDC))
 
+# Stages depend on the content of the lane views that they read, so a new
+# abstract with the same LEF and timing reruns nothing after it.
 TOP_COMMON   := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_FLOW)/flow.sdc \
-                constraints/quezon_hdec.common.sdc $(TOP_LANE)/hdec_lane.lef.hash
+                constraints/quezon_hdec.common.sdc \
+                $(addprefix $(TOP_LANE)/,hdec_lane.lef hdec_lane_slow.lib hdec_lane_fast.lib)
 
 .PHONY: top top-synth top-do-synth top-lane-abstract top-do-lane-abstract top-floorplan \
         top-power top-scan-swap top-global-place top-scan-stitch top-detail-place top-image top-early ci-top \
@@ -105,8 +108,10 @@ top-do-%:
 # -----------------------------------------------------------------------------
 # Floorplan, power grid and scan swap
 # -----------------------------------------------------------------------------
+# The floorplan reads the netlist itself, so a synthesis that gives the same
+# netlist reruns nothing after it.
 top-floorplan: top-synth top-lane-abstract
-	$(TOP_STAGE) $(TOP_BUILD)/2_1_floorplan.odb $(TOP_BUILD)/1_synth.v.hash $(TOP_COMMON) \
+	$(TOP_STAGE) $(TOP_BUILD)/2_1_floorplan.odb $(TOP_BUILD)/1_synth.v $(TOP_COMMON) \
 	  $(TOP_FLOW)/floorplan.tcl -- $(MAKE) --no-print-directory top-do-floorplan
 
 top-power: top-floorplan
@@ -151,9 +156,25 @@ top-detail-route: top-global-route
 	$(TOP_STAGE) $(TOP_BUILD)/5_2_detail_route.odb $(TOP_BUILD)/5_1_global_route.odb.hash $(TOP_COMMON) \
 	  $(TOP_FLOW)/detail_route.tcl -- $(MAKE) --no-print-directory top-do-detail_route
 
+# Two sessions: the first extracts and chooses flavour swaps, the second makes
+# them on the routed database as read, because extraction drops the router's
+# patches from the database in memory. The swaps are chosen against the lane
+# views in TOP_ECO_LANE, which may be the hand-off views where the top was
+# routed on an earlier abstract with the same LEF.
+TOP_ECO_LANE ?= $(TOP_LANE)
+
 top-eco: top-detail-route
 	$(TOP_STAGE) $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_2_detail_route.odb.hash $(TOP_COMMON) \
-	  $(TOP_FLOW)/eco.tcl -- $(MAKE) --no-print-directory top-do-eco
+	  $(addprefix $(TOP_ECO_LANE)/,hdec_lane.lef hdec_lane_slow.lib hdec_lane_fast.lib) \
+	  $(TOP_FLOW)/eco.tcl flow/scripts/eco_apply.tcl -- $(MAKE) --no-print-directory top-do-eco
+
+top-do-eco:
+	cmp $(TOP_ECO_LANE)/hdec_lane.lef $(TOP_LANE)/hdec_lane.lef
+	TOP_LANE_VIEW_DIR=$(TOP_ECO_LANE) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/eco.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/eco.log; exit 1; }
+	STAGE_IN=$(TOP_BUILD)/5_2_detail_route.odb STAGE_OUT=$(TOP_BUILD)/5_3_eco.odb ECO_SWAPS=$(TOP_BUILD)/5_3_eco.swaps \
+	  $(TOP_OPENROAD) flow/scripts/eco_apply.tcl > $(TOP_BUILD)/logs/eco_apply.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/eco_apply.log; exit 1; }
 
 top-finish: top-eco
 	$(TOP_STAGE) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/5_3_eco.odb.hash $(TOP_COMMON) \
@@ -193,18 +214,21 @@ top-image: top-detail-place
 	klayout -zz -rd layout=$(TOP_BUILD)/3_3_detail_place.def -rd image=$(TOP_BUILD)/3_3_detail_place.png \
 	  -rd lane_lef=$(abspath $(TOP_LANE)/hdec_lane.lef) -r $(TOP_FLOW)/layout_image.py
 
-# Picture of the routed top without the grid above M6
+# Routed picture for the run records, cut to 64 colours
 top-routed-image: top-finish
-	klayout -zz -rd layout=$(TOP_BUILD)/6_final.def -rd image=$(TOP_BUILD)/6_final.png \
-	  -rd lane_lef=$(abspath $(TOP_LANE)/hdec_lane.lef) -rd hidden=M1,M8,M9,V1,V8,V9,Pad \
-	  -r $(TOP_FLOW)/layout_image.py
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$(TOP_BUILD)/6_final.odb STAGE_OUT=$(TOP_BUILD)/6_final.png \
+	  $(TOP_OPENROAD) flow/scripts/routed_image.tcl > $(TOP_BUILD)/logs/routed_image.log 2>&1
+	convert $(TOP_BUILD)/6_final.png -colors 64 runs/img/quezon_hdec-routed.png
 
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 # The whole run takes hours, most of it in drc, so it stays out of CI.
+TOP_SIGNOFF_JOBS := 6
+
 top-signoff: top-gds
-	signoff run signoff/quezon_hdec.toml -j $(TOP_THREADS) --out build/signoff/quezon_hdec
+	signoff run signoff/quezon_hdec.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/quezon_hdec \
+	  > build/signoff/quezon_hdec.run.log 2>&1 || { tail -60 build/signoff/quezon_hdec.run.log; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Landing checks

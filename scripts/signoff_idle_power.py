@@ -54,27 +54,29 @@ def standard(found):
 if len(sys.argv) != 5:
     fail("usage: signoff_idle_power.py LANE_PEAK LANE_IDLE TOP_PEAK TOP_IDLE")
 
-levels = {}
-for name, peak_path, idle_path in (("hdec_lane", *sys.argv[1:3]), ("quezon_hdec (own)", *sys.argv[3:5])):
-    peak, idle = figures(peak_path), figures(idle_path)
-    check_window(peak_path, peak, peak, "peak")
-    check_window(idle_path, idle, peak, "idle")
-    levels[name] = (standard(peak), standard(idle))
-
-lane_peak, lane_idle = levels["hdec_lane"]
-top_peak, top_idle = levels["quezon_hdec (own)"]
-levels[f"whole ({LANES} lanes)"] = (top_peak + LANES * lane_peak, top_idle + LANES * lane_idle)
-
-# Table
-print(f"{'level':<22}{'peak mW':>10}{'idle mW':>10}{'idle %':>9}")
-over = []
-for name, (peak, idle) in levels.items():
+def row(name, peak, idle):
     if peak <= 0:
         fail(f"{name} has no standard-cell power at peak ({peak:.4g} mW)")
     share = 100.0 * idle / peak
     print(f"{name:<22}{peak:>10.3f}{idle:>10.3f}{share:>9.1f}")
     if share > LIMIT_PCT:
         over.append(f"{name} {share:.1f}%")
+
+
+# Each level's row is printed as soon as it is known, the lane's first.
+over = []
+levels = {}
+print(f"{'level':<22}{'peak mW':>10}{'idle mW':>10}{'idle %':>9}")
+for name, peak_path, idle_path in (("hdec_lane", *sys.argv[1:3]), ("quezon_hdec (own)", *sys.argv[3:5])):
+    peak, idle = figures(peak_path), figures(idle_path)
+    check_window(peak_path, peak, peak, "peak")
+    check_window(idle_path, idle, peak, "idle")
+    levels[name] = (standard(peak), standard(idle))
+    row(name, *levels[name])
+
+lane_peak, lane_idle = levels["hdec_lane"]
+top_peak, top_idle = levels["quezon_hdec (own)"]
+row(f"whole ({LANES} lanes)", top_peak + LANES * lane_peak, top_idle + LANES * lane_idle)
 
 if over:
     fail(f"idle over {LIMIT_PCT:g}% of peak: {', '.join(over)}")

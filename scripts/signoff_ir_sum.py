@@ -46,6 +46,7 @@ if len(sys.argv) != 3:
     fail("usage: signoff_ir_sum.py LANE_REPORT TOP_REPORT")
 
 lane = drops(sys.argv[1])
+print("hdec_lane alone: " + ", ".join(f"{net} {lane[net]:.3f}%" for net in sorted(lane)))
 top = drops(sys.argv[2])
 if lane.keys() != top.keys():
     fail(f"the levels measured different nets (lane {sorted(lane)}, top {sorted(top)})")

@@ -29,24 +29,28 @@ def flavours(path):
     return counts, len(LANE.findall(text))
 
 
-if len(sys.argv) != 3:
-    fail("usage: signoff_slvt.py LANE_NETLIST TOP_NETLIST")
-
-lane, _ = flavours(sys.argv[1])
-top, copies = flavours(sys.argv[2])
-if copies == 0:
-    fail(f"{sys.argv[2]} instantiates no hdec_lane")
-whole = {flavour: top[flavour] + copies * lane[flavour] for flavour in top}
-
-# Table
-print(f"{'level':<22}{'LVT':>9}{'RVT':>9}{'SLVT':>9}{'cells':>9}{'SLVT %':>9}")
-over = []
-for name, counts in (("hdec_lane", lane), ("quezon_hdec (own)", top), (f"whole ({copies} lanes)", whole)):
+def row(name, counts):
     total = sum(counts.values())
     share = 100.0 * counts["SL"] / total
     print(f"{name:<22}{counts['L']:>9}{counts['R']:>9}{counts['SL']:>9}{total:>9}{share:>9.1f}")
     if share > LIMIT_PCT:
         over.append(f"{name} {share:.1f}%")
+
+
+if len(sys.argv) != 3:
+    fail("usage: signoff_slvt.py LANE_NETLIST TOP_NETLIST")
+
+# The lane's row comes first, so that it is printed even without a top.
+over = []
+print(f"{'level':<22}{'LVT':>9}{'RVT':>9}{'SLVT':>9}{'cells':>9}{'SLVT %':>9}")
+lane, _ = flavours(sys.argv[1])
+row("hdec_lane", lane)
+
+top, copies = flavours(sys.argv[2])
+if copies == 0:
+    fail(f"{sys.argv[2]} instantiates no hdec_lane")
+row("quezon_hdec (own)", top)
+row(f"whole ({copies} lanes)", {flavour: top[flavour] + copies * lane[flavour] for flavour in top})
 
 if over:
     fail(f"over {LIMIT_PCT:g}% SLVT: {', '.join(over)}")

@@ -60,10 +60,14 @@ puts [format "%-16s %9.1f%%" "utilization" $utilization]
 # -----------------------------------------------------------------------------
 # Verdict
 # -----------------------------------------------------------------------------
+set faults {}
 if {abs($utilization - $target) > $tolerance} {
-  finish FAIL [format "%.1f%% is outside %.0f%% +- %.0f" $utilization $target $tolerance]
+  lappend faults [format "%.1f%% is outside %.0f%% +- %.0f" $utilization $target $tolerance]
 }
 if {$count != 4} {
-  finish FAIL "$count SRAMs in the lane, not 4"
+  lappend faults "$count SRAMs in the lane, not 4"
+}
+if {[llength $faults]} {
+  finish FAIL [join $faults ", "]
 }
 finish PASS [format "%.1f%% (%.0f%% +- %.0f)" $utilization $target $tolerance]

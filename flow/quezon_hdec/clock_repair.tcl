@@ -5,6 +5,11 @@
 source flow/quezon_hdec/load.tcl
 load_stage 4_1_clock_tree clocked
 set_dont_use $dont_use_cells
+
+# The tree was balanced with clock wires on M5. The platform's clock estimate
+# (51 ohm/um) adds up to 150 ps to the long leaf nets and makes hold and
+# gating checks that the routed tree does not have.
+set_wire_rc -clock -layer $clock_wire_layer
 set reports $build_dir/reports
 file mkdir $reports
 set summary [open $reports/4_2_clock_repair.txt w]

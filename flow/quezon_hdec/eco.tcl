@@ -1,133 +1,138 @@
 # =============================================================================
-# eco.tcl : routed timing repair on extracted parasitics
+# eco.tcl : flavour swaps chosen on extracted parasitics
 # =============================================================================
 
 source flow/quezon_hdec/load.tcl
 load_stage 5_2_detail_route clocked
-set_dont_use $dont_use_cells
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 set reports $build_dir/reports
 file mkdir $reports
 
+# -----------------------------------------------------------------------------
+# Extracted parasitics, read once for each corner
+# -----------------------------------------------------------------------------
 # The kit has one set of extraction rules, read for both corners.
-proc extract_corners { spef } {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc worst_slacks { } {
-  return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-}
-
-# Master, place and orientation of every cell, to find what a repair touched
-proc cell_places { } {
-  set places {}
-  foreach inst [[block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $places
-}
-
-proc unchanged { places inst } {
-  set name [$inst getName]
-  return [expr {[dict exists $places $name] &&
-    [dict get $places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]}]
-}
-
 define_process_corner -ext_model_index 0 X
-extract_corners $build_dir/5_3_eco.before.spef
-lassign [worst_slacks] setup hold
-puts [format "Routed: setup %.1f ps, hold %.1f ps" $setup $hold]
-report_tns -max
-report_tns -min
-
-# -----------------------------------------------------------------------------
-# Repair
-# -----------------------------------------------------------------------------
-# Only a failing database is touched. Unchanged cells are locked while new and
-# resized ones are legalized, and every signal net on a changed cell loses its
-# wires, so that the router takes it up again.
-if { $setup < 0 || $hold < $eco_hold_floor } {
-  set before [cell_places]
-
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_max_util
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization $repair_max_util
-
-  set locked {}
-  foreach inst [[block] getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" && [unchanged $before $inst] } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  set touched {}
-  foreach inst [[block] getInsts] {
-    if { [unchanged $before $inst] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO: [dict size $touched] nets to route again"
-  global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
-
-  detailed_route \
-    -output_drc $reports/5_3_drc.rpt \
-    -droute_end_iter $route_end_iteration \
-    -verbose 1
-
-  set markers 0
-  if { [file exists $reports/5_3_drc.rpt] } {
-    set file [open $reports/5_3_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $file]]
-    close $file
-  }
-  if { $markers } {
-    error "$markers routing violations after the repair, see $reports/5_3_drc.rpt"
-  }
-  if { [check_antennas -report_file $reports/5_3_antenna.rpt] } {
-    error "antenna violations, see $reports/5_3_antenna.rpt"
-  }
-
-  extract_corners $build_dir/5_3_eco.after.spef
-  lassign [worst_slacks] setup hold
-  puts [format "After the ECO: setup %.1f ps, hold %.1f ps" $setup $hold]
-} else {
-  puts "ECO: nothing to repair"
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_3_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_3_eco.spef
 }
 
-# -----------------------------------------------------------------------------
-# Reports
-# -----------------------------------------------------------------------------
-global_connect
-check_placement -verbose
-report_design_area
+proc worst { side } {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+}
+
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
-report_checks -path_delay max -group_path_count 10 -fields {slew cap input fanout} \
-  -format full_clock_expanded > $reports/5_3_setup.rpt
-report_checks -path_delay min -group_path_count 10 -fields {slew cap input fanout} \
-  -format full_clock_expanded > $reports/5_3_hold.rpt
+puts [format "Routed: setup %.1f ps, hold %.1f ps" [worst max] [worst min]]
 
-save_stage 5_3_eco
+# -----------------------------------------------------------------------------
+# Threshold voltage swaps
+# -----------------------------------------------------------------------------
+# A new cell would need the router again on a database whose wires it then
+# takes as obstacles, so the repair keeps every pin where it was routed. The
+# flavours of an ASAP7 cell share one layout: a cell on a failing path takes
+# a slower flavour for hold or a faster one for setup, where the other check
+# keeps its guard.
+proc flavour_twin { master step } {
+  set order {R L SL}
+  if { ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem flavour] } {
+    return ""
+  }
+  set index [expr {[lsearch $order $flavour] + $step}]
+  if { $index < 0 || $index >= [llength $order] } {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster $stem[lindex $order $index]]
+  return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+
+proc path_cells { endpoint side } {
+  set scene [expr {$side eq "min" ? "fast" : "slow"}]
+  set path [find_timing_paths -path_delay $side -scenes $scene -to $endpoint]
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] ne "output" } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$inst getMaster]
+    if { ![$master isBlock] && ![$master isSequential] && ![string match ICG* [$master getName]] } {
+      lappend cells [list $inst $pin]
+    }
+  }
+  return $cells
+}
+
+proc failing_endpoints { side floor } {
+  set scene [expr {$side eq "min" ? "fast" : "slow"}]
+  set found {}
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 2000 \
+                  -endpoint_path_count 1 -slack_max $floor] {
+    lappend found [get_property $path endpoint]
+  }
+  return $found
+}
+
+# side: min for hold, max for setup; returns the number of swaps
+proc swap_pass { side floor guard } {
+  set step  [expr {$side eq "min" ? -1 : 1}]
+  set other [expr {$side eq "min" ? "slack_max" : "slack_min"}]
+  set swaps 0
+  foreach endpoint [failing_endpoints $side $floor] {
+    foreach cell [path_cells $endpoint $side] {
+      lassign $cell inst pin
+      set twin [flavour_twin [$inst getMaster] $step]
+      if { $twin eq "" || [get_property $pin $other] < $guard } {
+        continue
+      }
+      puts "eco: [$inst getName] [[$inst getMaster] getName] -> [$twin getName]"
+      $inst swapMaster $twin
+      dict set ::swapped [$inst getName] [$twin getName]
+      incr swaps
+      if { [get_property $endpoint slack_$side] >= $floor } {
+        break
+      }
+    }
+  }
+  return $swaps
+}
+
+# A swap is kept only where the other check stays this many ps clear, and the
+# swaps stop after a few passes.
+set eco_guard  5
+set eco_passes 4
+set swapped [dict create]
+for { set pass 1 } { $pass <= $eco_passes && ([worst max] < 0 || [worst min] < $eco_hold_floor) } { incr pass } {
+  set swaps [swap_pass min $eco_hold_floor $eco_guard]
+  incr swaps [swap_pass max 0 [expr {$eco_hold_floor + $eco_guard}]]
+  puts [format "eco pass %d: %d swaps, setup %.1f ps, hold %.1f ps" $pass $swaps [worst max] [worst min]]
+  if { !$swaps } {
+    break
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Reports and the swap list
+# -----------------------------------------------------------------------------
+# Extraction has dropped the router's patches from this session's database,
+# so only the swaps are written. eco_apply.tcl makes them on the routed
+# database as it was read.
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap input fanout} -format full_clock_expanded > $reports/5_3_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap input fanout} -format full_clock_expanded > $reports/5_3_hold.rpt
+
+set file [open $build_dir/5_3_eco.swaps w]
+dict for {name master} $swapped {
+  puts $file "$name $master"
+}
+close $file
+puts "eco: [dict size $swapped] cells swapped"

@@ -7,7 +7,7 @@ load_stage 2_3_scan_swap
 set_dont_use $dont_use_cells
 
 global_placement -density $place_density -timing_driven -routability_driven \
-  -pad_left 1 -pad_right 1
+  -pad_left $place_padding -pad_right $place_padding
 
 estimate_parasitics -placement
 report_worst_slack -max

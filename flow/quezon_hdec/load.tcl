@@ -10,6 +10,9 @@ if { [info exists ::env(TOP_BUILD_DIR)] } {
 }
 set platform_dir  $::env(FLOW_HOME)/platforms/asap7
 set lane_view_dir $build_dir/lane
+if { [info exists ::env(TOP_LANE_VIEW_DIR)] } {
+  set lane_view_dir $::env(TOP_LANE_VIEW_DIR)
+}
 
 # -----------------------------------------------------------------------------
 # Libraries
@@ -83,6 +86,7 @@ proc load_stage { name {timing placed} } {
   }
   read_db $build_dir/$name.odb
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_placement_padding -global -left $::place_padding -right $::place_padding
   if { $timing eq "clocked" } {
     set ::clock_tree_built 1
   }

@@ -97,6 +97,10 @@ set scan_enable_port  scan_en
 # Placement
 # -----------------------------------------------------------------------------
 set place_density     0.55
+# Every legalization keeps a one-site gap on each side of a cell, so that the
+# router reaches the M1 pins without end-of-line and spacing conflicts on M2.
+# The band has room for it at about 30% cell utilization.
+set place_padding     1
 set setup_margin      0.0
 set repair_max_util   85
 
@@ -142,7 +146,9 @@ set hold_margin            10
 # Routing
 # -----------------------------------------------------------------------------
 set route_adjustment        0.25
-set route_layer_adjustments {}
+# Short horizontal hops crowd M2 around the pins, so global route leaves more
+# of M2 and M3 free and lifts longer wires to M4 and above.
+set route_layer_adjustments {M2 0.45 M3 0.35}
 set route_end_iteration     64
 
 # -----------------------------------------------------------------------------

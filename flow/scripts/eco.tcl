@@ -49,19 +49,24 @@ proc flavour_twin {master step} {
   return [[ord::get_db] findMaster $stem[lindex $order $index]]
 }
 
+# Gates of the path first, then the launching flop. A scan hop from QN
+# straight into SI has no gate, so only its flop can take the slower flavour.
 proc path_cells {endpoint side} {
   set scene [expr {$side eq "min" ? "fast" : "slow"}]
   set path [find_timing_paths -path_delay $side -scenes $scene -to $endpoint]
-  set cells {}
+  set gates {}
+  set flops {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output"} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {![[$inst getMaster] isSequential]} {
-      lappend cells [list $inst $pin]
+    if {[[$inst getMaster] isSequential]} {
+      lappend flops [list $inst $pin]
+    } else {
+      lappend gates [list $inst $pin]
     }
   }
-  return $cells
+  return [concat $gates $flops]
 }
 
 proc failing_endpoints {side floor} {

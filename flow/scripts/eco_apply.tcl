@@ -14,7 +14,8 @@ close $file
 set count 0
 foreach line $swaps {
   if {$line eq ""} continue
-  lassign $line name master_name
+  # Names hold escaped brackets, which a Tcl list would unescape
+  lassign [split $line " "] name master_name
   set inst [$block findInst $name]
   set master [$db findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
