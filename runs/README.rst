@@ -65,3 +65,53 @@ at the fast corner. A dash means that the stage was not reached.
      - see record
      - \-
      - 12,028 (core)
+   * - quezon_hdec-clock-tree
+     - quezon_hdec
+     - 88c1004
+     - clock repair
+     - +4.5
+     - see record
+     - -5.2 (FF)
+     - \-
+     - \-
+     - see record
+   * - quezon_hdec-lane-grid
+     - quezon_hdec
+     - 88c1004
+     - floorplan (DRT-0073 on lane pins)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 83,987 (die)
+   * - hdec_lane-route
+     - hdec_lane
+     - 015588f
+     - finished, GDS, views, whole sign-off run
+     - +23.0
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 12,025 (core)
+   * - quezon_hdec global route (no record of its own; figures in signoff/pending)
+     - quezon_hdec
+     - 015588f
+     - global route on the lane abstract
+     - -56.5 (estimated parasitics)
+     - -0.11
+     - +9.8 (FF)
+     - 0
+     - \-
+     - 83,286 (core)
+   * - rtl-freeze
+     - both
+     - 78085fa
+     - synthesis and scan swap
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - lane utilization 51.5%

@@ -11,13 +11,16 @@ AHB-Lite register block on its own 500 MHz clock and the extent update
 engine with the master extent list in two SRAMs. The lane (`hdec_lane`) is
 hardened once and placed four times under the top (`quezon_hdec`).
 
-![Lane after placement](runs/img/hdec_lane-placed.png)
+![Routed lane](runs/img/hdec_lane-routed.png)
 
-**Status: not signed off.** Both levels are placed at 909 ps within the
-placement goal, and the lane has a clock tree and a global route. Detailed
-routing, GDS, hand-off views and the whole sign-off runs of both levels are
-still open. The figures below come from commit `0651161` and the runs named
-in the table.
+**Status: not signed off.** The lane (`hdec_lane`) is routed, finished and
+streamed to GDS with its hand-off views, and its whole sign-off run fails
+only its run record, which a recorded run adds. The top (`quezon_hdec`) is
+placed, has its balanced clock tree and a global route without overflow on
+an abstract of the lane, and misses setup there by 56.5 ps; its detailed
+route, GDS and whole sign-off run are open. The figures below come from
+commit `015588f` and the runs named in the table. RTL freeze is declared at
+commit `78085fa` (runs/rtl-freeze.rst).
 
 ## Targets and results
 
@@ -26,34 +29,45 @@ figure and the run that gave it.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup | 909 ps at SS with 5% OCV | lane WNS +83 ps placed, +0.1 ps after clock tree and global route; top +117 ps placed (ideal clocks) | runs/hdec_lane-clock-tree.rst, runs/quezon_hdec-first-placement.rst | open until routed and extracted |
-| Hold | 8 ps uncertainty, SS and FF | lane +3.5 ps at global route (estimated parasitics) | runs/hdec_lane-clock-tree.rst | open until extracted |
+| Core clock, setup | 909 ps at SS with 5% OCV | lane +23.0 ps routed (sign-off); top -56.5 ps at global route on the lane abstract | runs/hdec_lane-route.rst; top global route, build log | lane met, top open |
+| Hold | 8 ps uncertainty, FF | lane +6.1 ps routed (sign-off); top +9.8 ps at global route (estimate) | runs/hdec_lane-route.rst | lane met, top open |
 | Throughput | 4.4 G requests/s | 4.4004 requests/ns | bench run `workload` | met |
 | Latency without contention | 14 cycles | 11 cycles | bench run `latency` | met |
-| Lane utilization at RTL freeze | 54% | outline 130.176 x 96.12 um set for 54% with 24 regions; final figure not yet measured | flow/hdec_lane/settings.tcl | open |
-| Static IR drop per rail at 1.25 x peak | 3% (lane 0.6%, top 1.8%) | not measured | | open |
+| Lane utilization at RTL freeze | 54% | 51.5% (54.7% finished) | runs/rtl-freeze.rst | missed by 2.5 points |
+| Static IR drop per rail at 1.25 x peak | 3% (lane 0.6%, top 1.8%) | lane VDD 0.465%, VSS 0.446% (fed at the top's M7 crossings); top not measured | runs/hdec_lane-route.rst | lane met, top open |
 | Idle standard-cell power | 15% of full load | not measured | | open |
-| Core skew across the hierarchy | 100 ps | not measured flat | | open |
-| SLVT share of cells | 32% | lane 18.8%, top 24.6%, block 20.5% (placed netlists) | scripts/signoff_slvt.py | open until final netlists |
+| Core skew across the hierarchy | 100 ps | lane alone 56.8 ps; flat not measured | runs/hdec_lane-route.rst | open |
+| SLVT share of cells | 32% | lane 17.6% finished; top not final | runs/hdec_lane-route.rst | lane met, top open |
 | Setup / hold uncertainty | 27 ps / 8 ps | in every SDC | `signoff run --early` at both levels | met |
 | Port budgets | host in 360 ps, AHB in 900 ps, channel out 450 ps | in every SDC, with 450 ps on credit inputs and output delays on host and AHB outputs | `signoff run --early` at both levels | met |
-| Cells | about 111,000 and 18 SRAMs | lane 22,073 at synthesis (four copies), top's own 32,218 | runs/hdec_lane-first-synthesis.rst | top exceeds its 15,000 estimate |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | coverage 99.7% lines, 99.4% branches; mutants 30 of 30 and 18 of 20 at the top, 30 of 30 and 19 of 20 at the lane | `make ci-function-top`, `make ci-function-lane` | met |
+| Cells | about 111,000 and 18 SRAMs | 120,424 at synthesis: lane 22,069 (four copies), top's own 32,148; 18 SRAMs | runs/rtl-freeze.rst | top exceeds its 15,000 estimate |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | top 99.7% lines, 99.4% branches, mutants 30 of 30 and 18 of 20; lane 100% and 100%, 30 of 30 and 19 of 20 | `make ci-function-top`, `make ci-function-lane` | met |
 
 ## What is closed and what is open
 
 Closed: the specification, interface specification and design review
-record in `doc/`; the full RTL with `REMAP_REGIONS` at 24; the self-checking
-bench (twelve runs, all passing on the RTL); coverage and mutants at both levels;
-the two protocol models (`make model`, both pass); both levels placed at
-909 ps with scan chains stitched.
+record in `doc/`; the full RTL with `REMAP_REGIONS` at 24, frozen; the
+self-checking bench (twelve runs, all passing on the RTL and on the lane's
+synthesized and final netlists); coverage and mutants at both levels, in
+CI; the two protocol models (`make model`) and the decode proof
+(`make formal`); the lane from RTL to GDS and hand-off views, whose whole
+sign-off run passes every check but the run record (runs/hdec_lane-route.rst).
 
-Open: the decode proof's full run; detailed routing, GDS, hand-off views and
-the whole sign-off runs of both levels; the project's own scripts for the
-targets that `signoff` does not measure, which are written (`make checks`,
-described in `doc/checks.rst`) but wait for final netlists, parasitics and
-reports. RTL freeze is not declared yet. Every open sign-off item is listed
-with its figure in `signoff/pending`.
+Open: the top's detailed route, GDS and whole sign-off run; the lane
+utilization at freeze (51.5% against 54%); the project's own scripts for
+the targets that `signoff` does not measure (idle power, flat skew, flat
+timing, summed IR, SLVT of the whole block, scan shift through the final
+netlists), which run from `make signoff` but need the top's final netlist,
+parasitics and report. Every open sign-off item is listed with its figure in
+`signoff/pending`.
+
+Not timed by any sign-off mode: the switching of `scan_en` and `test_mode`.
+Both sign-off modes hold them constant by case analysis, so the flow SDCs
+give their paths ten core cycles (9.09 ns, under the 10 ns shift period) and
+no hold check, which matches a tester that changes them only between shift
+and capture with the clocks at the shift period. The top's `func` mode
+takes `scan_out` out of timing because it carries no function there; shift
+mode times it.
 
 ## Using the repository
 
@@ -68,5 +82,6 @@ with Z3 are needed for `make model` and `make formal` only.
 | `make bench` | The twelve bench runs under Verilator |
 | `make lane`, `make top` | Each level through its latest flow stage |
 | `make model`, `make formal` | The protocol models and the decode proof |
+| `make signoff` | Both levels from RTL to GDS, the whole sign-off runs and the project's own scripts (hours) |
 
 `build/` holds every generated file and is not committed.
