@@ -25,9 +25,9 @@ runs the decode proof and ``make model`` the protocol models.
 A row is closed when every run that covers it passes. "RTL" marks a row whose
 bench runs pass on the RTL while its gate-level runs have not been made, and
 "early" a row held by the early sign-off run, whose whole timing runs are not
-yet made, and "placed" one whose timing part rests on placed timing only. Findings 10 and 11 are covered by runs of the layout phase and stay
-open until then. The state given is that of the runs recorded in the runs
-folder.
+yet made, and "placed" one whose timing part rests on placed timing only.
+"lane" marks a row whose layout runs are done for the lane and still open for
+the top. The state given is that of the runs recorded in the runs folder.
 
 First review
 ============
@@ -68,7 +68,7 @@ No.  Failing case                                  Severity  Fix taken          
      alone made the core perform an access that              round trip.
      no master had started.
 
-5    Credit and completion ready are withheld. A   High      Stall only at A, with the queues past C   ``make model``,           open
+5    Credit and completion ready are withheld. A   High      Stall only at A, with the queues past C   ``make model``,           closed
      request that had read its entry waited                  sized for every request in R, E and C. A  ``extent``
      between R and C while its extent was                    release frees the ID and blocks only
      released and the ID re-added (about 270                 after the requests checked before the
@@ -78,7 +78,7 @@ No.  Failing case                                  Severity  Fix taken          
      release could also reach its channel after a
      request of the block's next owner.
 
-6    With 16 ways, offsets 0x000 and 0x800 mapped  High      CXL device decode to a DPA, with the way  ``make formal``,          open
+6    With 16 ways, offsets 0x000 and 0x800 mapped  High      CXL device decode to a DPA, with the way  ``make formal``,          closed
      to the same port and DPA, because the HDM               checked against the decoder's position.   ``decode``, ``workload``
      way chose the port through a target list.               The port comes from a separate
      With the common 1-way setting every request             interleave on the DPA, whose bits are
@@ -93,13 +93,13 @@ No.  Failing case                                  Severity  Fix taken          
      window with table writes streaming, so it               table writes, and ``peak_start_ns``
      read below 4.4 G/s by construction.                     marks the peak phase for power.
 
-9    The stage table gives 11 cycles from the      Medium    Latency stated as 11 with three cycles    ``latency``, and setup    placed
+9    The stage table gives 11 cycles from the      Medium    Latency stated as 11 with three cycles    ``latency``, and setup    lane
      handshake to the engine's sample, not 10, so            reserved. The SRAM's own input register   into the SRAM address
      a four-cycle reserve made 15 against the                is the stage A register.                  pins at SS in the lane's
      limit of 14. A flop in front of the SRAM                                                          timing run
      would add one more.
 
-10   The fakeram Liberty already gives each macro  Medium    1.41 mW added to each 256x128 (4.5 mW in  Per-instance SRAM power   open
+10   The fakeram Liberty already gives each macro  Medium    1.41 mW added to each 256x128 (4.5 mW in  Per-instance SRAM power   lane
      about 3.09 mW at full rate, so adding the               all) and nothing to the 256x64, which     of the power check, read
      required 2.5 and 4.5 mW on top would count              stays at 3.09 mW.                         before the IR run
      macro power twice.                                                                                (layout phase)
@@ -162,4 +162,5 @@ No.  Failing case                                  Severity  Fix taken          
      seen.                                                   its early check, which fails on a port
                                                              left without a delay.
 ===  ============================================  ========  ========================================  ========================  ======
+
 
