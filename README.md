@@ -13,9 +13,10 @@ hardened once and placed four times under the top (`quezon_hdec`).
 
 ![Routed lane](runs/img/hdec_lane-routed.png)
 
-**Status: not signed off.** The lane (`hdec_lane`) is routed, finished and
-streamed to GDS with its hand-off views, and its whole sign-off run fails
-only its run record, which a recorded run adds. The top (`quezon_hdec`) is
+**Status: the lane is signed off, the block is not.** The lane (`hdec_lane`)
+is routed, finished and streamed to GDS with its hand-off views, and its
+whole sign-off run ends in SIGNOFF PASS (27 checks passed, its figures in
+`runs/signoff.csv`). The top (`quezon_hdec`) is
 placed, has its balanced clock tree and a global route without overflow on
 an abstract of the lane, and misses setup there by 56.5 ps; its detailed
 route, GDS and whole sign-off run are open. The figures below come from
@@ -51,7 +52,7 @@ self-checking bench (twelve runs, all passing on the RTL and on the lane's
 synthesized and final netlists); coverage and mutants at both levels, in
 CI; the two protocol models (`make model`) and the decode proof
 (`make formal`); the lane from RTL to GDS and hand-off views, whose whole
-sign-off run passes every check but the run record (runs/hdec_lane-route.rst).
+sign-off run ends in SIGNOFF PASS (runs/hdec_lane-route.rst).
 
 Open: the top's detailed route, GDS and whole sign-off run; the lane
 utilization at freeze (51.5% against 54%); the project's own scripts for
