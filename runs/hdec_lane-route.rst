@@ -68,7 +68,8 @@ Sign-off
 ========
 
 The whole run passed every check but ``record``, which needs the first row
-of ``runs/signoff.csv``. The checks that failed on the previous routed
+of ``runs/signoff.csv``. A second whole run with ``--record`` wrote that row
+and ended in SIGNOFF PASS (27 checks passed). The checks that failed on the previous routed
 database are listed below with their figures before and after.
 
 ==========================  ===============================  ====================
