@@ -104,7 +104,7 @@ No.  Failing case                                  Severity  Fix taken          
      required 2.5 and 4.5 mW on top would count              stays at 3.09 mW.                         before the IR run
      macro power twice.                                                                                (layout phase)
 
-11   A lane fed over the whole of its M6 pins      Medium    M7 straps at most 20 um apart over the    Lane IR run with the      open
+11   A lane fed over the whole of its M6 pins      Medium    M7 straps at most 20 um apart over the    Lane IR run with the      lane
      hides the drop along M6 between the top's M7            lanes, lanes on the M7 pitch, and the     crossing sources against
      landings (about 0.8% with landings 50 um                lane's IR fed at the M7 crossings.        the default feed (layout
      apart), so the summed IR can pass while the                                                       phase)

@@ -69,8 +69,12 @@ Sign-off
 
 The whole run passed every check but ``record``, which needs the first row
 of ``runs/signoff.csv``. A second whole run with ``--record`` wrote that row
-and ended in SIGNOFF PASS (27 checks passed). The checks that failed on the previous routed
-database are listed below with their figures before and after.
+and ended::
+
+    SIGNOFF PASS hdec_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The checks that failed on the previous routed database are listed below with
+their figures before and after.
 
 ==========================  ===============================  ====================
 Check                       Previous routed database         This run
@@ -111,15 +115,21 @@ Instance                           Internal  Switching  Leakage  Total
 ``u_table/g_bank[3].u_sram``       2.965     0.020      0.129    3.114
 =================================  ========  =========  =======  =====
 
-The lane takes 18.66 mW, of which 12.42 mW is in the SRAMs. Fed at the
-crossings of the top's M7 straps, the drops are listed below.
+The lane takes 18.66 mW, of which 12.42 mW is in the SRAMs. The drops are
+listed below for the feed at the crossings of the top's M7 straps, as
+configured, and for the default feed over the whole of the 18 M6 pin shapes
+of each rail (a scratch configuration without sources, ``--only power,ir``).
 
-=====  ========  ======  =========================================
-Rail   Drop      mV      Worst place
-=====  ========  ======  =========================================
-VDD    0.465%    3.26    ``clkbuf_sram_1`` at (19.224, 94.77) um
-VSS    0.446%    3.12    ``clkbuf_sram_1`` at (19.224, 95.04) um
-=====  ========  ======  =========================================
+=====  ================  ================  =======================================
+Rail   M7 crossings      Whole M6 pins     Worst place, both feeds
+=====  ================  ================  =======================================
+VDD    0.465%, 3.26 mV   0.462%, 3.23 mV   ``clkbuf_sram_1`` at (19.224, 94.77) um
+VSS    0.446%, 3.12 mV   0.431%, 3.01 mV   ``clkbuf_sram_1`` at (19.224, 95.04) um
+=====  ================  ================  =======================================
+
+The crossing feed adds 0.003 and 0.015 points. With 0.576 um M6 straps and
+crossings 20 um apart, the drop along M6 is small, and the worst place lies
+in the lower rails at the north end of the west SRAM stack with either feed.
 
 Results
 =======
@@ -144,6 +154,8 @@ Clock skew                  not counted           56.8 ps
 Not checked
 ===========
 
-The SRAM power and every path into an SRAM rest on the typical-only fakeram
-views and are estimates. The drop with the default feed over the whole of
-the M6 pins is in the next section once run.
+The SRAM power, the IR drops and every path into an SRAM rest on the
+typical-only fakeram views and are estimates. The gate-level BIST run passes
+with the bench's fault-injection change that was in the working tree during
+both runs. Flat timing across the hierarchy and the summed IR are left to the
+project's own scripts, which were not run here.
