@@ -8,6 +8,9 @@ TOP_THREADS  := 4
 TOP_SOURCES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_STAGE    := flow/scripts/run_stage.sh
 TOP_OPENROAD := openroad -exit -no_init -threads $(TOP_THREADS)
+# Detailed route is most of the top's run time and the only stage given more
+# threads; its result repeats at this fixed count.
+TOP_DR_THREADS := 8
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can add
 # DFFHQx4, which has no scan twin.
@@ -101,6 +104,10 @@ endif
 	cat $(TOP_LANE)/latency.tcl
 
 # Each stage below runs flow/quezon_hdec/STAGE.tcl in one openroad process.
+top-do-detail_route:
+	openroad -exit -no_init -threads $(TOP_DR_THREADS) $(TOP_FLOW)/detail_route.tcl > $(TOP_BUILD)/logs/detail_route.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/detail_route.log; exit 1; }
+
 top-do-%:
 	$(TOP_OPENROAD) $(TOP_FLOW)/$*.tcl > $(TOP_BUILD)/logs/$*.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/$*.log; exit 1; }

@@ -41,7 +41,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM
 # scan swap moves them to test_mode.
 export SYNTH_SCRIPT           = $(PROJECT_DIR)/flow/scripts/synth.tcl
 export ADDER_MAP_FILE         :=
-export SYNTH_ARGS             = -noabc
+# FSM recoding renames state registers (the crossbar's round-robin pointer
+# became new one-hot registers), so it is left out to keep registers matched
+# to the RTL by name.
+export SYNTH_ARGS             = -noabc -nofsm
 export ABC_CLOCK_PERIOD_IN_PS = 909
 export CLOCK_GATE_CELL        = ICGx1_ASAP7_75t_L
 export CLOCK_GATE_MIN_FLOPS   = 4

@@ -27,8 +27,13 @@ if { [check_antennas -report_file $reports/5_2_antenna.rpt] } {
   error "antenna violations, see $reports/5_2_antenna.rpt"
 }
 
+global_connect
+report_design_area
+save_stage 5_2_detail_route
+
 # The router's own checker must end clean, since a marker left here comes
-# back in the sign-off routing check.
+# back in the sign-off routing check. The database is kept either way, so
+# that hours of routing are not lost, but the stage fails and is not stamped.
 set markers 0
 if { [file exists $reports/5_2_drc.rpt] } {
   set file [open $reports/5_2_drc.rpt]
@@ -39,7 +44,3 @@ puts "Detailed route: $markers violations"
 if { $markers } {
   error "$markers routing violations, see $reports/5_2_drc.rpt"
 }
-
-global_connect
-report_design_area
-save_stage 5_2_detail_route

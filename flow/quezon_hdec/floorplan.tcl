@@ -133,7 +133,8 @@ place_pin -pin_name core_clk -layer $pin_layer_v -location [list $clock_x 0] \
   -pin_size [list $clock_pin_width [expr {4 * $clock_pin_width}]] -force_to_die_boundary
 
 place_pins -hor_layers [list $pin_layer_h M6] -ver_layers $pin_layer_v -min_distance $pin_spacing_um \
-  -corner_avoidance 2
+  -corner_avoidance 2 \
+  -exclude bottom:[expr {$clock_x - $clock_pin_keepout}]-[expr {$clock_x + $clock_pin_keepout}]
 
 # -----------------------------------------------------------------------------
 # Ties and macros

@@ -28,10 +28,9 @@ report_worst_slack -min
 # Repair on global route parasitics
 # -----------------------------------------------------------------------------
 # Every repair moves or adds cells, so the nets it touches are routed again
-# before the next step reads them.
-# The lane views give their input pins no slew limit, so a port feeding a lane
-# pin across the band kept one 250 um wire with 400 ps of slew. A length
-# limit splits such wires.
+# before the next step reads them. The lane views give their input pins no
+# slew limit, so a port feeding a lane pin across the band kept one 250 um
+# wire with 400 ps of slew. A length limit splits such wires.
 set route_max_wire 120
 global_route -start_incremental
 repair_design -max_wire_length $route_max_wire -max_utilization $repair_max_util

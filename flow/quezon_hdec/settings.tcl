@@ -53,6 +53,9 @@ set pin_layer_h       M4
 set pin_layer_v       M5
 set pin_spacing_um    0.384
 set clock_pin_width   0.096
+# No other pin within this distance of the wide core clock pin, whose M5
+# spacing to a neighbour on the next track breaks the rule at the die edge
+set clock_pin_keepout 1.0
 
 # -----------------------------------------------------------------------------
 # Power grid
@@ -149,7 +152,10 @@ set route_adjustment        0.25
 # Short horizontal hops crowd M2 around the pins, so global route leaves more
 # of M2 and M3 free and lifts longer wires to M4 and above.
 set route_layer_adjustments {M2 0.45 M3 0.35}
-set route_end_iteration     64
+# Markers left after the first guides iterations have not cleared in the
+# stubborn iterations that follow, each of which takes a quarter of an hour
+# here on four threads, so the router stops after eight.
+set route_end_iteration     8
 
 # -----------------------------------------------------------------------------
 # Routed repair

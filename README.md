@@ -66,9 +66,9 @@ Not timed by any sign-off mode: the switching of `scan_en` and `test_mode`.
 Both sign-off modes hold them constant by case analysis, so the flow SDCs
 give their paths ten core cycles (9.09 ns, under the 10 ns shift period) and
 no hold check, which matches a tester that changes them only between shift
-and capture with the clocks at the shift period. The top's `func` mode
-takes `scan_out` out of timing because it carries no function there; shift
-mode times it.
+and capture with the clocks at the shift period. The scan outputs are timed
+in both modes, at the core period with their port budget in `func` and at
+the shift period in `shift`.
 
 ## Using the repository
 
