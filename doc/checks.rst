@@ -41,9 +41,12 @@ Running
 ``make signoff`` builds both levels from a clean checkout to GDS and hand-off
 views, runs ``signoff`` on the lane and then on the top (``-j 8``, out folders
 ``build/signoff/hdec_lane`` and ``build/signoff/quezon_hdec``), and then runs
-``make checks``. A failing verdict does not stop the run. The target fails at
+``make checks``. It then draws the IR maps of both levels
+(``runs/img/NAME-ir-RAIL.png``, by ``scripts/ir_map.py``) from the whole runs'
+node voltages. A failing verdict does not stop the run. The target fails at
 the end when either report is missing or says FAIL, or when ``make checks``
-fails. ``make -n signoff`` prints the whole chain without running a stage.
+or a map fails. ``make -n signoff`` prints the whole chain without running a
+stage.
 
 ``make checks`` runs every script, goes on after a failure, keeps each log as
 ``build/checks/TARGET.log`` and prints one line per script. A failing script

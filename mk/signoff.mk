@@ -38,7 +38,7 @@ ci:
 # fails on any of them.
 SIGNOFF_JOBS := 8
 
-.PHONY: lane-final top-final
+.PHONY: lane-final top-final ir-maps
 
 # make runs every recipe line that holds $(MAKE) even under -n, and the stage
 # wrapper would then stop the dry run at the first output that is not built.
@@ -65,6 +65,17 @@ signoff-lane: lane-final
 signoff-top: top-final signoff-lane
 	-signoff run signoff/quezon_hdec.toml -j $(SIGNOFF_JOBS) --out build/signoff/quezon_hdec
 
+# IR maps of both levels, drawn from the whole runs' node voltages at the
+# peak workload's power, with the drop at 1.25 times that power printed
+IR_LEVELS := hdec_lane quezon_hdec
+
+ir-maps:
+	@mkdir -p runs/img
+	@for level in $(IR_LEVELS); do \
+	  python3 scripts/ir_map.py build/signoff/$$level/ir/VDD.voltage.csv 0.7 0.7 1.25 runs/img/$$level-ir-VDD.png || exit 1; \
+	  python3 scripts/ir_map.py build/signoff/$$level/ir/VSS.voltage.csv 0 0.7 1.25 runs/img/$$level-ir-VSS.png || exit 1; \
+	done
+
 # A report that is missing or says FAIL fails the target, as does any script.
 ifneq ($(DRY_RUN),)
 signoff: signoff-top checks
@@ -72,6 +83,7 @@ else
 signoff: signoff-top
 	@status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory ir-maps || status=1; \
 	for name in hdec_lane quezon_hdec; do \
 	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 	    build/signoff/$$name/report.json 2>/dev/null || echo "no report"); \
