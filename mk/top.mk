@@ -45,7 +45,7 @@ TOP_COMMON   := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_FLOW)/flow.s
 
 .PHONY: top top-synth top-do-synth top-lane-abstract top-do-lane-abstract top-floorplan \
         top-power top-scan-swap top-global-place top-scan-stitch top-detail-place top-image top-early ci-top \
-        top-clock-tree top-clock-repair top-global-route top-detail-route top-eco top-finish top-gds top-do-gds \
+        top-clock-tree top-clock-repair top-global-route top-detail-route top-route-fix top-eco top-finish top-gds top-do-gds \
         top-routed-image top-signoff
 
 top: top-gds
@@ -163,6 +163,10 @@ top-detail-route: top-global-route
 	$(TOP_STAGE) $(TOP_BUILD)/5_2_detail_route.odb $(TOP_BUILD)/5_1_global_route.odb.hash $(TOP_COMMON) \
 	  $(TOP_FLOW)/detail_route.tcl -- $(MAKE) --no-print-directory top-do-detail_route
 
+top-route-fix: top-detail-route
+	$(TOP_STAGE) $(TOP_BUILD)/5_2_route_fix.odb $(TOP_BUILD)/5_2_detail_route.odb.hash $(TOP_COMMON) \
+	  $(TOP_FLOW)/route_fix.tcl -- $(MAKE) --no-print-directory top-do-route_fix
+
 # Two sessions: the first extracts and chooses flavour swaps, the second makes
 # them on the routed database as read, because extraction drops the router's
 # patches from the database in memory. The swaps are chosen against the lane
@@ -170,8 +174,8 @@ top-detail-route: top-global-route
 # routed on an earlier abstract with the same LEF.
 TOP_ECO_LANE ?= $(TOP_LANE)
 
-top-eco: top-detail-route
-	$(TOP_STAGE) $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_2_detail_route.odb.hash $(TOP_COMMON) \
+top-eco: top-route-fix
+	$(TOP_STAGE) $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_2_route_fix.odb.hash $(TOP_COMMON) \
 	  $(addprefix $(TOP_ECO_LANE)/,hdec_lane.lef hdec_lane_slow.lib hdec_lane_fast.lib) \
 	  $(TOP_FLOW)/eco.tcl flow/scripts/eco_apply.tcl -- $(MAKE) --no-print-directory top-do-eco
 
@@ -179,7 +183,7 @@ top-do-eco:
 	cmp $(TOP_ECO_LANE)/hdec_lane.lef $(TOP_LANE)/hdec_lane.lef
 	TOP_LANE_VIEW_DIR=$(TOP_ECO_LANE) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/eco.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/eco.log; exit 1; }
-	STAGE_IN=$(TOP_BUILD)/5_2_detail_route.odb STAGE_OUT=$(TOP_BUILD)/5_3_eco.odb ECO_SWAPS=$(TOP_BUILD)/5_3_eco.swaps \
+	STAGE_IN=$(TOP_BUILD)/5_2_route_fix.odb STAGE_OUT=$(TOP_BUILD)/5_3_eco.odb ECO_SWAPS=$(TOP_BUILD)/5_3_eco.swaps \
 	  $(TOP_OPENROAD) flow/scripts/eco_apply.tcl > $(TOP_BUILD)/logs/eco_apply.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/eco_apply.log; exit 1; }
 

@@ -3,7 +3,7 @@
 # =============================================================================
 
 source flow/quezon_hdec/load.tcl
-load_stage 5_2_detail_route clocked
+load_stage 5_2_route_fix clocked
 set reports $build_dir/reports
 file mkdir $reports
 
