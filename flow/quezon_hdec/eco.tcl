@@ -49,10 +49,12 @@ proc flavour_twin { master step } {
   return [expr {$twin eq "NULL" ? "" : $twin}]
 }
 
-proc path_cells { endpoint side } {
-  set scene [expr {$side eq "min" ? "fast" : "slow"}]
+# Gates of the path first, then the launching flop. A scan hop from QN
+# straight into SI has no gate, so only its flop can take the slower flavour.
+proc path_cells { endpoint side scene } {
   set path [find_timing_paths -path_delay $side -scenes $scene -to $endpoint]
-  set cells {}
+  set gates {}
+  set flops {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if { [get_property $pin direction] ne "output" } {
@@ -60,19 +62,28 @@ proc path_cells { endpoint side } {
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set master [$inst getMaster]
-    if { ![$master isBlock] && ![$master isSequential] && ![string match ICG* [$master getName]] } {
-      lappend cells [list $inst $pin]
+    if { [$master isBlock] || [string match ICG* [$master getName]] } {
+      continue
+    }
+    if { [$master isSequential] } {
+      lappend flops [list $inst $pin]
+    } else {
+      lappend gates [list $inst $pin]
     }
   }
-  return $cells
+  return [concat $gates $flops]
 }
 
+# Sign-off checks hold at the slow corner too, where a scan hop can miss by
+# a fraction of a picosecond, so hold endpoints are gathered at both.
 proc failing_endpoints { side floor } {
-  set scene [expr {$side eq "min" ? "fast" : "slow"}]
+  set scenes [expr {$side eq "min" ? {fast slow} : {slow}}]
   set found {}
-  foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 2000 \
-                  -endpoint_path_count 1 -slack_max $floor] {
-    lappend found [get_property $path endpoint]
+  foreach scene $scenes {
+    foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 2000 \
+                    -endpoint_path_count 1 -slack_max $floor] {
+      lappend found [list [get_property $path endpoint] $scene]
+    }
   }
   return $found
 }
@@ -82,8 +93,9 @@ proc swap_pass { side floor guard } {
   set step  [expr {$side eq "min" ? -1 : 1}]
   set other [expr {$side eq "min" ? "slack_max" : "slack_min"}]
   set swaps 0
-  foreach endpoint [failing_endpoints $side $floor] {
-    foreach cell [path_cells $endpoint $side] {
+  foreach failing [failing_endpoints $side $floor] {
+    lassign $failing endpoint scene
+    foreach cell [path_cells $endpoint $side $scene] {
       lassign $cell inst pin
       set twin [flavour_twin [$inst getMaster] $step]
       if { $twin eq "" || [get_property $pin $other] < $guard } {
