@@ -103,7 +103,18 @@ if {!$trial} {
   foreach lane $lanes {
     read_parasitics $lane_spef -path [get_full_name $lane]
   }
+  sta::redirect_string_begin
   report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  puts $annotation
+  # A driver without parasitics is timed with no wire at all, which hides
+  # misses, so the check stops on any.
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    finish FAIL "unparsed parasitic annotation report"
+  }
+  if {$unannotated > 0} {
+    finish FAIL "$unannotated drivers have no parasitics from the SPEF files"
+  }
 }
 
 # -----------------------------------------------------------------------------

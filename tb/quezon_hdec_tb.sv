@@ -1024,10 +1024,12 @@ module quezon_hdec_tb;
   end
 
   // Fabric side: the slave's reset state
+  // The clock's first rise at time 0 is no edge to a netlist whose clock
+  // tree starts high, so reset edges are counted from the second one.
   int fabric_reset_edges;
 
   always @(posedge fabric_clk) begin
-    if (!fabric_rst_n) begin
+    if (!fabric_rst_n && $realtime > 0.0) begin
       fabric_reset_edges++;
       if (fabric_reset_edges >= 4 && (!ahb_hreadyout || ahb_hresp)) begin
         fail($sformatf("AHB slave not in its reset state during fabric reset (hreadyout %0d, hresp %0d)", ahb_hreadyout, ahb_hresp));
