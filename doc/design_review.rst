@@ -99,7 +99,7 @@ No.  Failing case                                  Severity  Fix taken          
      limit of 14. A flop in front of the SRAM                                                          timing run
      would add one more.
 
-10   The fakeram Liberty already gives each macro  Medium    1.41 mW added to each 256x128 (4.5 mW in  Per-instance SRAM power   lane
+10   The fakeram Liberty already gives each macro  Medium    1.41 mW added to each 256x128 (4.5 mW in  Per-instance SRAM power   closed
      about 3.09 mW at full rate, so adding the               all) and nothing to the 256x64, which     of the power check, read
      required 2.5 and 4.5 mW on top would count              stays at 3.09 mW.                         before the IR run
      macro power twice.                                                                                (layout phase)

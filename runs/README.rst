@@ -115,3 +115,43 @@ at the fast corner. A dash means that the stage was not reached.
      - \-
      - \-
      - lane utilization 51.5%
+   * - quezon_hdec-register-names
+     - quezon_hdec
+     - 7feedbc
+     - synthesis to global route, RTL comparison on the scan-swapped database
+     - +3.2 (estimated parasitics)
+     - 0
+     - +10.1 (FF, estimated)
+     - 0
+     - \-
+     - 30,735 (top cells at synthesis)
+   * - quezon_hdec-route, first build (netlist of the freeze)
+     - quezon_hdec
+     - d35bde3
+     - routed, route fix, ECO, GDS, whole run stopped before its end
+     - -0.1 (flow), met at sign-off
+     - 0
+     - -0.6 (SS, sign-off), +2.5 after the new ECO
+     - 0
+     - 7 router markers, 0 after the route fix
+     - 83,286 (core)
+   * - quezon_hdec-route, second build
+     - quezon_hdec
+     - 48ac5d9
+     - routed, route fix, ECO, GDS, whole sign-off run
+     - -1.4 (one scan output in func)
+     - -0.001
+     - +3.5 (SS and FF)
+     - 0
+     - 21,795 (sign-off DRC)
+     - 83,286 (core)
+   * - checks-routed
+     - both
+     - 48ac5d9
+     - the project's own scripts on the routed levels
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - SLVT 18.4% of the block

@@ -11,17 +11,21 @@ AHB-Lite register block on its own 500 MHz clock and the extent update
 engine with the master extent list in two SRAMs. The lane (`hdec_lane`) is
 hardened once and placed four times under the top (`quezon_hdec`).
 
-![Routed lane](runs/img/hdec_lane-routed.png)
+![Routed top with its four lanes](runs/img/quezon_hdec-routed.png)
 
 **Status: the lane is signed off, the block is not.** The lane (`hdec_lane`)
 is routed, finished and streamed to GDS with its hand-off views, and its
-whole sign-off run ends in SIGNOFF PASS (27 checks passed, its figures in
-`runs/signoff.csv`). The top (`quezon_hdec`) is
-placed, has its balanced clock tree and a global route without overflow on
-an abstract of the lane, and misses setup there by 56.5 ps; its detailed
-route, GDS and whole sign-off run are open. The figures below come from
-commit `015588f` and the runs named in the table. RTL freeze is declared at
-commit `78085fa` (runs/rtl-freeze.rst).
+whole sign-off run ends in SIGNOFF PASS (27 checks passed, figures in
+`runs/signoff.csv`). The top (`quezon_hdec`) is routed on the lane's final
+views, finished and streamed to GDS with the four lanes merged, and its
+whole sign-off run ends in SIGNOFF FAIL, with misses in IR drop, DRC, one
+scan output's setup, clock and data slew, and a gatesim run whose bench has
+since been fixed (section 2). The top's figures below come from its whole
+run on the flow of commit `48ac5d9` (runs/quezon_hdec-route.rst), the project's
+own scripts (runs/checks-routed.rst) and the runs named in the table.
+RTL freeze is declared at commit `78085fa` (runs/rtl-freeze.rst); the top
+was synthesized again after it with a change to synthesis only
+(runs/quezon_hdec-register-names.rst).
 
 ## Targets and results
 
@@ -30,37 +34,60 @@ figure and the run that gave it.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup | 909 ps at SS with 5% OCV | lane +23.0 ps routed (sign-off); top -56.5 ps at global route on the lane abstract | runs/hdec_lane-route.rst; top global route, build log | lane met, top open |
-| Hold | 8 ps uncertainty, FF | lane +6.1 ps routed (sign-off); top +9.8 ps at global route (estimate) | runs/hdec_lane-route.rst | lane met, top open |
+| Core clock, setup | 909 ps at SS with 5% OCV | lane +23.0 ps; top -1.4 ps at one scan output in `func`, met elsewhere | lane and top whole runs | lane met, top open |
+| Hold | 8 ps uncertainty, SS and FF | lane +6.1 ps; top +3.5 ps | lane and top whole runs | met |
 | Throughput | 4.4 G requests/s | 4.4004 requests/ns | bench run `workload` | met |
 | Latency without contention | 14 cycles | 11 cycles | bench run `latency` | met |
 | Lane utilization at RTL freeze | 54% | 51.5% (54.7% finished) | runs/rtl-freeze.rst | missed by 2.5 points |
-| Static IR drop per rail at 1.25 x peak | 3% (lane 0.6%, top 1.8%) | lane VDD 0.465%, VSS 0.446% (fed at the top's M7 crossings); top not measured | runs/hdec_lane-route.rst | lane met, top open |
-| Idle standard-cell power | 15% of full load | not measured | | open |
-| Core skew across the hierarchy | 100 ps | lane alone 56.8 ps; flat not measured | runs/hdec_lane-route.rst | open |
-| SLVT share of cells | 32% | lane 17.6% finished; top not final | runs/hdec_lane-route.rst | lane met, top open |
+| Static IR drop per rail at 1.25 x peak | 3% (lane 0.6%, top 1.8% at peak) | summed VDD 3.410%, VSS 4.364% at 1.25 x peak; lane 0.465% and 0.446%, top 2.263% and 3.045% at peak | lane and top whole runs, `make checks` IR sum | lane met, top missed |
+| Idle standard-cell power | 15% of full load | whole block 23.0% (lane 7.7%, top's own logic 53.8%) | `make checks` idle power | missed |
+| Core skew across the hierarchy | 100 ps | lane alone 56.8 ps; flat figure not valid (section 2) | runs/hdec_lane-route.rst | open |
+| SLVT share of cells | 32% | 18.4% of the whole block (lane 17.6%, top 20.2%) | `make checks` SLVT | met |
 | Setup / hold uncertainty | 27 ps / 8 ps | in every SDC | `signoff run --early` at both levels | met |
 | Port budgets | host in 360 ps, AHB in 900 ps, channel out 450 ps | in every SDC, with 450 ps on credit inputs and output delays on host and AHB outputs | `signoff run --early` at both levels | met |
-| Cells | about 111,000 and 18 SRAMs | 120,424 at synthesis: lane 22,069 (four copies), top's own 32,148; 18 SRAMs | runs/rtl-freeze.rst | top exceeds its 15,000 estimate |
+| Cells | about 111,000 and 18 SRAMs | 119,011 at synthesis: lane 22,069 (four copies), top's own 30,735; 18 SRAMs | top synthesis log, runs/rtl-freeze.rst | top exceeds its 15,000 estimate |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | top 99.7% lines, 99.4% branches, mutants 30 of 30 and 18 of 20; lane 100% and 100%, 30 of 30 and 19 of 20 | `make ci-function-top`, `make ci-function-lane` | met |
+
+Top IR maps at peak power (VDD, VSS), drawn by `make ir-maps`:
+
+![Top VDD drop](runs/img/quezon_hdec-ir-VDD.png)
 
 ## What is closed and what is open
 
 Closed: the specification, interface specification and design review
 record in `doc/`; the full RTL with `REMAP_REGIONS` at 24, frozen; the
-self-checking bench (twelve runs, all passing on the RTL and on the lane's
+self-checking bench (twelve runs, all passing on the RTL and on both levels'
 synthesized and final netlists); coverage and mutants at both levels, in
 CI; the two protocol models (`make model`) and the decode proof
 (`make formal`); the lane from RTL to GDS and hand-off views, whose whole
-sign-off run ends in SIGNOFF PASS (runs/hdec_lane-route.rst).
+sign-off run ends in SIGNOFF PASS (runs/hdec_lane-route.rst); the top from
+synthesis to GDS, with structure, crossings, equivalence, the RTL
+comparison, placement, macros, grid, routing, LVS, parasitics, corners,
+power, port budgets and hold passing in its whole run (runs/quezon_hdec-route.rst);
+scan shift through all 21 chains of the final netlists and the four-state
+reset check.
 
-Open: the top's detailed route, GDS and whole sign-off run; the lane
-utilization at freeze (51.5% against 54%); the project's own scripts for
-the targets that `signoff` does not measure (idle power, flat skew, flat
-timing, summed IR, SLVT of the whole block, scan shift through the final
-netlists), which run from `make signoff` but need the top's final netlist,
-parasitics and report. Every open sign-off item is listed with its figure in
-`signoff/pending`.
+Open, each listed with its figure in `signoff/pending`:
+
+- Top IR drop (VDD 2.263%, VSS 3.045% against 1.8% at peak power). The
+  band's M1 and M2 rails are fed only from M7 straps up to 20 um apart. A
+  denser grid over the band needs a new power stage and a new route.
+- One scan output's setup in `func` (-1.4 ps), a TT clock slew of 109.8 ps
+  against 60 ps on one register clock pin, and four data pins over the slew
+  limit at SS.
+- The top's whole run judged gatesim with the bench before its fabric reset
+  fix and failed from one random start; gatesim alone with the fixed bench
+  passed 24 of 24 (run `quezon_hdec.gatesim2`).
+- Flat timing and flat skew: the project's script leaves 105,229 of the
+  top's drivers without parasitics (the SPEF's flat names do not match the
+  netlists' as read), so it now fails rather than report figures.
+- Top DRC: 21,581 V6 spacing markers, most likely in the M2 to M7 supply
+  stacks, whose V6 arrays have no wider cut pitch, and 214 width markers
+  (M4 near the south edge, M5 at the core clock pin).
+- Idle power: 23.0% of peak for the whole block, 53.8% for the top's own
+  logic, whose idle power has not yet been read per instance.
+- The summed IR drop, which follows from the top's drop, and the lane
+  utilization at freeze (51.5% against 54%).
 
 Not timed by any sign-off mode: the switching of `scan_en` and `test_mode`.
 Both sign-off modes hold them constant by case analysis, so the flow SDCs
@@ -74,7 +101,8 @@ the shift period in `shift`.
 
 Required tools: `signoff` (the sign-off command), OpenROAD-flow-scripts with
 the ASAP7 platform (`FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout, Python 3 and `jq`. `rumur` and SymbiYosys
+Verilator, Icarus Verilog, KLayout, Python 3, ImageMagick (`convert`) and
+`jq`. `rumur` and SymbiYosys
 with Z3 are needed for `make model` and `make formal` only.
 
 | Command | What it does |
