@@ -156,7 +156,18 @@ condition on the ICG's ``CLK`` to ``GCLK`` arc        held enabled, which leaves
 10% derate on ``fakeram_256x64``                      The lane's SDC sets it, and the top's SDC cannot
                                                       name a cell that the top reads only through the
                                                       lane's Liberty
+Run-time copy of each SPEF (``build/checks/           The extractor writes flat names such as
+flat_spef``) with every ``/`` escaped and every ``|``  ``u_core_regs/net11024`` under the divider ``|``;
+written as the divider ``/``                          OpenSTA keeps them escaped once it has read the
+                                                      netlist and matched none of them, which left
+                                                      105,229 drivers of the first routed top without
+                                                      parasitics
 ====================================================  ================================================
+
+The run stops with FAIL on any driver with loads that the SPEF files leave
+unannotated or only partly annotated. Drivers with no load (unused input ports
+and tie cells whose output reaches nothing) have no net in the SPEF; the log
+counts them.
 
 Flat timing passes when the worst setup slack and the worst hold slack are both
 at least zero in ``func`` and ``shift`` at SS, TT and FF. Skew is the spread of

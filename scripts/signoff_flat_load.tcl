@@ -92,28 +92,85 @@ if {[llength $lanes] != 4} {
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------
-proc read_parasitics {spef args} {
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef {*}$args $spef
-  sta::set_path_divider /
+# The extractor writes flat names such as u_core_regs/net11024, whose '/' is
+# part of the name, under the divider '|'. OpenSTA keeps those names as
+# u_core_regs\/net11024 once it has read the netlist, and finds none of them
+# through the SPEF's divider. A run-time copy escapes every '/' and then
+# writes each '|' as the divider '/'.
+set spef_copies build/checks/flat_spef
+file mkdir $spef_copies
+
+proc read_parasitics {spef name args} {
+  global spef_copies
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+  if {$divider ni {| /}} {
+    finish FAIL "unparsed divider '$divider' in $spef"
+  }
+  set copy $spef
+  if {$divider eq "|"} {
+    set copy $spef_copies/$name
+    exec sed -e {s|/|\\/|g} -e {s/|/\//g} $spef > $copy.part
+    file rename -force $copy.part $copy
+  }
+  read_spef {*}$args $copy
 }
 
 if {!$trial} {
-  read_parasitics $top_spef
+  read_parasitics $top_spef top_$corner.spef
   foreach lane $lanes {
-    read_parasitics $lane_spef -path [get_full_name $lane]
+    read_parasitics $lane_spef lane_$corner.spef -path [get_full_name $lane]
   }
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  puts $annotation
   # A driver without parasitics is timed with no wire at all, which hides
-  # misses, so the check stops on any.
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  # misses, so the check stops on any that drives a load. A port or tie cell
+  # that drives nothing has no net in the SPEF and is counted apart.
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n?(.*)$} \
+          $annotation -> unannotated listed partial partial_listed]} {
     finish FAIL "unparsed parasitic annotation report"
   }
-  if {$unannotated > 0} {
-    finish FAIL "$unannotated drivers have no parasitics from the SPEF files"
+  set loaded {}
+  set unloaded 0
+  set names [expr {$unannotated > 0 ? [split [string trim $listed] \n] : {}}]
+  if {[llength $names] != $unannotated} {
+    finish FAIL "unparsed parasitic annotation report: $unannotated drivers counted, [llength $names] listed"
+  }
+  foreach name $names {
+    set name [string trim $name]
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      finish FAIL "unparsed unannotated driver '$name'"
+    }
+    set loads 0
+    if {$net ne ""} {
+      foreach other [get_pins -quiet -of_objects $net] {
+        if {[get_property $other direction] in {input inout}} {
+          incr loads
+        }
+      }
+      foreach other [get_ports -quiet -of_objects $net] {
+        if {[get_property $other direction] in {output inout}} {
+          incr loads
+        }
+      }
+    }
+    if {$loads} {
+      lappend loaded $name
+    } else {
+      incr unloaded
+    }
+  }
+  puts "parasitics: $unannotated drivers unannotated, $unloaded of them with no load; $partial partially annotated"
+  if {[llength $loaded] > 0} {
+    finish FAIL "[llength $loaded] drivers with loads have no parasitics from the SPEF files (first [lindex $loaded 0])"
+  }
+  if {$partial > 0} {
+    finish FAIL "$partial drivers are only partly annotated from the SPEF files (first [lindex [string trim $partial_listed] 0])"
   }
 }
 
