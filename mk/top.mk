@@ -10,7 +10,7 @@ TOP_STAGE    := flow/scripts/run_stage.sh
 TOP_OPENROAD := openroad -exit -no_init -threads $(TOP_THREADS)
 # Detailed route is most of the top's run time and the only stage given more
 # threads; its result repeats at this fixed count.
-TOP_DR_THREADS := 8
+TOP_DR_THREADS := 12
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can add
 # DFFHQx4, which has no scan twin.

@@ -159,6 +159,53 @@ detailed_placement
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
+# Registers on trunk nets
+# -----------------------------------------------------------------------------
+# The tree builder leaves a register now and then on a net that also drives
+# tree buffers. On the first routed top, one such register clock pin saw the
+# trunk's slew (109.8 ps at TT against 60 ps), and the leaf balance below,
+# seeing it early, put a delay buffer in front of the whole subtree. Each such
+# register gets a leaf buffer of its own, at the register.
+set lifted 0
+foreach clock {core_clk fabric_clk} {
+  set mixed {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] && [is_buffer [$load getInst]] } {
+        dict lappend mixed [$net getName] $iterm
+        break
+      }
+    }
+  }
+  dict for {name iterms} $mixed {
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lappend loads [iterm_name $iterm]
+      lassign [iterm_centre $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set n [llength $xs]
+    set point [list [dbu [expr {[tcl::mathop::+ {*}$xs] / $n}]] [dbu [expr {[tcl::mathop::+ {*}$ys] / $n}]]]
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $loads] -location $point \
+      -buffer_name clkreg_${lifted} -net_name clknet_reg_${lifted}
+    incr lifted
+  }
+}
+note "registers on trunk nets: $lifted leaf buffers added"
+if { $lifted } {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# -----------------------------------------------------------------------------
 # Leaf balance
 # -----------------------------------------------------------------------------
 # The tree builder leaves the branches behind clock gates about 40 ps later

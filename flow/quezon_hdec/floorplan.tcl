@@ -103,7 +103,7 @@ tapcell \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $lane_halo \
-  -halo_width_y $lane_halo
+  -halo_width_y $lane_halo_y
 
 # -----------------------------------------------------------------------------
 # Pins

@@ -30,10 +30,15 @@ report_worst_slack -min
 # Every repair moves or adds cells, so the nets it touches are routed again
 # before the next step reads them. The lane views give their input pins no
 # slew limit, so a port feeding a lane pin across the band kept one 250 um
-# wire with 400 ps of slew. A length limit splits such wires.
+# wire with 400 ps of slew. A length limit splits such wires. Detailed
+# routes run longer than global ones: on the first routed top, four pins that
+# global route left under the 320 ps limit reached 388 ps, so slew and load
+# are repaired with a margin.
 set route_max_wire 120
+set route_slew_margin 20
 global_route -start_incremental
-repair_design -max_wire_length $route_max_wire -max_utilization $repair_max_util
+repair_design -max_wire_length $route_max_wire -slew_margin $route_slew_margin -cap_margin $route_slew_margin \
+  -max_utilization $repair_max_util
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 

@@ -30,13 +30,42 @@ set m9_offset [expr {fmod(17.5 - $core_x + 10 * $m9_pitch, $m9_pitch)}]
 set m8_offset [expr {fmod(17.5 - $core_y + 10 * $m8_pitch, $m8_pitch)}]
 
 # -----------------------------------------------------------------------------
+# Clearance at the lanes' pin edges
+# -----------------------------------------------------------------------------
+# pdngen keeps its straps off routing obstructions. These M5 obstructions
+# stop the straps strap_pin_clearance short of every lane's pin edge, where
+# lane pins stand at every few M5 tracks, and are removed after pdngen.
+set strap_clearance {}
+foreach name $lane_instances {
+  set box [[[block] findInst $name] getBBox]
+  set x0 [expr {[$box xMin] - [um $lane_halo]}]
+  set x1 [expr {[$box xMax] + [um $lane_halo]}]
+  # R0 lanes stand above the band with their pins at the bottom edge; MX
+  # lanes below it with their pins at the top edge.
+  if { [[[block] findInst $name] getOrient] eq "R0" } {
+    set y0 [expr {[$box yMin] - [um $strap_pin_clearance]}]
+    set y1 [$box yMin]
+  } else {
+    set y0 [$box yMax]
+    set y1 [expr {[$box yMax] + [um $strap_pin_clearance]}]
+  }
+  lappend strap_clearance [odb::dbObstruction_create [block] [[ord::get_db_tech] findLayer M5] $x0 $y0 $x1 $y1]
+}
+
+# -----------------------------------------------------------------------------
 # Core grid
 # -----------------------------------------------------------------------------
-# The top's own cells have rails only, joined straight to M7 by via stacks:
-# M5 and M6 would take the tracks where the lane buses meet the crossbar.
+# The top's own cells are fed as the lane's are: M1 and M2 rails tapped by M5
+# straps, M6 straps from the M5 straps to the M7 straps, and M7 to M9 up to
+# the bumps. The M5 straps run over the master list SRAMs and land on their
+# M4 supply bars.
 define_pdn_grid -name top -voltage_domains CORE -starts_with GROUND -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width $band_m5_width -pitch $band_m5_pitch -offset $band_m5_offset \
+  -spacing [expr {$band_m5_pitch / 2.0 - $band_m5_width}]
+add_pdn_stripe -grid top -layer M6 -width $band_m6_width -pitch $band_m6_pitch -offset $band_m6_offset \
+  -spacing [expr {$band_m6_pitch / 2.0 - $band_m6_width}]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset \
   -spacing [expr {$m7_pitch / 2.0 - $m7_width}] -starts_with POWER
 add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset \
@@ -44,7 +73,9 @@ add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8
 add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset \
   -spacing [expr {$m9_pitch / 2.0 - $m9_width}] -starts_with GROUND
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
@@ -60,16 +91,14 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 # Master list SRAMs
 # -----------------------------------------------------------------------------
 define_pdn_grid -name list_rams -macro -cells $list_master -voltage_domains CORE \
-  -halo [list $list_halo $list_halo $list_halo $list_halo] -grid_over_boundary
-add_pdn_stripe -grid list_rams -layer M5 -width $list_m5_width -pitch $list_m5_pitch \
-  -offset [expr {$list_m5_pitch / 4.0}] -spacing [expr {$list_m5_pitch / 2.0 - $list_m5_width}]
-add_pdn_stripe -grid list_rams -layer M6 -width $list_m6_width -pitch $list_m6_pitch \
-  -offset [expr {$list_m6_pitch / 4.0}] -spacing [expr {$list_m6_pitch / 2.0 - $list_m6_width}]
+  -halo [list $list_halo $list_halo $list_halo $list_halo]
 add_pdn_connect -grid list_rams -layers {M4 M5}
-add_pdn_connect -grid list_rams -layers {M5 M6}
-add_pdn_connect -grid list_rams -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 pdngen
+
+foreach obstruction $strap_clearance {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # -----------------------------------------------------------------------------
 # Checks

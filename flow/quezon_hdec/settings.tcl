@@ -23,8 +23,16 @@ set lane_channel      10.0
 set lane_channel_max  12.0
 set edge_margin_x     5.5
 set edge_margin_y     7.5
-set core_inset        0.54
+# The core stands 2.16 um inside the die, so that the M5 and M6 straps end
+# clear of the pins on every edge.
+set core_inset        2.16
+# Rows stop lane_halo from a lane's sides and lane_halo_y from its pin edge
+# and outer edge. Over the band the M5 straps end strap_pin_clearance short of
+# a lane's pin edge, so that the router reaches every lane pin from the band;
+# the first row outside the halo still meets the straps.
 set lane_halo         1.08
+set lane_halo_y       1.62
+set strap_pin_clearance 1.35
 
 # Lanes 0 and 1 stand above the band, lanes 2 and 3 below it, mirrored so that
 # every lane's pin edge faces the band.
@@ -52,7 +60,7 @@ set m4_track_pitch    0.048
 set pin_layer_h       M4
 set pin_layer_v       M5
 set pin_spacing_um    0.384
-set clock_pin_width   0.096
+set clock_pin_width   0.144
 # No other pin within this distance of the wide core clock pin, whose M5
 # spacing to a neighbour on the next track breaks the rule at the die edge
 set clock_pin_keepout 1.0
@@ -70,10 +78,15 @@ set m8_width          1.6
 set m8_pitch          10.0
 set m9_width          1.6
 set m9_pitch          10.0
-set list_m5_width     0.216
-set list_m5_pitch     4.32
-set list_m6_width     0.288
-set list_m6_pitch     8.64
+# M5 and M6 straps over the top's own cells, as in the lane: the band's rails
+# tap an M5 strap of each net every band_m5_pitch um, and the M6 straps carry
+# the M5 straps' current to the M7 straps.
+set band_m5_width     0.216
+set band_m5_pitch     5.4
+set band_m5_offset    1.0
+set band_m6_width     0.288
+set band_m6_pitch     10.8
+set band_m6_offset    1.0
 
 # V6 and V8 arrays need wider cut pitches than pdngen's default, which breaks
 # the via spacing rules of the kit.
@@ -104,7 +117,9 @@ set place_density     0.55
 # router reaches the M1 pins without end-of-line and spacing conflicts on M2.
 # The band has room for it at about 30% cell utilization.
 set place_padding     1
-set setup_margin      0.0
+# Setup is repaired 8 ps over its limit: on the first routed top, an output
+# that the flow's extraction read at +5.6 ps missed by 1.4 ps at sign-off.
+set setup_margin      8.0
 set repair_max_util   85
 
 # -----------------------------------------------------------------------------
