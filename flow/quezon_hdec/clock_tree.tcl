@@ -177,26 +177,35 @@ foreach clock {core_clk fabric_clk} {
     set net [$iterm getNet]
     foreach load [$net getITerms] {
       if { [$load isInputSignal] && [is_buffer [$load getInst]] } {
-        dict lappend mixed [$net getName] $iterm
+        dict lappend mixed [$net getName] [list $pin $iterm]
         break
       }
     }
   }
-  dict for {name iterms} $mixed {
+  # The timer's own pin objects are passed on: the database writes a name
+  # such as bist_fail_in\[11\] escaped, which the timer does not find (on the
+  # third build two registers stayed on their trunk net that way).
+  dict for {name sinks} $mixed {
     set loads {}
     set xs {}
     set ys {}
-    foreach iterm $iterms {
-      lappend loads [iterm_name $iterm]
+    foreach sink $sinks {
+      lassign $sink pin iterm
+      lappend loads $pin
       lassign [iterm_centre $iterm] x y
       lappend xs $x
       lappend ys $y
     }
     set n [llength $xs]
     set point [list [dbu [expr {[tcl::mathop::+ {*}$xs] / $n}]] [dbu [expr {[tcl::mathop::+ {*}$ys] / $n}]]]
-    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $loads] -location $point \
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins $loads -location $point \
       -buffer_name clkreg_${lifted} -net_name clknet_reg_${lifted}
     incr lifted
+    foreach sink $sinks {
+      if { [[[lindex $sink 1] getNet] getName] eq $name } {
+        error "[iterm_name [lindex $sink 1]] is still on net $name after its leaf buffer"
+      }
+    }
   }
 }
 note "registers on trunk nets: $lifted leaf buffers added"
