@@ -155,3 +155,23 @@ at the fast corner. A dash means that the stage was not reached.
      - \-
      - \-
      - SLVT 18.4% of the block
+   * - quezon_hdec-band-grid
+     - quezon_hdec
+     - 5f3c90f (run at 6a68f2c)
+     - routed, route fix, ECO, GDS, whole sign-off run
+     - +18.5
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0 router markers; 212 M4.W.3 (sign-off DRC, tool row)
+     - 81,426 (core)
+   * - checks-band-grid
+     - both
+     - 6a68f2c
+     - the project's own scripts on the third top build
+     - -22.4 (flat, func SS)
+     - \-
+     - -6.2 (flat, FF)
+     - \-
+     - \-
+     - skew 75.3 ps at SS; SLVT 18.8% of the block

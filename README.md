@@ -17,15 +17,17 @@ hardened once and placed four times under the top (`quezon_hdec`).
 is routed, finished and streamed to GDS with its hand-off views, and its
 whole sign-off run ends in SIGNOFF PASS (27 checks passed, figures in
 `runs/signoff.csv`). The top (`quezon_hdec`) is routed on the lane's final
-views, finished and streamed to GDS with the four lanes merged, and its
-whole sign-off run ends in SIGNOFF FAIL, with misses in IR drop, DRC, one
-scan output's setup, clock and data slew, and a gatesim run whose bench has
-since been fixed (section 2). The top's figures below come from its whole
-run on the flow of commit `48ac5d9` (runs/quezon_hdec-route.rst), the project's
-own scripts (runs/checks-routed.rst) and the runs named in the table.
-RTL freeze is declared at commit `78085fa` (runs/rtl-freeze.rst); the top
-was synthesized again after it with a change to synthesis only
-(runs/quezon_hdec-register-names.rst).
+views with no router marker, finished and streamed to GDS with the four lanes
+merged, and its whole sign-off run ends in SIGNOFF OPEN: 26 checks passed,
+and IR drop (VSS 1.858% against 1.8%), clock slew at TT on 7 register clock
+pins and one DRC rule are open (section 2). The top's figures below come
+from its third build, made with the flow of commit `5f3c90f` and judged by a
+whole run started at commit `6a68f2c` (runs/quezon_hdec-band-grid.rst), and
+from the project's own scripts on that build (runs/checks-band-grid.rst).
+The clock-tree fix of commit `d186af8` came after that build and has not
+yet been built. RTL freeze is declared at commit `78085fa`
+(runs/rtl-freeze.rst); the top was synthesized again after it with a change
+to synthesis only (runs/quezon_hdec-register-names.rst).
 
 ## Targets and results
 
@@ -34,15 +36,15 @@ figure and the run that gave it.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup | 909 ps at SS with 5% OCV | lane +23.0 ps; top -1.4 ps at one scan output in `func`, met elsewhere | lane and top whole runs | lane met, top open |
-| Hold | 8 ps uncertainty, SS and FF | lane +6.1 ps; top +3.5 ps | lane and top whole runs | met |
+| Core clock, setup | 909 ps at SS with 5% OCV | lane +23.0 ps; top +18.5 ps; flat across the hierarchy -22.4 ps at host inputs into lane 1 | lane and top whole runs, `make checks` flat timing | met at sign-off, flat open |
+| Hold | 8 ps uncertainty, SS and FF | lane +6.1 ps; top +2.4 ps; flat -6.2 ps at FF from a lane output into the crossbar | lane and top whole runs, `make checks` flat timing | met at sign-off, flat open |
 | Throughput | 4.4 G requests/s | 4.4004 requests/ns | bench run `workload` | met |
 | Latency without contention | 14 cycles | 11 cycles | bench run `latency` | met |
 | Lane utilization at RTL freeze | 54% | 51.5% (54.7% finished) | runs/rtl-freeze.rst | missed by 2.5 points |
-| Static IR drop per rail at 1.25 x peak | 3% (lane 0.6%, top 1.8% at peak) | summed VDD 3.410%, VSS 4.364% at 1.25 x peak; lane 0.465% and 0.446%, top 2.263% and 3.045% at peak | lane and top whole runs, `make checks` IR sum | lane met, top missed |
-| Idle standard-cell power | 15% of full load | whole block 23.0% (lane 7.7%, top's own logic 53.8%) | `make checks` idle power | missed |
-| Core skew across the hierarchy | 100 ps | lane alone 56.8 ps; flat figure not valid (section 2) | runs/hdec_lane-route.rst | open |
-| SLVT share of cells | 32% | 18.4% of the whole block (lane 17.6%, top 20.2%) | `make checks` SLVT | met |
+| Static IR drop per rail at 1.25 x peak | 3% (lane 0.6%, top 1.8% at peak) | summed VDD 2.619%, VSS 2.880% at 1.25 x peak; lane 0.465% and 0.446%, top 1.630% and 1.858% at peak | lane and top whole runs, `make checks` IR sum | sum and lane met, top VSS missed by 0.06 points |
+| Idle standard-cell power | 15% of full load | whole block 21.8% (lane 7.7%, top's own logic 52.1%) | `make checks` idle power | missed |
+| Core skew across the hierarchy | 100 ps | 75.3 ps at SS, 76.3 ps at TT, 81.5 ps at FF over 25,835 register and SRAM clock pins | `make checks` skew | met |
+| SLVT share of cells | 32% | 18.8% of the whole block (lane 17.6%, top 21.9%) | `make checks` SLVT | met |
 | Setup / hold uncertainty | 27 ps / 8 ps | in every SDC | `signoff run --early` at both levels | met |
 | Port budgets | host in 360 ps, AHB in 900 ps, channel out 450 ps | in every SDC, with 450 ps on credit inputs and output delays on host and AHB outputs | `signoff run --early` at both levels | met |
 | Cells | about 111,000 and 18 SRAMs | 119,011 at synthesis: lane 22,069 (four copies), top's own 30,735; 18 SRAMs | top synthesis log, runs/rtl-freeze.rst | top exceeds its 15,000 estimate |
@@ -62,32 +64,36 @@ CI; the two protocol models (`make model`) and the decode proof
 (`make formal`); the lane from RTL to GDS and hand-off views, whose whole
 sign-off run ends in SIGNOFF PASS (runs/hdec_lane-route.rst); the top from
 synthesis to GDS, with structure, crossings, equivalence, the RTL
-comparison, placement, macros, grid, routing, LVS, parasitics, corners,
-power, port budgets and hold passing in its whole run (runs/quezon_hdec-route.rst);
-scan shift through all 21 chains of the final netlists and the four-state
-reset check.
+comparison, gatesim, placement, macros, grid, routing, LVS, parasitics,
+corners, power, slack, electrical, port budgets and levels passing in its
+whole run (runs/quezon_hdec-band-grid.rst); core skew across the hierarchy,
+the summed IR drop, the SLVT share, scan shift through all 21 chains of the
+final netlists and the four-state reset check.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Top IR drop (VDD 2.263%, VSS 3.045% against 1.8% at peak power). The
-  band's M1 and M2 rails are fed only from M7 straps up to 20 um apart. A
-  denser grid over the band needs a new power stage and a new route.
-- One scan output's setup in `func` (-1.4 ps), a TT clock slew of 109.8 ps
-  against 60 ps on one register clock pin, and four data pins over the slew
-  limit at SS.
-- The top's whole run judged gatesim with the bench before its fabric reset
-  fix and failed from one random start; gatesim alone with the fixed bench
-  passed 24 of 24 (run `quezon_hdec.gatesim2`).
-- Flat timing and flat skew: the project's script leaves 105,229 of the
-  top's drivers without parasitics (the SPEF's flat names do not match the
-  netlists' as read), so it now fails rather than report figures.
-- Top DRC: 21,581 V6 spacing markers, most likely in the M2 to M7 supply
-  stacks, whose V6 arrays have no wider cut pitch, and 214 width markers
-  (M4 near the south edge, M5 at the core clock pin).
-- Idle power: 23.0% of peak for the whole block, 53.8% for the top's own
-  logic, whose idle power has not yet been read per instance.
-- The summed IR drop, which follows from the top's drop, and the lane
-  utilization at freeze (51.5% against 54%).
+- Top IR drop: VSS 1.858% against 1.8% at peak power (VDD 1.630% passes).
+  The band's M5 and M6 straps removed the drop along rows; what is left is a
+  broad slope towards the band's east end, where the feed from the bumps
+  and the M7 to M9 straps now sets it.
+- Clock slew at TT on 7 of 7,831 register clock pins (113.65 ps against
+  60 ps): two registers hang on a trunk net. The clock-tree step meant to
+  give them a leaf buffer did not find their pins; it is fixed (commit
+  `d186af8`) but not yet built.
+- Top DRC: 212 M4.W.3 markers, all in the lanes' SRAM footprints, at the
+  lanes' own M4 via pads on the SRAM supply bars. This row is a `tool:` row:
+  the top's DRC does not draw the metal of the kit SRAMs inside the lane's
+  GDS, which the lane's own run draws; the lane's whole run, whose DRC saw
+  such pads on their bars with no marker, stands in.
+- Flat timing across the hierarchy (the project's script, both levels' final
+  netlists and SPEF): func/SS setup -22.4 ps at host inputs into lane 1's
+  skid registers, func/FF and shift/FF hold -6.2 ps from a lane 1 output
+  into the crossbar. The sign-off run, which times the lanes by their
+  Liberty views, meets both.
+- Idle power: 21.8% of peak for the whole block, 52.1% for the top's own
+  logic, whose idle power is its clock tree and its registers' clock pins;
+  the top's register banks need clock gates in the RTL.
+- The lane utilization at freeze (51.5% against 54%).
 
 Not timed by any sign-off mode: the switching of `scan_en` and `test_mode`.
 Both sign-off modes hold them constant by case analysis, so the flow SDCs
