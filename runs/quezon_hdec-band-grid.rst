@@ -109,8 +109,10 @@ one by one.
 
 The IR map shows no more streaks along rows. The VSS drop rises in a broad
 slope towards the east end of the band, where the worst instance lies at
-(277.1, 140.4), so the next change is in the feed from the bumps and the
-M7 to M9 straps there, not in the band's rails.
+(277.1, 140.4). A VSS M7 strap runs at x = 263.7 um and another at
+278.5 um, so the slope is not a gap in the M7 straps over the band; the
+feed from the bumps through M9 and M8 and the M6 straps there have not yet
+been read.
 
 All 212 M4.W.3 markers lie in the lanes' SRAM footprints, at the lane's own
 M4 pads (0.216 by 0.096 um) of its M4 to M5 vias on the SRAM supply bars.

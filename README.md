@@ -74,8 +74,8 @@ Open, each listed with its figure in `signoff/pending`:
 
 - Top IR drop: VSS 1.858% against 1.8% at peak power (VDD 1.630% passes).
   The band's M5 and M6 straps removed the drop along rows; what is left is a
-  broad slope towards the band's east end, where the feed from the bumps
-  and the M7 to M9 straps now sets it.
+  broad slope towards the band's east end, whose cause has not yet been
+  read.
 - Clock slew at TT on 7 of 7,831 register clock pins (113.65 ps against
   60 ps): two registers hang on a trunk net. The clock-tree step meant to
   give them a leaf buffer did not find their pins; it is fixed (commit
