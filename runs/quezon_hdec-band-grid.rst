@@ -104,8 +104,11 @@ The two registers left on a trunk net were read in the clock-tree log::
 The step named the pins by the database's escaped names, which the timer
 does not find. It now passes the timer's pins and fails if a register stays
 on its trunk net (commit ``d186af8``); run on this build's clock-tree
-database, it lifts both. The other five pins over 60 ps were not yet read
-one by one.
+database, it lifts both. The other five pins over 60 ps, read at TT on the
+sign-off SPEF, are ``u_core_regs/select_word[0,1,5,7,8]`` at 69.5 to 85.8 ps,
+on the gated leaf net ``clknet_2_3__leaf_u_core_regs/_11220_``, which the
+leaf balance put behind one BUFx6f delay buffer (``clkdelay_2467824``): the
+delay buffer is too weak for that leaf. The flow does not yet size it.
 
 The IR map shows no more streaks along rows. The VSS drop rises in a broad
 slope towards the east end of the band, where the worst instance lies at

@@ -79,7 +79,8 @@ Open, each listed with its figure in `signoff/pending`:
 - Clock slew at TT on 7 of 7,831 register clock pins (113.65 ps against
   60 ps): two registers hang on a trunk net. The clock-tree step meant to
   give them a leaf buffer did not find their pins; it is fixed (commit
-  `d186af8`) but not yet built.
+  `d186af8`) but not yet built. The other five share a gated leaf behind
+  one delay buffer too weak for it, which the flow does not yet size.
 - Top DRC: 212 M4.W.3 markers, all in the lanes' SRAM footprints, at the
   lanes' own M4 via pads on the SRAM supply bars. This row is a `tool:` row:
   the top's DRC does not draw the metal of the kit SRAMs inside the lane's
