@@ -90,13 +90,17 @@ module hdec_xbar_port
   // ---------------------------------------------------------------------------
   // Port register and credit return to the lanes
   // ---------------------------------------------------------------------------
+  // A grant is set only with a send, so the valid and the credit return need
+  // a clock only in a cycle that sends or follows a send.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_valid    <= 1'b0;
-      credit_return <= '0;
-    end else begin
-      port_valid    <= send;
-      credit_return <= grant;
+    if (!rst_n || send || port_valid) begin
+      if (!rst_n) begin
+        port_valid    <= 1'b0;
+        credit_return <= '0;
+      end else begin
+        port_valid    <= send;
+        credit_return <= grant;
+      end
     end
   end
 

@@ -21,44 +21,35 @@ module hdec_xbar_queue #(
   logic             write_pointer;
   logic             read_pointer;
 
-  // Pointers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer <= 1'b0;
-    end else if (push) begin
-      write_pointer <= ~write_pointer;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_pointer <= 1'b0;
-    end else if (pop) begin
-      read_pointer <= ~read_pointer;
-    end
-  end
-
-  // Slots
+  // Pointers and valid bits
+  // They change only on a push or a pop and share that enable, so that the
+  // four flops get one clock gate and stay unclocked while the queue is idle.
   // A push into a full queue in the cycle of its pop writes the slot being
   // read out, so the set takes priority over the clear.
-  for (genvar i = 0; i < 2; i++) begin : g_slot
-    logic written;
-    logic read;
+  logic [1:0] written;
+  logic [1:0] read;
 
-    assign written = push && (write_pointer == 1'(i));
-    assign read    = pop && (read_pointer == 1'(i));
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    assign written[i] = push && (write_pointer == 1'(i));
+    assign read[i]    = pop && (read_pointer == 1'(i));
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        slot_valid[i] <= 1'b0;
-      end else if (written || read) begin
-        slot_valid[i] <= written;
+      if (written[i]) begin
+        slot[i] <= push_data;
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (written) begin
-        slot[i] <= push_data;
+  always_ff @(posedge clk) begin
+    if (!rst_n || push || pop) begin
+      if (!rst_n) begin
+        write_pointer <= 1'b0;
+        read_pointer  <= 1'b0;
+        slot_valid    <= 2'b00;
+      end else begin
+        write_pointer <= write_pointer ^ push;
+        read_pointer  <= read_pointer ^ pop;
+        slot_valid    <= written | (slot_valid & ~read);
       end
     end
   end

@@ -239,6 +239,24 @@ sources.VDD = [
   ["M9", 232.500, 220.000],
   ["M9", 232.500, 225.000],
   ["M9", 232.500, 230.000],
+  ["M9", 272.500, 70.000],
+  ["M9", 272.500, 75.000],
+  ["M9", 272.500, 80.000],
+  ["M9", 282.500, 70.000],
+  ["M9", 282.500, 75.000],
+  ["M9", 282.500, 80.000],
+  ["M9", 272.500, 170.000],
+  ["M9", 272.500, 175.000],
+  ["M9", 272.500, 180.000],
+  ["M9", 282.500, 170.000],
+  ["M9", 282.500, 175.000],
+  ["M9", 282.500, 180.000],
+  ["M9", 272.500, 270.000],
+  ["M9", 272.500, 275.000],
+  ["M9", 272.500, 280.000],
+  ["M9", 282.500, 270.000],
+  ["M9", 282.500, 275.000],
+  ["M9", 282.500, 280.000],
 ]
 sources.VSS = [
   ["M9", 17.500, 70.000],
@@ -331,4 +349,22 @@ sources.VSS = [
   ["M9", 227.500, 270.000],
   ["M9", 227.500, 275.000],
   ["M9", 227.500, 280.000],
+  ["M9", 267.500, 20.000],
+  ["M9", 267.500, 25.000],
+  ["M9", 267.500, 30.000],
+  ["M9", 277.500, 20.000],
+  ["M9", 277.500, 25.000],
+  ["M9", 277.500, 30.000],
+  ["M9", 267.500, 120.000],
+  ["M9", 267.500, 125.000],
+  ["M9", 267.500, 130.000],
+  ["M9", 277.500, 120.000],
+  ["M9", 277.500, 125.000],
+  ["M9", 277.500, 130.000],
+  ["M9", 267.500, 220.000],
+  ["M9", 267.500, 225.000],
+  ["M9", 267.500, 230.000],
+  ["M9", 277.500, 220.000],
+  ["M9", 277.500, 225.000],
+  ["M9", 277.500, 230.000],
 ]

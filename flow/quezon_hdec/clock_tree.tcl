@@ -264,11 +264,20 @@ foreach clock {core_clk fabric_clk} {
   set weighted [lsort -real $weighted]
   set target [lindex $weighted [expr {int($clock_balance_percentile * ([llength $weighted] - 1))}]]
 
+  # A delay buffer takes the master of the buffer that drove the leaf, so that
+  # the leaf keeps the slew that the tree was built for. On the third top
+  # build a BUFx6f in front of a leaf of a BUFx16f left five register clock
+  # pins at 69.5 to 85.8 ps at TT, against 60 ps.
   for { set round 1 } { $round <= $clock_balance_rounds } { incr round } {
     set early 0
     dict for {name values} [leaf_arrivals $clock] {
       if { [mean $values] < $target - $clock_balance_tolerance } {
-        insert_buffer -buffer_cell $clock_delay_buffer -net [get_nets $name] \
+        set delay_master $clock_delay_buffer
+        set driver [net_driver [[block] findNet $name]]
+        if { $driver ne "" && [is_buffer [$driver getInst]] } {
+          set delay_master [[[$driver getInst] getMaster] getName]
+        }
+        insert_buffer -buffer_cell $delay_master -net [get_nets $name] \
           -buffer_name clkdelay_${inserted} -net_name clknet_delay_${inserted}
         incr inserted
         incr early

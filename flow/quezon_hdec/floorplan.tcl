@@ -34,6 +34,22 @@ set upper_y    $band_y1
 set die_width  [expr {$lane_x0 + $lane_step + $lane_width + $edge_margin_x}]
 set die_height [expr {$upper_y + $lane_height + $edge_margin_y}]
 
+# The package fixes the bump map, and a bump whose pad overhangs the die is
+# lost. At 282.6 um the east column (x = 275 um) was lost that way, which left
+# the east end of the band 50 um from its nearest bumps, so the die grows to
+# take in any pad that it cuts.
+proc take_in_pads { size } {
+  global bump_origin bump_pitch bump_pad lane_grid
+  set last [expr {floor(($size - $bump_origin + $bump_pad / 2.0 - 1e-6) / $bump_pitch)}]
+  set pad_end [expr {$bump_origin + $last * $bump_pitch + $bump_pad / 2.0}]
+  if { $pad_end > $size } {
+    return [snap_up $pad_end $lane_grid]
+  }
+  return $size
+}
+set die_width  [take_in_pads $die_width]
+set die_height [take_in_pads $die_height]
+
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]] \

@@ -25,6 +25,17 @@ renames -wire t:*DFF*
 # -----------------------------------------------------------------------------
 # Clock gates
 # -----------------------------------------------------------------------------
+# A flop whose synchronous reset overrides its enable keeps a free clock, so
+# where the design asks for it the reset joins the enable first. The top's
+# configuration, extent and port registers were clocked in idle that way.
+if { [env_var_equals CLOCK_GATE_RESET_ENABLE 1] } {
+  dfflegalize \
+    -cell {$_DFF_?_} 01 -cell {$_DFFE_??_} 01 \
+    -cell {$_SDFF_???_} 01 -cell {$_SDFFCE_????_} 01
+  opt_merge
+  opt_clean
+}
+
 # Flops that share an enable get one ICG. The test pin is tied low here and
 # moved to test_mode by the scan swap stage, after the hierarchy is flattened.
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
