@@ -353,7 +353,12 @@ Finer clock gates are inserted by synthesis on registers that share an
 enable. The synchronized reset is part of the enable of every clock gate, root
 and fine, so that a synchronous reset reaches gated registers. The top's data
 registers are gated by their incoming valid, never by their own, which could
-not reload a register once it had emptied.
+not reload a register once it had emptied. Where a register's synchronous
+reset overrides its enable, synthesis of the top joins the reset to the
+enable of its gate, so that the register is clocked only when it is written or
+reset. In idle, with no traffic, only the synchronizers, the lane status
+samples, the epoch counters and a few control flops of the top are clocked
+(174 of the top's 7,831 flops in the synthesis of commit ``a387a70``).
 
 Resets
 ------

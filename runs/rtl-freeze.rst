@@ -48,3 +48,46 @@ fills 51.5% of it, which misses the 54% target by 2.5 points. A smaller
 outline would move every lane pin and the top's lane grid, and was not made.
 The block holds 22,069 x 4 + 32,148 = 120,424 cells at synthesis against the
 estimate of about 111,000.
+
+Changes after freeze
+====================
+
+One RTL change was made after freeze, in commit ``a387a70``, together with a
+change to the top's synthesis. The idle power script on the third top build
+called for both::
+
+    level                    peak mW   idle mW   idle %
+    quezon_hdec (own)         11.559     6.024     52.1
+    FAIL idle_power: idle over 15% of peak: quezon_hdec (own) 52.1%, whole (4 lanes) 21.8%
+
+The top's idle power was its clock tree (3.21 mW) and its register clock pins
+(2.21 mW): about 1,800 of its 7,831 flops were clocked in idle. Of these,
+1,461 had an enable but a synchronous reset that overrides it, which leaves
+the flop on a free clock, and the crossbar queues' pointers and valid bits and
+the ports' valid and credit return had an enable of one or two flops each, too
+few for a clock gate.
+
+The changes are listed below.
+
+========================  ====================================================
+File                      Change
+========================  ====================================================
+``hdec_xbar_queue.sv``    Pointers and valid bits change in one block under
+                          the enable push or pop, so the four flops share a gate
+``hdec_xbar_port.sv``     The port valid and the credit return change under
+                          the enable send or valid, so the five flops share a
+                          gate
+Top synthesis             Flops whose synchronous reset overrides their enable
+                          get the reset joined to the enable before clock gates
+                          are inferred (``CLOCK_GATE_RESET_ENABLE``)
+========================  ====================================================
+
+The behaviour at the ports and registers is unchanged, and the function checks
+(``make ci-function-top``: design, bench, coverage and mutants) were run again
+on the changed RTL. The top's own logic came to 26,738 cells at synthesis
+with 281 clock gates, against 30,735 cells and 188 gates before, and 174
+flops stay on a free clock.
+
+The top's die grew in the same commit from 282.556 x 297.240 um to
+285.120 x 297.240 um (core 82,185 um2), so that the pads of the east bump
+column lie on it. The lane outline did not change.
