@@ -44,11 +44,16 @@ foreach inst [[block] getInsts] {
 # -----------------------------------------------------------------------------
 # Trees
 # -----------------------------------------------------------------------------
+# The top's 281 clock gates each root a tree, and with the builder's default
+# rule every root net (588 nets, up to 66 um in the band) took double
+# spacing: global route then needed 100 congestion iterations (33 min) and
+# dropped the rule net by net. The trees get no non-default rule.
 set_wire_rc -clock -layer $clock_wire_layer
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
+  -apply_ndr none \
   -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
