@@ -434,7 +434,9 @@ From west to east the band holds the host-side buffering, the extent engine
 with its two 256x128 SRAMs at the centre (pins facing the engine), and the
 crossbar with the port registers by the east edge. The AHB-Lite slave and the
 fabric half of the bridge are placed at the south end of the channel between
-lanes 2 and 3.
+lanes 2 and 3. The rest of that channel is kept clear of other logic in global
+placement, because every net from it to the band would cross the channel's
+mouth, which also carries the clock trunk.
 
 Above a lane the top routes only on M7, which runs north-south, so no
 east-west signal crosses a lane. Every wide bus therefore converges inside
@@ -495,9 +497,11 @@ multiple of the M7 pitch, so every lane sees its M7 landings in the same
 places.
 
 Bumps stand on a 50 um grid at (25 + 50i, 25 + 50j) um from the die origin,
-with VDD where i + j is even and VSS where it is odd. The die holds 5 x 6 bump
-sites, 15 for each rail. Each bump feeds the M9 straps under its 20 um landing
-pad, and these feed points are the sources of the top's IR analysis.
+with VDD where i + j is even and VSS where it is odd. A bump whose landing
+pad would overhang the die is lost, so the die is widened until every pad that
+it cuts lies wholly on it. The built die (285.120 x 297.240 um) holds 6 x 6
+bump sites, 18 for each rail. Each bump feeds the M9 straps under its 20 um
+landing pad, and these feed points are the sources of the top's IR analysis.
 
 The IR limit is divided between the levels, because their drops add (section
 10.4). The lane's IR analysis is fed at the points where the top's M7 straps
