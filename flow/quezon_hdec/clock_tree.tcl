@@ -48,12 +48,22 @@ foreach inst [[block] getInsts] {
 # rule every root net (588 nets, up to 66 um in the band) took double
 # spacing: global route then needed 100 congestion iterations (33 min) and
 # dropped the rule net by net. The trees get no non-default rule.
+#
+# The builder treats clock gates as macros: it clustered the 277 of core_clk
+# four to a leaf buffer and delayed their tree to the free registers' latency,
+# and that part of the tree (69 BUFx16f leaf buffers and 62 BUFx16f delay
+# buffers ahead of the gates, 1.8 mW) ran in idle. The gates are clustered as
+# registers are, and the tree builder inserts no delay buffers; the leaf
+# balance below delays the early leaves, behind their gates.
 set_wire_rc -clock -layer $clock_wire_layer
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -apply_ndr none \
+  -delay_buffer_derate 0 \
+  -macro_clustering_size $clock_cluster_size \
+  -macro_clustering_max_diameter $clock_cluster_diameter \
   -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
