@@ -133,7 +133,9 @@ set clock_root_buffer      BUFx16f_ASAP7_75t_L
 set clock_buffers          {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_feed_buffer      BUFx12f_ASAP7_75t_L
 set clock_cluster_size     20
-set clock_cluster_diameter 40
+# A leaf of 40 um gave 85 to 94 ps of slew at TT on the fourth build (13
+# flops behind a BUFx16f), against 60 ps.
+set clock_cluster_diameter 20
 set clock_max_wire         150
 
 # Lane latency by corner, assumed while the lane database has no clock tree
@@ -154,7 +156,9 @@ set clock_align_steps      12
 set clock_delay_buffer       BUFx6f_ASAP7_75t_L
 set clock_balance_percentile 0.97
 set clock_balance_tolerance  12.0
-set clock_balance_rounds     4
+# With the gates' tree built without delay buffers, gated leaves start up
+# to 110 ps early, about five rounds of delay.
+set clock_balance_rounds     8
 
 # Hold is repaired to 10 ps over the 8 ps uncertainty at both corners, since
 # parasitics from routing move it by a few ps.
