@@ -54,7 +54,10 @@ foreach inst [[block] getInsts] {
 # and that part of the tree (69 BUFx16f leaf buffers and 62 BUFx16f delay
 # buffers ahead of the gates, 1.8 mW) ran in idle. The gates are clustered as
 # registers are, and the tree builder inserts no delay buffers; the leaf
-# balance below delays the early leaves, behind their gates.
+# balance below delays the early leaves, behind their gates. Leaf buffers
+# are BUFx8: a leaf of 20 um needs no BUFx16f, whose internal power was most
+# of what the ungated leaves took.
+set leaf_buffer BUFx8_ASAP7_75t_L
 set_wire_rc -clock -layer $clock_wire_layer
 repair_clock_inverters
 clock_tree_synthesis \
@@ -62,6 +65,7 @@ clock_tree_synthesis \
   -buf_list $clock_buffers \
   -apply_ndr none \
   -delay_buffer_derate 0 \
+  -sink_clustering_buffer $leaf_buffer \
   -macro_clustering_size $clock_cluster_size \
   -macro_clustering_max_diameter $clock_cluster_diameter \
   -sink_clustering_enable \
