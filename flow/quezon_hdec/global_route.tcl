@@ -42,12 +42,15 @@ repair_design -max_wire_length $route_max_wire -slew_margin $route_slew_margin -
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
+# Timing repair runs on the routes as they stand and the design is routed
+# again afterwards. Inside an incremental route, repair on the fifth top
+# build stopped the router on a corrupt edge count:
+#   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (145, 192) usage=65535 limit=3300
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_max_util
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization $repair_max_util
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_timing.rpt
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
