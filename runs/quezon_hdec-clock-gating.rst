@@ -141,5 +141,5 @@ levels above (0.5 mW).
 
 The lane's whole run was made again on the changed RTL
 (``signoff run signoff/hdec_lane.toml -j 4 --record``, at commit
-``48a3b1e``), with the lane's layout unchanged, and ended in SIGNOFF PASS
+``56a68eb``), with the lane's layout unchanged, and ended in SIGNOFF PASS
 with 27 checks passed.
