@@ -175,3 +175,23 @@ at the fast corner. A dash means that the stage was not reached.
      - \-
      - \-
      - skew 75.3 ps at SS; SLVT 18.8% of the block
+   * - quezon_hdec-clock-gating (fourth build)
+     - quezon_hdec
+     - 35c2dcb (run at 3afad65)
+     - routed, route fix, ECO, GDS, whole sign-off run
+     - +6.2
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0 router markers; 384 M4.W.3 (sign-off DRC, tool row)
+     - 82,185 (core)
+   * - quezon_hdec-gate-tree (fifth build)
+     - quezon_hdec
+     - d1162c0 (run at ffc6785)
+     - routed, route fix, ECO, GDS, whole sign-off run, own scripts
+     - +5.3 (flat -53.6)
+     - 0
+     - +4.4 (FF; flat +4.4)
+     - 0
+     - 0 router markers; M4.W.3 (sign-off DRC, tool row)
+     - 82,185 (core)

@@ -53,10 +53,11 @@ foreach inst [[block] getInsts] {
 # four to a leaf buffer and delayed their tree to the free registers' latency,
 # and that part of the tree (69 BUFx16f leaf buffers and 62 BUFx16f delay
 # buffers ahead of the gates, 1.8 mW) ran in idle. The gates are clustered as
-# registers are, and the tree builder inserts no delay buffers; the leaf
-# balance below delays the early leaves, behind their gates. Leaf buffers
-# are BUFx8: a leaf of 20 um needs no BUFx16f, whose internal power was most
-# of what the ungated leaves took.
+# registers are, and leaf buffers are BUFx8: a leaf of 20 um needs no
+# BUFx16f, whose internal power was most of what the ungated leaves took.
+# The delay buffer derate of 0 does not reach the builder's latency balance
+# across the gates (CTS-0033), which on the fifth build still put 44 BUFx16f
+# delay buffers ahead of them (0.64 mW in idle).
 set leaf_buffer BUFx8_ASAP7_75t_L
 set_wire_rc -clock -layer $clock_wire_layer
 repair_clock_inverters

@@ -15,19 +15,19 @@ hardened once and placed four times under the top (`quezon_hdec`).
 
 **Status: the lane is signed off, the block is not.** The lane (`hdec_lane`)
 is routed, finished and streamed to GDS with its hand-off views, and its
-whole sign-off run ends in SIGNOFF PASS (27 checks passed, figures in
-`runs/signoff.csv`). The top (`quezon_hdec`) is routed on the lane's final
-views with no router marker, finished and streamed to GDS with the four lanes
-merged, and its whole sign-off run ends in SIGNOFF OPEN: 26 checks passed,
-and IR drop (VSS 1.858% against 1.8%), clock slew at TT on 7 register clock
-pins and one DRC rule are open (section 2). The top's figures below come
-from its third build, made with the flow of commit `5f3c90f` and judged by a
-whole run started at commit `6a68f2c` (runs/quezon_hdec-band-grid.rst), and
-from the project's own scripts on that build (runs/checks-band-grid.rst).
-The clock-tree fix of commit `d186af8` came after that build and has not
-yet been built. RTL freeze is declared at commit `78085fa`
-(runs/rtl-freeze.rst); the top was synthesized again after it with a change
-to synthesis only (runs/quezon_hdec-register-names.rst).
+whole sign-off run, made again on the current RTL, ends in SIGNOFF PASS (27
+checks passed, figures in `runs/signoff.csv`). The top (`quezon_hdec`) is
+routed on the lane's final views with no router marker, finished and
+streamed to GDS with the four lanes merged. Its whole sign-off run ends in
+SIGNOFF OPEN: slack, IR drop, electrical, power, LVS, gatesim and the rest
+pass, while clock slew at TT on 18 register clock pins and one DRC rule
+(a `tool:` row) are open (section 2). The top's figures below come from its
+fifth build, made with the RTL and flow of commit `d1162c0` and judged by a
+whole run started at commit `ffc6785` (runs/quezon_hdec-gate-tree.rst), and
+from the project's own scripts on that build. RTL freeze is declared at
+commit `78085fa` (runs/rtl-freeze.rst); one RTL change followed it, to the
+crossbar's queue and port state flops, for the top's idle power, and is
+listed there with the report line that called for it.
 
 ## Targets and results
 
@@ -36,18 +36,18 @@ figure and the run that gave it.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup | 909 ps at SS with 5% OCV | lane +23.0 ps; top +18.5 ps; flat across the hierarchy -22.4 ps at host inputs into lane 1 | lane and top whole runs, `make checks` flat timing | met at sign-off, flat open |
-| Hold | 8 ps uncertainty, SS and FF | lane +6.1 ps; top +2.4 ps; flat -6.2 ps at FF from a lane output into the crossbar | lane and top whole runs, `make checks` flat timing | met at sign-off, flat open |
+| Core clock, setup | 909 ps at SS with 5% OCV | lane +23.0 ps; top +5.3 ps; flat across the hierarchy -53.6 ps at host inputs into lane 1 | lane and top whole runs, `make checks` flat timing | met at sign-off, flat open |
+| Hold | 8 ps uncertainty, SS and FF | lane +6.1 ps; top +4.4 ps; flat +4.4 ps at FF | lane and top whole runs, `make checks` flat timing | met |
 | Throughput | 4.4 G requests/s | 4.4004 requests/ns | bench run `workload` | met |
 | Latency without contention | 14 cycles | 11 cycles | bench run `latency` | met |
 | Lane utilization at RTL freeze | 54% | 51.5% (54.7% finished) | runs/rtl-freeze.rst | missed by 2.5 points |
-| Static IR drop per rail at 1.25 x peak | 3% (lane 0.6%, top 1.8% at peak) | summed VDD 2.619%, VSS 2.880% at 1.25 x peak; lane 0.465% and 0.446%, top 1.630% and 1.858% at peak | lane and top whole runs, `make checks` IR sum | sum and lane met, top VSS missed by 0.06 points |
-| Idle standard-cell power | 15% of full load | whole block 21.8% (lane 7.7%, top's own logic 52.1%) | `make checks` idle power | missed |
-| Core skew across the hierarchy | 100 ps | 75.3 ps at SS, 76.3 ps at TT, 81.5 ps at FF over 25,835 register and SRAM clock pins | `make checks` skew | met |
-| SLVT share of cells | 32% | 18.8% of the whole block (lane 17.6%, top 21.9%) | `make checks` SLVT | met |
+| Static IR drop per rail at 1.25 x peak | 3% (lane 0.6%, top 1.8% at peak) | summed VDD 2.452%, VSS 2.462% at 1.25 x peak; lane 0.465% and 0.446%, top 1.497% and 1.524% at peak | lane and top whole runs, `make checks` IR sum | met |
+| Idle standard-cell power | 15% of full load | whole block 12.4%, lane 7.7%, top's own logic 24.1% (2.421 of 10.050 mW) | `make checks` idle power | whole block and lane met, top's own logic missed |
+| Core skew across the hierarchy | 100 ps | 69.4 ps at SS, 53.3 ps at TT, 57.2 ps at FF over 25,835 register and SRAM clock pins | `make checks` skew | met |
+| SLVT share of cells | 32% | 19.3% of the whole block (lane 17.6%, top 24.1%) | `make checks` SLVT | met |
 | Setup / hold uncertainty | 27 ps / 8 ps | in every SDC | `signoff run --early` at both levels | met |
 | Port budgets | host in 360 ps, AHB in 900 ps, channel out 450 ps | in every SDC, with 450 ps on credit inputs and output delays on host and AHB outputs | `signoff run --early` at both levels | met |
-| Cells | about 111,000 and 18 SRAMs | 119,011 at synthesis: lane 22,069 (four copies), top's own 30,735; 18 SRAMs | top synthesis log, runs/rtl-freeze.rst | top exceeds its 15,000 estimate |
+| Cells | about 111,000 and 18 SRAMs | 115,014 at synthesis: lane 22,069 (four copies), top's own 26,738; 18 SRAMs | top synthesis log, runs/rtl-freeze.rst | top exceeds its 15,000 estimate |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | top 99.7% lines, 99.4% branches, mutants 30 of 30 and 18 of 20; lane 100% and 100%, 30 of 30 and 19 of 20 | `make ci-function-top`, `make ci-function-lane` | met |
 
 Top IR maps at peak power (VDD, VSS), drawn by `make ir-maps`:
@@ -62,38 +62,35 @@ self-checking bench (twelve runs, all passing on the RTL and on both levels'
 synthesized and final netlists); coverage and mutants at both levels, in
 CI; the two protocol models (`make model`) and the decode proof
 (`make formal`); the lane from RTL to GDS and hand-off views, whose whole
-sign-off run ends in SIGNOFF PASS (runs/hdec_lane-route.rst); the top from
-synthesis to GDS, with structure, crossings, equivalence, the RTL
-comparison, gatesim, placement, macros, grid, routing, LVS, parasitics,
-corners, power, slack, electrical, port budgets and levels passing in its
-whole run (runs/quezon_hdec-band-grid.rst); core skew across the hierarchy,
-the summed IR drop, the SLVT share, scan shift through all 21 chains of the
-final netlists and the four-state reset check.
+sign-off run ends in SIGNOFF PASS; the top from synthesis to GDS, with
+structure, crossings, equivalence, the RTL comparison, gatesim, placement,
+macros, grid, routing, LVS, parasitics, corners, power, IR drop, slack,
+electrical, port budgets and levels passing in its whole run
+(runs/quezon_hdec-gate-tree.rst); core skew across the hierarchy, the
+summed IR drop, the SLVT share, the idle power of the whole block, scan
+shift through all 21 chains of the final netlists and the four-state reset
+check.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Top IR drop: VSS 1.858% against 1.8% at peak power (VDD 1.630% passes).
-  The band's M5 and M6 straps removed the drop along rows; what is left is a
-  broad slope towards the band's east end, whose cause has not yet been
-  read.
-- Clock slew at TT on 7 of 7,831 register clock pins (113.65 ps against
-  60 ps): two registers hang on a trunk net. The clock-tree step meant to
-  give them a leaf buffer did not find their pins; it is fixed (commit
-  `d186af8`) but not yet built. The other five share a gated leaf behind
-  one delay buffer too weak for it, which the flow does not yet size.
-- Top DRC: 212 M4.W.3 markers, all in the lanes' SRAM footprints, at the
-  lanes' own M4 via pads on the SRAM supply bars. This row is a `tool:` row:
-  the top's DRC does not draw the metal of the kit SRAMs inside the lane's
-  GDS, which the lane's own run draws; the lane's whole run, whose DRC saw
-  such pads on their bars with no marker, stands in.
+- Clock slew at TT on 18 of 7,831 register clock pins (71.08 ps against
+  60 ps). Three leaf nets of 9 to 12 flops are spread over 42 to 70 um,
+  although the flow asks the tree builder for clusters of 20 um; splitting
+  such leaves after the tree is built is not yet done.
+- Top DRC: M4.W.3 markers, all in the lanes' SRAM footprints, at the lanes'
+  own M4 via pads on the SRAM supply bars. This row is a `tool:` row: the
+  top's DRC does not draw the metal of the kit SRAMs inside the lane's GDS,
+  which the lane's own run draws; the lane's whole run, whose DRC saw such
+  pads on their bars with no marker, stands in.
+- Idle power of the top's own logic: 24.1% of its peak (the whole block's
+  12.4% and the lane's 7.7% pass). Its flops are now nearly all behind clock
+  gates; what runs in idle is the tree ahead of the gates, most of it delay
+  buffers that the tree builder puts there to balance latency.
 - Flat timing across the hierarchy (the project's script, both levels' final
-  netlists and SPEF): func/SS setup -22.4 ps at host inputs into lane 1's
-  skid registers, func/FF and shift/FF hold -6.2 ps from a lane 1 output
-  into the crossbar. The sign-off run, which times the lanes by their
-  Liberty views, meets both.
-- Idle power: 21.8% of peak for the whole block, 52.1% for the top's own
-  logic, whose idle power is its clock tree and its registers' clock pins;
-  the top's register banks need clock gates in the RTL.
+  netlists and SPEF): func/SS setup -53.6 ps at host inputs into lane 1's
+  skid registers, where the port budget's reference pin is timed late through
+  a lane's tree against an early lane capture clock. The sign-off run, which
+  times the lanes by their Liberty views, meets these ports; flat hold meets.
 - The lane utilization at freeze (51.5% against 54%).
 
 Not timed by any sign-off mode: the switching of `scan_en` and `test_mode`.
