@@ -84,8 +84,9 @@ Open, each listed with its figure in `signoff/pending`:
   pads on their bars with no marker, stands in.
 - Idle power of the top's own logic: 24.1% of its peak (the whole block's
   12.4% and the lane's 7.7% pass). Its flops are now nearly all behind clock
-  gates; what runs in idle is the tree ahead of the gates, most of it delay
-  buffers that the tree builder puts there to balance latency.
+  gates; what runs in idle is mainly the tree ahead of the gates, whose
+  largest part is the delay buffers that the tree builder puts there to
+  balance latency.
 - Flat timing across the hierarchy (the project's script, both levels' final
   netlists and SPEF): func/SS setup -53.6 ps at host inputs into lane 1's
   skid registers, where the port budget's reference pin is timed late through
