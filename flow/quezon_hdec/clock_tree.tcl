@@ -7,6 +7,14 @@ load_stage 3_3_detail_place corners
 set_dont_use $dont_use_cells
 source $lane_view_dir/latency.tcl
 
+# A leaf buffer whose sinks span more than this (um) is cloned until none does.
+set clock_leaf_span    30.0
+# Buffers ahead of the gates and of the free registers run in idle, so each
+# takes the smallest of these masters that keeps the slew at its loads within
+# the target at the slow corner (ps); the limit is 60 ps at TT.
+set clock_free_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_free_slew    45.0
+
 set reports $build_dir/reports
 file mkdir $reports
 set summary [open $reports/4_1_clock.txt w]
@@ -138,6 +146,19 @@ proc iterm_centre { iterm } {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc clock_buffer { master name input x y } {
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create [block] clknet_[string range $name 3 end]]
+  $output setSigType CLOCK
+  if { $input ne "" } {
+    [$buffer findITerm A] connect $input
+  }
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # -----------------------------------------------------------------------------
 # Trunk and root
 # -----------------------------------------------------------------------------
@@ -175,6 +196,211 @@ foreach {name point} $trunk_points {
 }
 set root_net $net
 repair_clock_nets -max_wire_length $clock_max_wire
+detailed_placement
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Delay buffers ahead of the gates
+# -----------------------------------------------------------------------------
+# The tree builder's latency balance (CTS-0033) delays early clock gates with
+# BUFx16f delay buffers ahead of them, which the delay buffer derate of 0 does
+# not stop. Ahead of a gate they run in idle: on the fifth build 44 of them
+# took 0.64 of the top's 2.42 mW in idle. Each delay buffer whose fan-out
+# reaches only clock gates, through buffers, is taken out here, and the gate
+# balance below delays those gates behind them instead, where the delay stops
+# with the gate. Delay buffers ahead of free registers stay.
+proc gate_only_fanout { inst } {
+  set queue [list [[net_driver_of $inst] getNet]]
+  while { [llength $queue] } {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { [is_buffer $load] } {
+        lappend queue [[net_driver_of $load] getNet]
+      } elseif { ![is_clock_gate $load] } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc remove_clock_buffer { inst } {
+  set input [[$inst findITerm A] getNet]
+  set output [[net_driver_of $inst] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set removable {}
+foreach inst [[block] getInsts] {
+  if { [string match *delaybuf_* [$inst getName]] && [is_buffer $inst] && [gate_only_fanout $inst] } {
+    lappend removable [$inst getName]
+  }
+}
+foreach name $removable {
+  remove_clock_buffer [[block] findInst $name]
+}
+note "delay buffers ahead of clock gates only: [llength $removable] removed"
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Long leaves split
+# -----------------------------------------------------------------------------
+# The builder keeps some leaves as one cluster over 40 to 100 um although it is
+# given a diameter of 20 um; on the fifth build three such leaves of 9 to 12
+# flops gave 71 ps of clock slew at TT against 60 ps. A leaf buffer whose
+# sinks span more than the limit is cloned: its sinks are cut at the median
+# of the longer side until each group spans no more than the limit, and each
+# group past the first gets a copy of the leaf buffer, fed from the same net
+# and placed at the group's centre. This comes before the free buffers are
+# sized, so that the copies are sized with the rest.
+proc split_groups { sinks limit } {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if { max($width, $height) <= $limit || [llength $sinks] < 2 } {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_groups [lrange $sorted $half end] $limit]]
+}
+
+set split_count 0
+set moved 0
+set split_buffers 0
+set limit [um $clock_leaf_span]
+foreach net [[block] getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [net_driver $net]
+  if { $driver eq "" || ![is_buffer [$driver getInst]] } {
+    continue
+  }
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [is_buffer $inst] || [[$inst getMaster] isBlock] } {
+      set leaf 0
+      break
+    }
+    lappend sinks [list $iterm {*}[iterm_centre $iterm]]
+  }
+  if { !$leaf || [llength $sinks] < 2 } {
+    continue
+  }
+  set groups [split_groups $sinks $limit]
+  if { [llength $groups] < 2 } {
+    # A leaf buffer left far from its sinks drives the whole distance
+    # itself: on the fifth build one stood 50 um north of the
+    # synchronizers that it clocked (71 ps at TT). It moves to their centre.
+    set n [llength $sinks]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / $n}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / $n}]
+    lassign [[$driver getInst] getLocation] bx by
+    if { abs($bx - $x) + abs($by - $y) > $limit / 2 } {
+      [$driver getInst] setLocation $x $y
+      incr moved
+    }
+    continue
+  }
+  incr split_count
+  set leaf_buffer [$driver getInst]
+  set input [[$leaf_buffer findITerm A] getNet]
+  set master [[$leaf_buffer getMaster] getName]
+  set first 1
+  foreach group $groups {
+    set n [llength $group]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / $n}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / $n}]
+    if { $first } {
+      $leaf_buffer setLocation $x $y
+      set first 0
+      continue
+    }
+    set copy [clock_buffer $master clksplit_$split_buffers $input $x $y]
+    set output [[$copy findITerm Y] getNet]
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr split_buffers
+  }
+}
+note "leaves over [format %.0f $clock_leaf_span] um: $split_count split with $split_buffers copies of their leaf buffers; $moved leaf buffers moved to their sinks"
+detailed_placement
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Free buffers sized down
+# -----------------------------------------------------------------------------
+# The builder gives every tree buffer a BUFx16f, whose internal power alone is
+# about 8 uW at 1.1 GHz at TT, twice a BUFx8's. The buffers ahead of the gates
+# and of the free registers never stop, so each takes the smallest master
+# that keeps the slew at all its loads within the target, leaves first. The
+# gated trees keep their masters.
+proc max_load_slew { inst } {
+  set worst 0.0
+  foreach iterm [[[net_driver_of $inst] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      set slew [get_property [get_pins [iterm_name $iterm]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+set free_buffers {}
+foreach clock {core_clk fabric_clk} {
+  foreach net [ungated_nets $clock] {
+    set driver [net_driver $net]
+    if { $driver ne "" && [is_buffer [$driver getInst]] &&
+         ![string match clktrunk* [[$driver getInst] getName]] &&
+         ![string match clkroot* [[$driver getInst] getName]] } {
+      lappend free_buffers [$driver getInst]
+    }
+  }
+}
+set sized 0
+set masters [lsort -unique [lmap inst $free_buffers {[$inst getMaster] getName}]]
+foreach inst [lreverse $free_buffers] {
+  set original [[$inst getMaster] getName]
+  foreach master $clock_free_buffers {
+    if { $master eq $original } {
+      break
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    if { [max_load_slew $inst] <= $clock_free_slew } {
+      incr sized
+      break
+    }
+    $inst swapMaster [[ord::get_db] findMaster $original]
+  }
+}
+note "free tree buffers: [llength $free_buffers] ($masters), $sized sized down within [format %.0f $clock_free_slew] ps"
 detailed_placement
 estimate_parasitics -placement
 
@@ -271,9 +497,8 @@ proc spread_note { clock } {
 
 # The target is taken once, from the tree as built, so that delayed leaves
 # do not pull it up in later rounds.
-set inserted 0
-foreach clock {core_clk fabric_clk} {
-  spread_note $clock
+proc balance_target { clock } {
+  global clock_balance_percentile
   set weighted {}
   dict for {name values} [leaf_arrivals $clock] {
     set leaf_mean [mean $values]
@@ -282,7 +507,78 @@ foreach clock {core_clk fabric_clk} {
     }
   }
   set weighted [lsort -real $weighted]
-  set target [lindex $weighted [expr {int($clock_balance_percentile * ([llength $weighted] - 1))}]]
+  return [lindex $weighted [expr {int($clock_balance_percentile * ([llength $weighted] - 1))}]]
+}
+
+# The clock gate that a leaf net hangs from, through buffers, or "" for a
+# free leaf
+proc leaf_gate { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [is_clock_gate $inst] } {
+      return $inst
+    }
+    if { ![is_buffer $inst] } {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    if { $net eq "NULL" } {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Gate balance: a gate whose latest leaf lies more than the tolerance ahead
+# of the target gets a delay buffer right behind it, in rounds, so that the
+# delay that the builder put ahead of the gates now stops with them, and one
+# buffer serves all the gate's leaves.
+set targets {}
+set gate_delays 0
+foreach clock {core_clk fabric_clk} {
+  spread_note $clock
+  set target [balance_target $clock]
+  dict set targets $clock $target
+  for { set round 1 } { $round <= $clock_balance_rounds } { incr round } {
+    set latest {}
+    dict for {name values} [leaf_arrivals $clock] {
+      set gate [leaf_gate [[block] findNet $name]]
+      if { $gate eq "" } {
+        continue
+      }
+      set key [$gate getName]
+      set leaf_mean [mean $values]
+      if { ![dict exists $latest $key] || $leaf_mean > [dict get $latest $key] } {
+        dict set latest $key $leaf_mean
+      }
+    }
+    set early 0
+    dict for {key leaf_mean} $latest {
+      if { $leaf_mean < $target - $clock_balance_tolerance } {
+        set output [[net_driver_of [[block] findInst $key]] getNet]
+        insert_buffer -buffer_cell $clock_delay_buffer -net [get_nets [$output getName]] \
+          -buffer_name clkgate_delay_${gate_delays} -net_name clknet_gate_delay_${gate_delays}
+        incr gate_delays
+        incr early
+      }
+    }
+    note [format "%-10s gate round %d: target %6.1f ps, %d early gates delayed" $clock $round $target $early]
+    if { !$early } {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+set inserted 0
+foreach clock {core_clk fabric_clk} {
+  spread_note $clock
+  set target [dict get $targets $clock]
 
   # A delay buffer takes the master of the buffer that drove the leaf, so that
   # the leaf keeps the slew that the tree was built for. On the third top
@@ -343,18 +639,6 @@ proc place_outside { buffer macro pin } {
   $buffer setPlacementStatus PLACED
 }
 
-proc clock_buffer { master name input x y } {
-  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create [block] clknet_[string range $name 3 end]]
-  $output setSigType CLOCK
-  if { $input ne "" } {
-    [$buffer findITerm A] connect $input
-  }
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
 
 set tree_loads {}
 foreach iterm [$root_net getITerms] {
