@@ -360,8 +360,8 @@ estimate_parasitics -placement
 # The builder gives every tree buffer a BUFx16f, whose internal power alone is
 # about 8 uW at 1.1 GHz at TT, twice a BUFx8's. The buffers ahead of the gates
 # and of the free registers never stop, so each takes the smallest master
-# that keeps the slew at all its loads within the target, leaves first. The
-# gated trees keep their masters.
+# that keeps the slew at all its loads within the target. The gated trees
+# keep their masters.
 proc max_load_slew { inst } {
   set worst 0.0
   foreach iterm [[[net_driver_of $inst] getNet] getITerms] {
@@ -384,23 +384,75 @@ foreach clock {core_clk fabric_clk} {
     }
   }
 }
-set sized 0
 set masters [lsort -unique [lmap inst $free_buffers {[$inst getMaster] getName}]]
-foreach inst [lreverse $free_buffers] {
-  set original [[$inst getMaster] getName]
-  foreach master $clock_free_buffers {
-    if { $master eq $original } {
-      break
+
+# A swapped master leaves the nets on its pins without wire parasitics until
+# they are estimated again (a BUFx4f read 37 ps where it drove 129 ps), so
+# all open buffers take one master at a time, the whole block is estimated
+# once, and each buffer within the target keeps that master. A buffer that a
+# later step pushes over the target (a larger load, a slower input) steps up
+# again, round by round.
+proc swap_to { inst master } {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
+set ladder [concat $clock_free_buffers $clock_root_buffer]
+set original {}
+set open {}
+foreach inst $free_buffers {
+  dict set original [$inst getName] [[$inst getMaster] getName]
+  lappend open $inst
+}
+foreach master $clock_free_buffers {
+  set tried {}
+  foreach inst $open {
+    set limit [lsearch $ladder [dict get $original [$inst getName]]]
+    if { [lsearch $ladder $master] < $limit } {
+      swap_to $inst $master
+      lappend tried $inst
     }
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    if { [max_load_slew $inst] <= $clock_free_slew } {
-      incr sized
-      break
+  }
+  if { ![llength $tried] } {
+    break
+  }
+  estimate_parasitics -placement
+  set next {}
+  foreach inst $open {
+    if { [lsearch $tried $inst] < 0 || [max_load_slew $inst] > $clock_free_slew } {
+      lappend next $inst
     }
-    $inst swapMaster [[ord::get_db] findMaster $original]
+  }
+  set open $next
+}
+foreach inst $open {
+  swap_to $inst [dict get $original [$inst getName]]
+}
+for { set round 1 } { $round <= 6 } { incr round } {
+  estimate_parasitics -placement
+  set raised 0
+  foreach inst $free_buffers {
+    set master [[$inst getMaster] getName]
+    set rank [lsearch $ladder $master]
+    if { $master ne [dict get $original [$inst getName]] && [max_load_slew $inst] > $clock_free_slew } {
+      swap_to $inst [lindex $ladder [expr {$rank + 1}]]
+      incr raised
+    }
+  }
+  if { !$raised } {
+    break
   }
 }
-note "free tree buffers: [llength $free_buffers] ($masters), $sized sized down within [format %.0f $clock_free_slew] ps"
+estimate_parasitics -placement
+set sized 0
+set worst 0.0
+foreach inst $free_buffers {
+  if { [[$inst getMaster] getName] ne [dict get $original [$inst getName]] } {
+    incr sized
+  }
+  set worst [expr {max($worst, [max_load_slew $inst])}]
+}
+note [format "free tree buffers: %d (%s), %d sized down within %.0f ps; worst load slew %.1f ps at the slow corner" \
+  [llength $free_buffers] $masters $sized $clock_free_slew $worst]
 detailed_placement
 estimate_parasitics -placement
 
@@ -507,7 +559,21 @@ proc balance_target { clock } {
     }
   }
   set weighted [lsort -real $weighted]
-  return [lindex $weighted [expr {int($clock_balance_percentile * ([llength $weighted] - 1))}]]
+  set target [lindex $weighted [expr {int($clock_balance_percentile * ([llength $weighted] - 1))}]]
+  # The free registers' leaves hang from the sized-down free tree and come
+  # late (on the sixth build their mean lay 100 ps behind the gated leaves').
+  # Delay can only be added, so the target is at least their mean, and the
+  # gated leaves are delayed to meet them.
+  set free {}
+  dict for {name values} [leaf_arrivals $clock] {
+    if { [leaf_gate [[block] findNet $name]] eq "" } {
+      lappend free {*}$values
+    }
+  }
+  if { [llength $free] } {
+    set target [expr {max($target, [mean $free])}]
+  }
+  return $target
 }
 
 # The clock gate that a leaf net hangs from, through buffers, or "" for a
