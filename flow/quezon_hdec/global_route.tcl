@@ -46,8 +46,14 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_de
 # again afterwards. Inside an incremental route, repair on the fifth top
 # build stopped the router on a corrupt edge count:
 #   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (145, 192) usage=65535 limit=3300
+#
+# The repair keeps every buffer: on the sixth top build it took out the one
+# repeater of host1_req_hpa[49] on its 190 um way to lane 1 (place6193), and
+# the full route after it read 615 ps of slew and 204 ps of wire at the lane
+# pin, -62.1 ps.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_max_util
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_max_util \
+  -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization $repair_max_util
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_timing.rpt
