@@ -360,6 +360,13 @@ reset. In idle, with no traffic, only the synchronizers, the lane status
 samples, the epoch counters and a few control flops of the top are clocked
 (174 of the top's 7,831 flops in the synthesis of commit ``a387a70``).
 
+The top's clock tree puts the delay that balances a gated branch behind its
+gate, between the gate and its registers, so that the delay stops with the
+gate; the buffers ahead of the gates and of the free registers are the
+smallest that keep the clock slew at their loads within 45 ps at the slow
+corner. Each gate is then clocked about 100 ps ahead of its registers, which
+its enable path must allow (the clock-gating checks time it).
+
 Resets
 ------
 
