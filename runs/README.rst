@@ -195,3 +195,13 @@ at the fast corner. A dash means that the stage was not reached.
      - 0
      - 0 router markers; M4.W.3 (sign-off DRC, tool row)
      - 82,185 (core)
+   * - quezon_hdec-idle-tree (sixth build)
+     - quezon_hdec
+     - d284836 (runs at d284836 and fef71ed)
+     - routed, route fix, ECO, GDS, two whole sign-off runs, own scripts
+     - +4.6 (flat -49.7)
+     - 0
+     - +1.8 (FF; flat +1.8)
+     - 0
+     - 0 router markers; 384 M4.W.3 (sign-off DRC, tool row)
+     - 82,185 (core)

@@ -19,13 +19,13 @@ whole sign-off run, made again on the current RTL, ends in SIGNOFF PASS (27
 checks passed, figures in `runs/signoff.csv`). The top (`quezon_hdec`) is
 routed on the lane's final views with no router marker, finished and
 streamed to GDS with the four lanes merged. Its whole sign-off run ends in
-SIGNOFF OPEN: slack, IR drop, electrical, power, LVS, gatesim and the rest
-pass, while clock slew at TT on 18 register clock pins and one DRC rule
-(a `tool:` row) are open (section 2). The top's figures below come from its
-fifth build, made with the RTL and flow of commit `d1162c0` and judged by a
-whole run started at commit `ffc6785` (runs/quezon_hdec-gate-tree.rst), and
-from the project's own scripts on that build. RTL freeze is declared at
-commit `78085fa` (runs/rtl-freeze.rst); one RTL change followed it, to the
+SIGNOFF OPEN: slack, clocks, IR drop, electrical, power, LVS, gatesim and
+the rest pass, and one DRC rule stays open as a `tool:` row (section 2). The
+top's figures below come from its sixth build, made with the RTL of the
+fifth and the flow of commit `d284836`, and judged by whole runs started at
+commits `d284836` and `fef71ed` (runs/quezon_hdec-idle-tree.rst), and from
+the project's own scripts on that build. RTL freeze is declared at commit
+`78085fa` (runs/rtl-freeze.rst); one RTL change followed it, to the
 crossbar's queue and port state flops, for the top's idle power, and is
 listed there with the report line that called for it.
 
@@ -36,15 +36,15 @@ figure and the run that gave it.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup | 909 ps at SS with 5% OCV | lane +23.0 ps; top +5.3 ps; flat across the hierarchy -53.6 ps at host inputs into lane 1 | lane and top whole runs, `make checks` flat timing | met at sign-off, flat open |
-| Hold | 8 ps uncertainty, SS and FF | lane +6.1 ps; top +4.4 ps; flat +4.4 ps at FF | lane and top whole runs, `make checks` flat timing | met |
+| Core clock, setup | 909 ps at SS with 5% OCV | lane +23.0 ps; top +4.6 ps; flat across the hierarchy -49.7 ps at host 1 inputs into lane 1 | lane and top whole runs, `make checks` flat timing | met at sign-off, flat open |
+| Hold | 8 ps uncertainty, SS and FF | lane +6.1 ps; top +1.8 ps; flat +1.8 ps at FF | lane and top whole runs, `make checks` flat timing | met |
 | Throughput | 4.4 G requests/s | 4.4004 requests/ns | bench run `workload` | met |
 | Latency without contention | 14 cycles | 11 cycles | bench run `latency` | met |
 | Lane utilization at RTL freeze | 54% | 51.5% (54.7% finished) | runs/rtl-freeze.rst | missed by 2.5 points |
-| Static IR drop per rail at 1.25 x peak | 3% (lane 0.6%, top 1.8% at peak) | summed VDD 2.452%, VSS 2.462% at 1.25 x peak; lane 0.465% and 0.446%, top 1.497% and 1.524% at peak | lane and top whole runs, `make checks` IR sum | met |
-| Idle standard-cell power | 15% of full load | whole block 12.4%, lane 7.7%, top's own logic 24.1% (2.421 of 10.050 mW) | `make checks` idle power | whole block and lane met, top's own logic missed |
-| Core skew across the hierarchy | 100 ps | 69.4 ps at SS, 53.3 ps at TT, 57.2 ps at FF over 25,835 register and SRAM clock pins | `make checks` skew | met |
-| SLVT share of cells | 32% | 19.3% of the whole block (lane 17.6%, top 24.1%) | `make checks` SLVT | met |
+| Static IR drop per rail at 1.25 x peak | 3% (lane 0.6%, top 1.8% at peak) | summed VDD 2.449%, VSS 2.470% at 1.25 x peak; lane 0.465% and 0.446%, top 1.494% and 1.530% at peak | lane and top whole runs, `make checks` IR sum | met |
+| Idle standard-cell power | 15% of full load | whole block 11.0%, lane 7.7%, top's own logic 20.2% (1.802 of 8.910 mW) | `make checks` idle power | whole block and lane met, top's own logic missed |
+| Core skew across the hierarchy | 100 ps | 66.3 ps at SS, 48.9 ps at TT, 42.5 ps at FF over 25,835 register and SRAM clock pins | `make checks` skew | met |
+| SLVT share of cells | 32% | 19.2% of the whole block (lane 17.6%, top 23.8%) | `make checks` SLVT | met |
 | Setup / hold uncertainty | 27 ps / 8 ps | in every SDC | `signoff run --early` at both levels | met |
 | Port budgets | host in 360 ps, AHB in 900 ps, channel out 450 ps | in every SDC, with 450 ps on credit inputs and output delays on host and AHB outputs | `signoff run --early` at both levels | met |
 | Cells | about 111,000 and 18 SRAMs | 115,014 at synthesis: lane 22,069 (four copies), top's own 26,738; 18 SRAMs | top synthesis log, runs/rtl-freeze.rst | top exceeds its 15,000 estimate |
@@ -65,30 +65,26 @@ CI; the two protocol models (`make model`) and the decode proof
 sign-off run ends in SIGNOFF PASS; the top from synthesis to GDS, with
 structure, crossings, equivalence, the RTL comparison, gatesim, placement,
 macros, grid, routing, LVS, parasitics, corners, power, IR drop, slack,
-electrical, port budgets and levels passing in its whole run
-(runs/quezon_hdec-gate-tree.rst); core skew across the hierarchy, the
-summed IR drop, the SLVT share, the idle power of the whole block, scan
-shift through all 21 chains of the final netlists and the four-state reset
-check.
+clocks (TT clock slew 41.2 ps against 60 ps), electrical, port budgets and
+levels passing in its whole run (runs/quezon_hdec-idle-tree.rst); core
+skew across the hierarchy, the summed IR drop, the SLVT share, the idle
+power of the whole block, scan shift through all 21 chains of the final
+netlists and the four-state reset check.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Clock slew at TT on 18 of 7,831 register clock pins (71.08 ps against
-  60 ps). Three leaf nets of 9 to 12 flops are spread over 42 to 70 um,
-  although the flow asks the tree builder for clusters of 20 um; splitting
-  such leaves after the tree is built is not yet done.
 - Top DRC: M4.W.3 markers, all in the lanes' SRAM footprints, at the lanes'
   own M4 via pads on the SRAM supply bars. This row is a `tool:` row: the
   top's DRC does not draw the metal of the kit SRAMs inside the lane's GDS,
   which the lane's own run draws; the lane's whole run, whose DRC saw such
   pads on their bars with no marker, stands in.
-- Idle power of the top's own logic: 24.1% of its peak (the whole block's
-  12.4% and the lane's 7.7% pass). Its flops are now nearly all behind clock
-  gates; what runs in idle is mainly the tree ahead of the gates, whose
-  largest part is the delay buffers that the tree builder puts there to
-  balance latency.
+- Idle power of the top's own logic: 20.2% of its peak (the whole block's
+  11.0% and the lane's 7.7% pass). The tree builder's delay buffers ahead of
+  the gates are gone and the free part of the tree is sized down; what runs
+  in idle is now mainly the leaf buffers that reach the 277 clock gates
+  spread over the band, and the free registers' tree.
 - Flat timing across the hierarchy (the project's script, both levels' final
-  netlists and SPEF): func/SS setup -53.6 ps at host inputs into lane 1's
+  netlists and SPEF): func/SS setup -49.7 ps at host 1 inputs into lane 1's
   skid registers, where the port budget's reference pin is timed late through
   a lane's tree against an early lane capture clock. The sign-off run, which
   times the lanes by their Liberty views, meets these ports; flat hold meets.
