@@ -2688,6 +2688,56 @@ module quezon_hdec_tb;
     reg_expect(ADDR_EXT_TAG0, 32'h0);
   endtask
 
+  // Host 10 is in no region of the standard set, so on lane 2 it matches
+  // region 9 alone. Tag 0x350 lies in the configured range and tag 0x000 in
+  // the reset range (TAG_LOW = TAG_HIGH = 0).
+  task automatic send_region_pair(bit after_reset);
+    request_t request;
+    longint passed_before;
+    longint rejected_before;
+    passed_before = lane_passed[2];
+    rejected_before = lane_rejected[2];
+    request = make_request(2, 60, 0, 10, 1'b0, 1'b0);
+    request.tag = 12'h350;
+    lane_queue[2].push_back(request);
+    request = make_request(2, 61, 1, 10, 1'b0, 1'b0);
+    request.tag = 12'h000;
+    lane_queue[2].push_back(request);
+    wait_lane_quiet(2, 200);
+    if (lane_passed[2] - passed_before != 1 || lane_rejected[2] - rejected_before != 1) begin
+      fail($sformatf("region 9 %s reset: %0d passed and %0d rejected, expected one of each",
+                     after_reset ? "after" : "before", lane_passed[2] - passed_before,
+                     lane_rejected[2] - rejected_before));
+    end
+  endtask
+
+  task automatic region_across_reset();
+    logic [7:0] id;
+
+    write_region(9, make_region(16'h0400, 12'h300, 12'h3FF, 12'h900));
+    commit_config();
+    extent_add(make_extent(60, 2, 16'h0400, 16'h0400, 1'b0, 9), id);
+    send_region_pair(1'b0);
+
+    pulse_core_reset();
+    wait_core_ready();
+    for (int r = 0; r < REGIONS; r++) begin
+      post_expect(addr_region_ctrl(r), 32'h0);
+      post_expect(addr_region_host_mask(r), 32'h0);
+      post_expect(addr_region_tags(r), 32'h0);
+      post_expect(addr_region_tag_base(r), 32'h0);
+    end
+    run_jobs();
+
+    // Valid and hosts only, so the tags and base stay at their reset values
+    post_write(addr_region_ctrl(9), 32'h1);
+    post_write(addr_region_host_mask(9), 32'h0400);
+    configure_standard();
+    extent_add(make_extent(60, 2, 16'h0400, 16'h0400, 1'b0, 9), id);
+    send_region_pair(1'b1);
+    drain();
+  endtask
+
   task automatic test_reset_core();
     logic [7:0] id;
     logic [31:0] rdata;
@@ -2773,6 +2823,9 @@ module quezon_hdec_tb;
     lane_queue[2].push_back(make_request(2, 41, 2, 6, 1'b0, 1'b0));
     wait_lane_quiet(2, 200);
     drain();
+
+    // Region 9 before and after a reset
+    region_across_reset();
 
     // Every cycle offset of a bridge write and read
     for (int offset = 0; offset < 12; offset++) core_reset_during_access(1'b1, offset);
