@@ -90,6 +90,19 @@ Open, each listed with its figure in `signoff/pending`:
   times the lanes by their Liberty views, meets these ports; flat hold meets.
 - The lane utilization at freeze (51.5% against 54%).
 
+Two control mutants of the top's function checks survive (18 of 20 caught),
+and both are equivalent, so no test can kill them:
+
+- `hdec_core_regs.sv`, the uncorrectable ECC count's event condition stuck
+  at 1. With no event the sum equals the count, so the count reloads its own
+  value.
+- `hdec_lane_config.sv`, the reset of lane 2's region 9 tags skipped. The
+  tags are read only while the region is valid, every reset clears the valid
+  bit, and only a commit sets it again, which writes the tags two words later
+  while the lanes are held and empty. The `reset_core` run shows the reset
+  tag range of every region at the ports and fails on a lost reset of the
+  top's own copy of the tags, but not on this mutant.
+
 Not timed by any sign-off mode: the switching of `scan_en` and `test_mode`.
 Both sign-off modes hold them constant by case analysis, so the flow SDCs
 give their paths ten core cycles (9.09 ns, under the 10 ns shift period) and
