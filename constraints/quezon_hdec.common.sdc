@@ -50,12 +50,7 @@ set host_inputs [get_ports {host*_req_valid host*_req_hpa[*] host*_req_tag[*]
   host*_req_opcode[*] host*_req_host_id[*] host*_req_poison host*_cpl_ready}]
 set host_outputs [get_ports {host*_req_ready host*_cpl_valid host*_cpl_tag[*]
   host*_cpl_host_id[*] host*_cpl_status[*]}]
-# The flow may ask for more than the budget on the host inputs (see its SDC);
-# the sign-off modes leave the margin at 0.
-if { ![info exists host_input_margin] } {
-  set host_input_margin 0
-}
-set_input_delay  {*}$core_outside -max [expr {360 + $host_input_margin}] $host_inputs
+set_input_delay  {*}$core_outside -max 360 $host_inputs
 set_input_delay  {*}$core_outside -min 0   $host_inputs
 set_output_delay {*}$core_outside -max 360 $host_outputs
 set_output_delay {*}$core_outside -min 0   $host_outputs

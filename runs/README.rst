@@ -205,3 +205,13 @@ at the fast corner. A dash means that the stage was not reached.
      - 0
      - 0 router markers; 384 M4.W.3 (sign-off DRC, tool row)
      - 82,185 (core)
+   * - quezon_hdec-unit-gates (seventh build, not kept)
+     - quezon_hdec
+     - d14cea5
+     - routed, route fix, ECO, GDS, whole sign-off run (FAIL), own scripts
+     - +13.4 (flat -16.9)
+     - 0
+     - -2.1 (FF; flat -2.1)
+     - 0
+     - 0 router markers; 376 M4.W.3 (sign-off DRC, tool row)
+     - 82,185 (core)

@@ -92,37 +92,16 @@ The top's die grew in the same commit from 282.556 x 297.240 um to
 285.120 x 297.240 um (core 82,185 um2), so that the pads of the east bump
 column lie on it. The lane outline did not change.
 
-A second RTL change followed, in the commit after ``c18d571``, for the same
-miss. The idle power script on the sixth top build read::
+A second change, for the same miss, was made in commit ``45366d8`` and taken
+out again after the build made with it failed sign-off (quezon_hdec unit
+gates record): unit clock gates over the configuration registers
+(``hdec_core_regs.sv``, enabled by the registered access valid or the
+synchronized reset) and over the 32 crossbar queues (``hdec_xbar.sv``,
+enabled by any lane's valid, any queue's entry or the synchronized reset),
+with ``test_mode`` as their test enable. The idle power script on the sixth
+top build had called for it::
 
     level                    peak mW   idle mW   idle %
     quezon_hdec (own)          8.910     1.802     20.2
-    FAIL idle_power: idle over 15% of peak: quezon_hdec (own) 20.2%
 
-In idle, 0.82 mW of the 1.802 mW was the tree that reaches the 277 clock
-gates of the top, and the gates' own clock pins: 135 of those gates were on
-the configuration registers and 96 on the crossbar queues. The changes are
-listed below.
-
-========================  ====================================================
-File                      Change
-========================  ====================================================
-``hdec_core_regs.sv``     The configuration registers (interrupt enable,
-                          credits, granularity, block size, ECC inject, extent
-                          command fields, decoder and region registers) are
-                          clocked through a unit gate, ``u_cfg_gate``,
-                          enabled by the registered access valid or the
-                          synchronized reset, the only conditions under which
-                          they change
-``hdec_xbar.sv``          The 32 queues are clocked through a unit gate,
-                          ``u_queue_gate``, enabled by any lane's valid, any
-                          queue's entry or the synchronized reset
-``quezon_hdec.sv``        ``test_mode`` reaches both, as the gates' test enable
-========================  ====================================================
-
-The function checks (``make ci-function-top``: lock, design, bench, coverage
-and mutants) were run again on the changed RTL and passed: bench 16 of 16
-items, coverage 3 of 3, mutants 2 of 2 items, with two survivors, one in
-``hdec_core_regs.sv`` (the uncorrectable ECC count's event condition stuck at
-1) and one in ``hdec_lane_config.sv``. Synthesis gives the top's own logic
-26,105 cells with 283 clock gates.
+The RTL is again that of commit ``a387a70``.

@@ -200,18 +200,34 @@ detailed_placement
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
-# Builder's delay buffers
+# Delay buffers ahead of the gates
 # -----------------------------------------------------------------------------
-# The tree builder's latency balance (CTS-0033) delays early sinks with
-# BUFx16f delay buffers, which the delay buffer derate of 0 does not stop.
-# Ahead of a gate they run in idle: on the fifth build 44 of them took 0.64 of
-# the top's 2.42 mW in idle. The builder also times a gate over a whole unit
-# by the unit's tree behind it, and on the seventh build's first tree it
-# delayed the free registers by about 150 ps to meet the configuration and
-# queue registers (84 delay buffers; free registers' mean 683 ps at SS). All
-# of them are taken out here: the unit gates are fed early and the balance
-# below puts the delay behind the gates, where it stops with them, and ahead
-# of a free leaf only where the leaf is still early.
+# The tree builder's latency balance (CTS-0033) delays early clock gates with
+# BUFx16f delay buffers ahead of them, which the delay buffer derate of 0 does
+# not stop. Ahead of a gate they run in idle: on the fifth build 44 of them
+# took 0.64 of the top's 2.42 mW in idle. Each delay buffer whose fan-out
+# reaches only clock gates, through buffers, is taken out here, and the gate
+# balance below delays those gates behind them instead, where the delay stops
+# with the gate. Delay buffers ahead of free registers stay.
+proc gate_only_fanout { inst } {
+  set queue [list [[net_driver_of $inst] getNet]]
+  while { [llength $queue] } {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { [is_buffer $load] } {
+        lappend queue [[net_driver_of $load] getNet]
+      } elseif { ![is_clock_gate $load] } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 proc remove_clock_buffer { inst } {
   set input [[$inst findITerm A] getNet]
   set output [[net_driver_of $inst] getNet]
@@ -231,14 +247,14 @@ proc remove_clock_buffer { inst } {
 
 set removable {}
 foreach inst [[block] getInsts] {
-  if { [string match *delaybuf_* [$inst getName]] && [is_buffer $inst] } {
+  if { [string match *delaybuf_* [$inst getName]] && [is_buffer $inst] && [gate_only_fanout $inst] } {
     lappend removable [$inst getName]
   }
 }
 foreach name $removable {
   remove_clock_buffer [[block] findInst $name]
 }
-note "builder's delay buffers: [llength $removable] removed"
+note "delay buffers ahead of clock gates only: [llength $removable] removed"
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
@@ -583,243 +599,10 @@ proc leaf_gate { net } {
   return ""
 }
 
-# A feed buffer's input is tried on the candidate nets (net, arrival, x, y)
-# whose modelled arrival at the pin best meets the target: driver arrival, a
-# fixed part and 0.3 ps per um to the driver, the fixed part corrected after
-# each timed trial.
-proc choose_feed { buffer pin_name target count } {
-  global candidates
-  set input [$buffer findITerm A]
-  lassign [iterm_centre $input] bx by
-  set fixed 25.0
-  set tried {}
-  set best ""
-  for { set trial 0 } { $trial < $count } { incr trial } {
-    set pick ""
-    foreach candidate $candidates {
-      lassign $candidate net arrival x y
-      if { [dict exists $tried [$net getName]] } {
-        continue
-      }
-      set distance [dbu [expr {abs($x - $bx) + abs($y - $by)}]]
-      set error [expr {abs($arrival + $fixed + 0.3 * $distance - $target)}]
-      if { $pick eq "" || $error < [lindex $pick 0] } {
-        set pick [list $error $net $arrival $distance]
-      }
-    }
-    if { $pick eq "" } {
-      break
-    }
-    lassign $pick error net arrival distance
-    dict set tried [$net getName] 1
-    if { [$input getNet] ne "NULL" } {
-      $input disconnect
-    }
-    $input connect $net
-    estimate_parasitics -placement
-    set timed [pin_arrival $pin_name]
-    set fixed [expr {$timed - $arrival - 0.3 * $distance}]
-    if { $best eq "" || abs($timed - $target) < abs([lindex $best 1] - $target) } {
-      set best [list $net $timed]
-    }
-    if { abs($timed - $target) < 5.0 } {
-      break
-    }
-  }
-  $input disconnect
-  $input connect [lindex $best 0]
-}
-
-# Unit gates fed early.
-# The configuration registers and the crossbar queues sit behind a gate over
-# the whole unit, ahead of their own gates. The builder clocks such a gate
-# at the leaves' latency, and its registers come the unit's own tree later:
-# on the seventh build the configuration registers' late leaves came 308 ps
-# after their unit gate, where the free registers' mean, without the
-# builder's delay, was 343 ps. Each unit gate gets a feed buffer of its own
-# at its clock pin, fed from the root net or a later free net, whose arrival
-# brings the late leaves behind the gate (at the balance's percentile) to the
-# target, less the tolerance, so that the balance below only adds delay. The
-# target is the latest of the free registers' mean and each unit's earliest.
-# A builder buffer left without loads goes.
-proc gates_behind { inst } {
-  set found {}
-  set queue [list [[net_driver_of $inst] getNet]]
-  while { [llength $queue] } {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set load [$iterm getInst]
-      if { [is_buffer $load] } {
-        lappend queue [[net_driver_of $load] getNet]
-      } elseif { [is_clock_gate $load] } {
-        lappend found $load
-      }
-    }
-  }
-  return $found
-}
-
-# Leaf nets behind a gate, through buffers and gates
-proc leaves_behind { inst } {
-  set leaves {}
-  set queue [list [[net_driver_of $inst] getNet]]
-  while { [llength $queue] } {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set load [$iterm getInst]
-      if { [is_buffer $load] || [is_clock_gate $load] } {
-        lappend queue [[net_driver_of $load] getNet]
-      } else {
-        dict set leaves [$net getName] 1
-      }
-    }
-  }
-  return [dict keys $leaves]
-}
-
-proc remove_idle_buffers { net } {
-  while { $net ne "NULL" } {
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        return
-      }
-    }
-    set driver [net_driver $net]
-    if { $driver eq "" || ![is_buffer [$driver getInst]] } {
-      return
-    }
-    set inst [$driver getInst]
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $input
-  }
-}
-
-proc free_mean { leaves } {
-  set free {}
-  dict for {name values} $leaves {
-    if { [leaf_gate [[block] findNet $name]] eq "" } {
-      lappend free {*}$values
-    }
-  }
-  return [mean $free]
-}
-
-# The late leaves behind a gate, at the balance's percentile of its registers
-proc late_behind { gate leaves } {
-  global clock_balance_percentile
-  set means {}
-  foreach name [leaves_behind $gate] {
-    if { [dict exists $leaves $name] } {
-      set values [dict get $leaves $name]
-      set leaf_mean [mean $values]
-      foreach value $values {
-        lappend means $leaf_mean
-      }
-    }
-  }
-  set means [lsort -real $means]
-  return [lindex $means [expr {int($clock_balance_percentile * ([llength $means] - 1))}]]
-}
-
-set unit_gates {}
-foreach inst [[block] getInsts] {
-  if { [is_clock_gate $inst] && [llength [gates_behind $inst]] } {
-    lappend unit_gates $inst
-  }
-}
-if { [llength $unit_gates] } {
-  # The builder's own tree hangs on the root net; its loads now are what the
-  # free tree's delay below goes ahead of.
-  set builder_loads {}
-  foreach iterm [$root_net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend builder_loads [iterm_name $iterm]
-    }
-  }
-  # Feeds come from the root net or after it, never from the trunk, whose
-  # wire would then run to the unit.
-  set root_arrival [pin_arrival [iterm_name [net_driver $root_net]]]
-  set candidates {}
-  foreach net [ungated_nets core_clk] {
-    set driver [net_driver $net]
-    if { $driver ne "" && [pin_arrival [iterm_name $driver]] >= $root_arrival } {
-      lappend candidates [list $net [pin_arrival [iterm_name $driver]] {*}[iterm_centre $driver]]
-    }
-  }
-  # Each unit gate first takes its feed from the root net, which gives the
-  # earliest that its registers can come.
-  set leaves [leaf_arrivals core_clk]
-  set depths {}
-  set fed 0
-  set target [free_mean $leaves]
-  set natural $target
-  foreach gate $unit_gates {
-    set pin_name "[$gate getName]/CLK"
-    set depth [expr {[late_behind $gate $leaves] - [pin_arrival $pin_name]}]
-    set clock_pin [$gate findITerm CLK]
-    set old [$clock_pin getNet]
-    set feed [clock_buffer $clock_feed_buffer clkunit_$fed $root_net 0 0]
-    lassign [iterm_centre $clock_pin] x y
-    $feed setLocation [expr {int($x)}] [expr {int($y)}]
-    $feed setPlacementStatus PLACED
-    $clock_pin disconnect
-    $clock_pin connect [[$feed findITerm Y] getNet]
-    remove_idle_buffers $old
-    dict set depths [$gate getName] [list $feed $depth]
-    incr fed
-  }
-  estimate_parasitics -placement
-  dict for {name entry} $depths {
-    lassign $entry feed depth
-    set earliest [expr {[pin_arrival "$name/CLK"] + $depth}]
-    note [format "unit gate %s: %d gates behind, %.1f ps from its clock pin to its late leaves, which come at %.1f ps at the earliest" \
-      $name [llength [gates_behind [[block] findInst $name]]] $depth $earliest]
-    set target [expr {max($target, $earliest)}]
-  }
-  # Each unit gate is then fed for its late leaves to meet the later of the
-  # free registers' mean and the earliest of every unit, less the tolerance.
-  dict for {name entry} $depths {
-    lassign $entry feed depth
-    choose_feed $feed "$name/CLK" [expr {$target - $depth - $clock_balance_tolerance}] $clock_feed_candidates
-    note [format "unit gate %s: clock pin at %.1f ps (wanted %.1f)" $name [pin_arrival "$name/CLK"] \
-      [expr {$target - $depth - $clock_balance_tolerance}]]
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  # The free registers, when early, are delayed together at the top of the
-  # builder's tree, by one feed buffer at a time, so that one chain of a few
-  # buffers serves them all.
-  set net $root_net
-  for { set step 0 } { $step < 2 * $clock_align_steps } { incr step } {
-    set now [free_mean [leaf_arrivals core_clk]]
-    note [format "free tree %d: free registers' mean %.1f ps against %.1f ps" $step $now $target]
-    if { $now >= $target - $clock_balance_tolerance } {
-      break
-    }
-    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $builder_loads] \
-      -buffer_name clkfree_$step -net_name clknet_free_$step
-    detailed_placement
-    estimate_parasitics -placement
-  }
-  note [format "unit gates: target %.1f ps, free registers' mean %.1f ps before the unit feeds" $target $natural]
-}
-
 # Gate balance: a gate whose latest leaf lies more than the tolerance ahead
 # of the target gets a delay buffer right behind it, in rounds, so that the
 # delay that the builder put ahead of the gates now stops with them, and one
 # buffer serves all the gate's leaves.
-# A unit gate's delay would move all the gates behind it as well, which the
-# same round delays on their own, so the registers right behind a unit gate
-# are left to the leaf balance.
-set unit_names [lmap gate $unit_gates {$gate getName}]
 set targets {}
 set gate_delays 0
 foreach clock {core_clk fabric_clk} {
@@ -830,7 +613,7 @@ foreach clock {core_clk fabric_clk} {
     set latest {}
     dict for {name values} [leaf_arrivals $clock] {
       set gate [leaf_gate [[block] findNet $name]]
-      if { $gate eq "" || [lsearch -exact $unit_names [$gate getName]] >= 0 } {
+      if { $gate eq "" } {
         continue
       }
       set key [$gate getName]
@@ -1001,6 +784,49 @@ for { set step 0 } { $step < $clock_align_steps } { incr step } {
 # from the ungated tree net whose arrival best meets the top registers' mean.
 # Trials time the pin and correct the delay model (driver arrival, a fixed
 # part and 0.3 ps per um to the driver) before the next candidate is chosen.
+proc choose_feed { buffer pin_name target count } {
+  global candidates
+  set input [$buffer findITerm A]
+  lassign [iterm_centre $input] bx by
+  set fixed 25.0
+  set tried {}
+  set best ""
+  for { set trial 0 } { $trial < $count } { incr trial } {
+    set pick ""
+    foreach candidate $candidates {
+      lassign $candidate net arrival x y
+      if { [dict exists $tried [$net getName]] } {
+        continue
+      }
+      set distance [dbu [expr {abs($x - $bx) + abs($y - $by)}]]
+      set error [expr {abs($arrival + $fixed + 0.3 * $distance - $target)}]
+      if { $pick eq "" || $error < [lindex $pick 0] } {
+        set pick [list $error $net $arrival $distance]
+      }
+    }
+    if { $pick eq "" } {
+      break
+    }
+    lassign $pick error net arrival distance
+    dict set tried [$net getName] 1
+    if { [$input getNet] ne "NULL" } {
+      $input disconnect
+    }
+    $input connect $net
+    estimate_parasitics -placement
+    set timed [pin_arrival $pin_name]
+    set fixed [expr {$timed - $arrival - 0.3 * $distance}]
+    if { $best eq "" || abs($timed - $target) < abs([lindex $best 1] - $target) } {
+      set best [list $net $timed]
+    }
+    if { abs($timed - $target) < 5.0 } {
+      break
+    }
+  }
+  $input disconnect
+  $input connect [lindex $best 0]
+}
+
 set lane_branch [list clknet_lanes_0 clknet_lanes_1]
 set candidates {}
 foreach net [ungated_nets core_clk] {

@@ -7,15 +7,6 @@
 set core_period   909
 set fabric_period 2000
 set test_state    ""
-
-# Host inputs run from the band's edges to the lanes' skid registers. The flat
-# timing across the hierarchy counts their budget from a register inside a
-# lane, timed late through that lane's tree, against a skid register timed
-# early through another, where the sign-off counts it from the top's own
-# registers and times the lane by its Liberty view: on the sixth build
-# host1_req_hpa[41] met by +11.4 ps at sign-off and missed by 49.7 ps flat.
-# The flow repairs the host inputs against 70 ps more than their budget.
-set host_input_margin 70
 source [file join [file dirname [info script]] ../../constraints/quezon_hdec.common.sdc]
 
 # Scan enable and test mode switch only between shift and capture, at the

@@ -57,15 +57,6 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilizatio
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization $repair_max_util
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_timing.rpt
-
-# On the seventh top build that route moved a scan hop in the configuration
-# registers from the repaired +10 ps to -23.3 ps at FF (its capture leaf
-# buffer 40 ps of wire away), so hold is repaired once more on the full
-# route, and routed again.
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization $repair_max_util
-detailed_placement
-global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_hold.rpt
 check_placement -verbose
 
 # -----------------------------------------------------------------------------

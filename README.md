@@ -27,7 +27,12 @@ commits `d284836` and `fef71ed` (runs/quezon_hdec-idle-tree.rst), and from
 the project's own scripts on that build. RTL freeze is declared at commit
 `78085fa` (runs/rtl-freeze.rst); one RTL change followed it, to the
 crossbar's queue and port state flops, for the top's idle power, and is
-listed there with the report line that called for it.
+listed there with the report line that called for it. A seventh top build,
+with unit clock gates over the configuration registers and the crossbar
+queues, brought the top's own idle share to 18.6% and the flat setup to
+-16.9 ps, but failed sign-off on hold (-2.1 ps), clock slew (98.3 ps at TT)
+and data slew at one corner of the configuration registers, so its changes
+were taken out again (runs/quezon_hdec-unit-gates.rst).
 
 ## Targets and results
 
@@ -79,7 +84,10 @@ Open, each listed with its figure in `signoff/pending`:
   which the lane's own run draws; the lane's whole run, whose DRC saw such
   pads on their bars with no marker, stands in.
 - Idle power of the top's own logic: 20.2% of its peak (the whole block's
-  11.0% and the lane's 7.7% pass). The tree builder's delay buffers ahead of
+  11.0% and the lane's 7.7% pass). Unit gates over the configuration
+  registers and crossbar queues, tried on the seventh build, gave 18.6%: the
+  free registers, no longer delayed by the tree builder, took 0.39 mW of
+  leaf delays in idle. The tree builder's delay buffers ahead of
   the gates are gone and the free part of the tree is sized down; what runs
   in idle is now mainly the leaf buffers that reach the 277 clock gates
   spread over the band, and the free registers' tree.
