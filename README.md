@@ -111,6 +111,10 @@ and both are equivalent, so no test can kill them:
   tag range of every region at the ports and fails on a lost reset of the
   top's own copy of the tags, but not on this mutant.
 
+The lane's own function checks leave one control mutant alive (19 of 20), of
+the same kind: in `hdec_lane_config.sv` the reset of decoder 2's DPA base is
+skipped. It was not analysed, and no test kills it yet.
+
 Not timed by any sign-off mode: the switching of `scan_en` and `test_mode`.
 Both sign-off modes hold them constant by case analysis, so the flow SDCs
 give their paths ten core cycles (9.09 ns, under the 10 ns shift period) and
