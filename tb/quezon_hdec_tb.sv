@@ -2738,6 +2738,49 @@ module quezon_hdec_tb;
     drain();
   endtask
 
+  // Host 5 on lane 0, on a line of the block through decoder 2. A DPA base
+  // other than the model's moves the request into another block.
+  task automatic send_decoder2(int block, bit after_reset);
+    request_t request;
+    longint passed_before;
+    passed_before = lane_passed[0];
+    request = make_request(0, block, -1, 5, 1'b0, 1'b0);
+    request.hpa = hpa_of_dpa(model.decoder[2], line_in_block(block, -1));
+    lane_queue[0].push_back(request);
+    wait_lane_quiet(0, 200);
+    if (lane_passed[0] - passed_before != 1) begin
+      fail($sformatf("block %0d through decoder 2 %s reset was not sent", block, after_reset ? "after" : "before"));
+    end
+  endtask
+
+  task automatic dpa_base_across_reset();
+    logic [7:0] id;
+
+    write_decoder(2, make_decoder(24'h40, 24'd1, 4'd0, 3'd0, 4'd0, 15'd2));
+    commit_config();
+    extent_add(make_extent(512, 8, 16'h0020, 16'h0020, 1'b0, 0), id);
+    send_decoder2(517, 1'b0);
+
+    pulse_core_reset();
+    wait_core_ready();
+    for (int d = 0; d < DECODERS; d++) begin
+      post_expect(addr_dec_base(d), 32'h0);
+      post_expect(addr_dec_size(d), 32'h0);
+      post_expect(addr_dec_ctrl(d), 32'h0);
+      post_expect(addr_dec_dpa_base(d), 32'h0);
+    end
+    run_jobs();
+
+    // Base and size only, so the control and DPA base stay at their reset values
+    post_write(addr_dec_base(2), 32'h40);
+    post_write(addr_dec_size(2), 32'd1);
+    write_region(0, make_region(16'h00FF, 12'h000, 12'h7FF, 12'h100));
+    commit_config();
+    extent_add(make_extent(0, 8, 16'h0020, 16'h0020, 1'b0, 0), id);
+    send_decoder2(5, 1'b1);
+    drain();
+  endtask
+
   task automatic test_reset_core();
     logic [7:0] id;
     logic [31:0] rdata;
@@ -2826,6 +2869,9 @@ module quezon_hdec_tb;
 
     // Region 9 before and after a reset
     region_across_reset();
+
+    // Decoder 2's DPA base before and after a reset
+    dpa_base_across_reset();
 
     // Every cycle offset of a bridge write and read
     for (int offset = 0; offset < 12; offset++) core_reset_during_access(1'b1, offset);

@@ -111,9 +111,19 @@ and both are equivalent, so no test can kill them:
   tag range of every region at the ports and fails on a lost reset of the
   top's own copy of the tags, but not on this mutant.
 
-The lane's own function checks leave one control mutant alive (19 of 20), of
-the same kind: in `hdec_lane_config.sv` the reset of decoder 2's DPA base is
-skipped. It was not analysed, and no test kills it yet.
+The lane's own function checks leave one control mutant alive (19 of 20),
+and it is equivalent in the whole block as well: in `hdec_lane_config.sv` the
+reset of decoder 2's DPA base is skipped. The DPA base enters the decode
+only for a request that hits decoder 2, which needs a nonzero size, and the
+core reset clears the lane's size. A lane's decoder fields are written only
+by a commit, which streams all four words of every decoder from the top's
+copies, so the DPA base is written two words after the size while the lanes
+are held and empty. Register reads return the top's copy. The `reset_core`
+run sets a DPA base on decoder 2, resets, writes only its base and size, and
+checks the request's device address. It fails on a lost reset of the top's
+copy of the DPA base, but not on this mutant. The lane's check seeks its
+proof at the lane's own ports, where the configuration inputs are free, so
+it keeps the mutant as a survivor.
 
 Not timed by any sign-off mode: the switching of `scan_en` and `test_mode`.
 Both sign-off modes hold them constant by case analysis, so the flow SDCs
