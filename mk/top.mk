@@ -45,7 +45,7 @@ TOP_COMMON   := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_FLOW)/flow.s
 
 .PHONY: top top-synth top-do-synth top-lane-abstract top-do-lane-abstract top-floorplan \
         top-power top-scan-swap top-global-place top-scan-stitch top-detail-place top-image top-early ci-top \
-        top-clock-tree top-clock-repair top-global-route top-detail-route top-route-fix top-eco top-finish top-gds top-do-gds \
+        top-clock-tree top-clock-repair top-global-route top-detail-route top-route-fix top-eco top-hold-fix top-do-hold_fix top-finish top-gds top-do-gds \
         top-routed-image top-signoff
 
 top: top-gds
@@ -187,8 +187,17 @@ top-do-eco:
 	  $(TOP_OPENROAD) flow/scripts/eco_apply.tcl > $(TOP_BUILD)/logs/eco_apply.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/eco_apply.log; exit 1; }
 
-top-finish: top-eco
-	$(TOP_STAGE) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/5_3_eco.odb.hash $(TOP_COMMON) \
+# Hold misses that no swap reaches take a buffer each, routed incrementally.
+top-hold-fix: top-eco
+	$(TOP_STAGE) $(TOP_BUILD)/5_4_hold_fix.odb $(TOP_BUILD)/5_3_eco.odb.hash $(TOP_COMMON) \
+	  $(TOP_FLOW)/hold_fix.tcl -- $(MAKE) --no-print-directory top-do-hold_fix
+
+top-do-hold_fix:
+	openroad -exit -no_init -threads $(TOP_DR_THREADS) $(TOP_FLOW)/hold_fix.tcl > $(TOP_BUILD)/logs/hold_fix.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/hold_fix.log; exit 1; }
+
+top-finish: top-hold-fix
+	$(TOP_STAGE) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/5_4_hold_fix.odb.hash $(TOP_COMMON) \
 	  $(TOP_FLOW)/finish.tcl -- $(MAKE) --no-print-directory top-do-finish
 
 # -----------------------------------------------------------------------------

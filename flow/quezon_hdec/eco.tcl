@@ -142,6 +142,36 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_c
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap input fanout} -format full_clock_expanded > $reports/5_3_hold.rpt
 
+# -----------------------------------------------------------------------------
+# Hold endpoints left for buffers
+# -----------------------------------------------------------------------------
+# A hold miss that no flavour swap can reach (a path of RVT hold buffers, or a
+# scan hop) takes one hold buffer ahead of its endpoint in the next stage,
+# where setup has room for it.
+set eco_hold_setup_room 25
+set holds {}
+foreach failing [failing_endpoints min $eco_hold_floor] {
+  lassign $failing endpoint scene
+  set iterm [sta::sta_to_db_pin $endpoint]
+  set key "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+  if { [dict exists $holds $key] } {
+    continue
+  }
+  set hold [get_property $endpoint slack_min]
+  set setup [get_property $endpoint slack_max]
+  if { $setup < $eco_hold_setup_room } {
+    puts [format "eco: hold %.1f ps at %s left, setup %.1f ps" $hold [get_full_name $endpoint] $setup]
+    continue
+  }
+  puts [format "eco: hold %.1f ps at %s (%s), setup %.1f ps, takes a hold buffer" $hold [get_full_name $endpoint] $scene $setup]
+  dict set holds $key 1
+}
+set file [open $build_dir/5_3_eco.holds w]
+foreach key [dict keys $holds] {
+  puts $file $key
+}
+close $file
+
 set file [open $build_dir/5_3_eco.swaps w]
 dict for {name master} $swapped {
   puts $file "$name $master"

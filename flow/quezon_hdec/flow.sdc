@@ -9,6 +9,19 @@ set fabric_period 2000
 set test_state    ""
 source [file join [file dirname [info script]] ../../constraints/quezon_hdec.common.sdc]
 
+# Host and core scan inputs run from the band's edges into the lanes. The flat
+# timing across the hierarchy counts their budget from a register inside a
+# lane, timed late through that lane's tree, against a lane register timed
+# early through another, where the sign-off counts it from the top's own
+# registers and times the lane by its Liberty view: on the sixth build
+# host1_req_hpa[41] met by +11.4 ps at sign-off and missed by 49.7 ps flat,
+# and on the seventh build, which asked 70 ps more of the host inputs alone,
+# scan_in[10] then missed by 16.9 ps flat. The flow repairs both groups against 70 ps
+# more than their budget; the sign-off modes keep the budget.
+set input_margin 70
+set_input_delay {*}$core_outside -max [expr {360 + $input_margin}] $host_inputs
+set_input_delay {*}$core_outside -max [expr {360 + $input_margin}] $core_scan_in
+
 # Scan enable and test mode switch only between shift and capture, at the
 # 100 MHz shift clock, so they get ten functional cycles here and no hold
 # check. No sign-off mode times them at the functional period.
