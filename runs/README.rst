@@ -215,3 +215,23 @@ at the fast corner. A dash means that the stage was not reached.
      - 0
      - 0 router markers; 376 M4.W.3 (sign-off DRC, tool row)
      - 82,185 (core)
+   * - quezon_hdec-input-margin (eighth build)
+     - quezon_hdec
+     - 1a9cdf7
+     - routed, route fix, ECO, hold fix, GDS, whole sign-off run, own scripts
+     - +3.8 (flat -19.3)
+     - 0
+     - +2.1 (FF; flat +2.1)
+     - 0
+     - 0 router markers; 392 M4.W.3 (sign-off DRC, tool row)
+     - 82,185 (core)
+   * - quezon_hdec-split-trees (ninth build, not kept)
+     - quezon_hdec
+     - branch unit-trees
+     - routed, route fix, ECO, GDS without hold fix, power runs
+     - -81.6 (flow SDC; -11.6 against the budget)
+     - \-
+     - -1.8 (FF, flow)
+     - 0
+     - 0 router markers
+     - 82,185 (core)
