@@ -55,7 +55,7 @@ Route fix                    nothing to do
 ECO                          27 flavour swaps; setup -47.3 ps (flow SDC),
                              hold -1.28 ps, five endpoints under 2 ps
 Hold fix                     5 BUFx2 RVT, 0 markers, 12 min 31 s on 12
-                             threads; extracted hold +2.32 ps at FF
+                             threads
 ===========================  ================================================
 
 A first hold fix also put a BUFx12f SLVT repeater at the lane pins of
@@ -77,8 +77,9 @@ Check           Result
 ==============  =========================================================
 slack           met in both modes at every corner: setup +3.8 ps at SS,
                 hold +2.1 ps at FF (an input of the tag SRAM)
-clocks          passes (16 of 16)
-ir              passes
+clocks          TT clock slew 46.3 ps against 60 ps; port skew 18.1 to
+                21.1 ps against 45.5 ps
+ir              1.493% (VDD) and 1.496% (VSS) at peak against 1.8%
 drc             392 M4.W.3, all in the lanes' SRAM footprints (open,
                 ``tool:`` row, tried again as asked); nothing else
 power           92.27 mW at peak
@@ -87,14 +88,20 @@ power           92.27 mW at peak
 Own scripts
 ===========
 
-The project's scripts ran on the whole run's folder. The idle power run
-over the bench's idle window is in ``quezon_hdec.checks-idle``.
+The project's scripts ran on the whole run's folder, each as its
+``mk/checks.mk`` target. The idle power run over the bench's idle window is
+in ``quezon_hdec.checks-idle``. Utilization and the reset check were not
+run again, since their inputs did not change.
 
 =================  =======  ==================================================================
 Script             Verdict  Figure
 =================  =======  ==================================================================
 flat_timing        FAIL     func/SS setup -19.3 ps (host3_req_valid into lane 3's root clock
                             gate); TT, FF and shift pass; hold +2.1 ps at FF
+skew               PASS     77.6 ps at SS over 25,835 pins
+ir_sum             PASS     VDD 2.447%, VSS 2.427% at 1.25 times peak
+slvt               PASS     18.6% of 134,140 cells (lane 17.6%, top 21.4%)
+scan_shift         PASS     4 lane chains alone, then all 21 chains of the top
 idle_power         FAIL     top's own logic 20.9% (1.801 of 8.639 mW); whole block 11.1% and
                             lane 7.7% pass
 =================  =======  ==================================================================
