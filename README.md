@@ -97,6 +97,12 @@ Open, each listed with its figure in `signoff/pending`:
   sign-off run meets it by +10.4 ps; flat hold meets.
 - The lane utilization at freeze (51.5% against 54%).
 
+Known weakness of the flow: the hold fix stage routes its new buffers
+incrementally, and on the ninth build that route stopped on DRT-1231 (a
+neighbouring scan enable pin without an access point), also with the wires
+of every net within 2 um taken up and the buffer padded. The eighth build's
+hold fix routed clean.
+
 Two control mutants of the top's function checks survive (18 of 20 caught),
 and both are equivalent, so no test can kill them:
 
