@@ -360,6 +360,22 @@ reset. In idle, with no traffic, only the synchronizers, the lane status
 samples, the epoch counters and a few control flops of the top are clocked
 (174 of the top's 7,831 flops in the synthesis of commit ``a387a70``).
 
+The top has two gates of the same kind over whole units, ahead of the finer
+gates that synthesis puts there, so that in idle the tree that reaches those
+finer gates stops as well:
+
+- ``u_core_regs/u_cfg_gate`` clocks the configuration registers (interrupt
+  enable, credits, granularity, block size, ECC inject, extent command fields,
+  decoder and region registers), which change only on a register access or in
+  reset; its enable is the registered access valid or the synchronized reset.
+- ``u_xbar/u_queue_gate`` clocks the 32 crossbar queues, which change only on
+  a push (a lane's valid), on a pop (granted only to a queue that holds an
+  entry) or in reset; its enable is any lane's valid, any queue's entry or the
+  synchronized reset.
+
+The ports, the epoch counts and the credit load stay on the top's clock
+ahead of these gates.
+
 The top's clock tree puts the delay that balances a gated branch behind its
 gate, between the gate and its registers, so that the delay stops with the
 gate; the buffers ahead of the gates and of the free registers are the

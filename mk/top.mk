@@ -192,9 +192,15 @@ top-hold-fix: top-eco
 	$(TOP_STAGE) $(TOP_BUILD)/5_4_hold_fix.odb $(TOP_BUILD)/5_3_eco.odb.hash $(TOP_COMMON) \
 	  $(TOP_FLOW)/hold_fix.tcl -- $(MAKE) --no-print-directory top-do-hold_fix
 
+# Where the router finds a pin without an access point after the buffers are
+# placed (DRT-1231), the next attempt places them elsewhere (hold_fix.tcl).
 top-do-hold_fix:
-	openroad -exit -no_init -threads $(TOP_DR_THREADS) $(TOP_FLOW)/hold_fix.tcl > $(TOP_BUILD)/logs/hold_fix.log 2>&1 \
-	  || { tail -30 $(TOP_BUILD)/logs/hold_fix.log; exit 1; }
+	for attempt in 0 1 2; do \
+	  HOLD_FIX_ATTEMPT=$$attempt openroad -exit -no_init -threads $(TOP_DR_THREADS) $(TOP_FLOW)/hold_fix.tcl \
+	    > $(TOP_BUILD)/logs/hold_fix.$$attempt.log 2>&1 && exit 0; \
+	  tail -5 $(TOP_BUILD)/logs/hold_fix.$$attempt.log; \
+	  grep -q 'DRT-1231' $(TOP_BUILD)/logs/hold_fix.$$attempt.log || exit 1; \
+	done; exit 1
 
 top-finish: top-hold-fix
 	$(TOP_STAGE) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/5_4_hold_fix.odb.hash $(TOP_COMMON) \

@@ -7,6 +7,7 @@ module hdec_core_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Register access from the bridge
   input  logic        acc_valid,
@@ -156,6 +157,24 @@ module hdec_core_regs
   end
 
   // ---------------------------------------------------------------------------
+  // Configuration clock gate
+  // ---------------------------------------------------------------------------
+  // The configuration registers below change only on a register write, which
+  // needs access_valid, or in reset. Their clock passes a gate of their own,
+  // enabled from those two alone, so that the gates that synthesis puts on
+  // each register group, and the tree that reaches them, stop between
+  // accesses. credit_load and the ECC counters keep the free clock, since
+  // they change in cycles without an access.
+  logic cfg_clk;
+
+  hdec_clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (access_valid || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (cfg_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Address decode and refusal
   // ---------------------------------------------------------------------------
   control_t    control;
@@ -229,7 +248,7 @@ module hdec_core_regs
   logic [4:0]   ext_remap;
   logic [127:0] ext_tag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
       irq_enable <= 5'd0;
     end else if (core_write[WORD_IRQ_ENABLE]) begin
@@ -237,7 +256,7 @@ module hdec_core_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
       chan_credits <= 6'd8;
     end else if (core_write[WORD_CHAN_CREDITS]) begin
@@ -255,7 +274,7 @@ module hdec_core_regs
 
   assign credit_init = chan_credits;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
       chan_gran <= 3'd0;
     end else if (core_write[WORD_CHAN_GRAN]) begin
@@ -263,7 +282,7 @@ module hdec_core_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
       block_size <= 4'd0;
     end else if (core_write[WORD_BLOCK_SIZE]) begin
@@ -271,7 +290,7 @@ module hdec_core_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
       inject_bit_a    <= 6'd0;
       inject_bit_b    <= 6'd0;
@@ -285,7 +304,7 @@ module hdec_core_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
       ext_first <= 10'd0;
     end else if (core_write[WORD_EXT_START]) begin
@@ -293,7 +312,7 @@ module hdec_core_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
       ext_count <= 11'd0;
     end else if (core_write[WORD_EXT_COUNT]) begin
@@ -301,7 +320,7 @@ module hdec_core_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
       ext_owner <= 16'd0;
     end else if (core_write[WORD_EXT_OWNER]) begin
@@ -309,7 +328,7 @@ module hdec_core_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
       ext_write <= 16'd0;
     end else if (core_write[WORD_EXT_WRITE]) begin
@@ -317,7 +336,7 @@ module hdec_core_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
       ext_poison <= 1'b0;
       ext_remap  <= 5'd0;
@@ -328,7 +347,7 @@ module hdec_core_regs
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_ext_tag
-    always_ff @(posedge clk) begin
+    always_ff @(posedge cfg_clk) begin
       if (!rst_n) begin
         ext_tag[32*i +: 32] <= 32'd0;
       end else if (core_write[WORD_EXT_TAG + 5'(i)]) begin
@@ -359,7 +378,7 @@ module hdec_core_regs
                                  && (access_addr[7:5] == 3'(d)) && (access_addr[3:2] == 2'(k));
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge cfg_clk) begin
       if (!rst_n) begin
         decoder_base[d] <= 24'd0;
       end else if (decoder_write[d][0]) begin
@@ -367,7 +386,7 @@ module hdec_core_regs
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge cfg_clk) begin
       if (!rst_n) begin
         decoder_size[d] <= 24'd0;
       end else if (decoder_write[d][1]) begin
@@ -375,7 +394,7 @@ module hdec_core_regs
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge cfg_clk) begin
       if (!rst_n) begin
         decoder_ctrl[d] <= 11'd0;
       end else if (decoder_write[d][2]) begin
@@ -383,7 +402,7 @@ module hdec_core_regs
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge cfg_clk) begin
       if (!rst_n) begin
         decoder_dpa_base[d] <= 15'd0;
       end else if (decoder_write[d][3]) begin
@@ -398,7 +417,7 @@ module hdec_core_regs
                                 && (access_addr[8:4] == 5'(r)) && (access_addr[3:2] == 2'(k));
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge cfg_clk) begin
       if (!rst_n) begin
         region_valid[r] <= 1'b0;
       end else if (region_write[r][0]) begin
@@ -406,7 +425,7 @@ module hdec_core_regs
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge cfg_clk) begin
       if (!rst_n) begin
         region_host_mask[r] <= 16'd0;
       end else if (region_write[r][1]) begin
@@ -414,7 +433,7 @@ module hdec_core_regs
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge cfg_clk) begin
       if (!rst_n) begin
         region_tags[r] <= 24'd0;
       end else if (region_write[r][2]) begin
@@ -422,7 +441,7 @@ module hdec_core_regs
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge cfg_clk) begin
       if (!rst_n) begin
         region_tag_base[r] <= 12'd0;
       end else if (region_write[r][3]) begin

@@ -7,6 +7,7 @@ module hdec_xbar
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_mode,
 
   // Lane outputs
   input  logic [LANES-1:0]            lane_valid,
@@ -58,6 +59,20 @@ module hdec_xbar
   logic [PORTS-1:0][LANES-1:0]            queue_pop;
   logic [PORTS-1:0][LANES-1:0]            queue_credit;
 
+  // The queues change only on a push, which needs the lane's valid, on a pop,
+  // which the port grants only to a queue that holds an entry, or in reset.
+  // Their clock passes a gate enabled from those alone, so that the queues'
+  // own gates and the tree that reaches them stop while no request is in the
+  // crossbar.
+  logic queue_clk;
+
+  hdec_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (|lane_valid) || (|queue_ready)),
+    .test_enable (test_mode),
+    .gated_clk   (queue_clk)
+  );
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     request_t incoming;
 
@@ -72,7 +87,7 @@ module hdec_xbar
       hdec_xbar_queue #(
         .WIDTH (WIDTH)
       ) u_queue (
-        .clk       (clk),
+        .clk       (queue_clk),
         .rst_n     (rst_n),
         .push      (lane_valid[l] && (lane_port[l] == 3'(p))),
         .push_data (incoming),

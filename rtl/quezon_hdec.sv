@@ -492,6 +492,7 @@ module quezon_hdec
   hdec_xbar u_xbar (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .test_mode     (test_mode),
 
     .lane_valid    (lane_xbar_valid),
     .lane_port     (lane_xbar_port),
@@ -609,6 +610,7 @@ module quezon_hdec
   hdec_core_regs u_core_regs (
     .clk                    (core_clk),
     .rst_n                  (core_rst_sync_n),
+    .test_mode              (test_mode),
 
     .acc_valid              (acc_valid),
     .acc_write              (acc_write),

@@ -104,4 +104,15 @@ top build had called for it::
     level                    peak mW   idle mW   idle %
     quezon_hdec (own)          8.910     1.802     20.2
 
-The RTL is again that of commit ``a387a70``.
+The same change was made again, unaltered, in the commit that brought the
+tenth top build (quezon_hdec lane scan record), with a clock tree step that
+delays the builder's gate tree and register tree apart. The idle power of the
+eighth top build, made with the RTL of commit ``a387a70``, called for it::
+
+    level                    peak mW   idle mW   idle %
+    quezon_hdec (own)          8.639     1.801     20.9
+
+The function checks (``make ci-function-top``: design, bench, coverage and
+mutants) were run on the changed RTL: bench 16 of 16, lines 99.7% and
+branches 99.4%, mutants 30 of 30 and 18 of 20 (the two equivalent survivors
+of the README).

@@ -13,7 +13,7 @@ set clock_leaf_span    30.0
 # takes the smallest of these masters that keeps the slew at its loads within
 # the target at the slow corner (ps); the limit is 60 ps at TT.
 set clock_free_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_free_slew    45.0
+set clock_free_slew    55.0
 
 set reports $build_dir/reports
 file mkdir $reports
@@ -48,44 +48,6 @@ foreach inst [[block] getInsts] {
   dict set held [$inst getName] [list $pin [[$iterm getNet] getName]]
   $iterm disconnect
 }
-
-# -----------------------------------------------------------------------------
-# Trees
-# -----------------------------------------------------------------------------
-# The top's 281 clock gates each root a tree, and with the builder's default
-# rule every root net (588 nets, up to 66 um in the band) took double
-# spacing: global route then needed 100 congestion iterations (33 min) and
-# dropped the rule net by net. The trees get no non-default rule.
-#
-# The builder treats clock gates as macros: it clustered the 277 of core_clk
-# four to a leaf buffer and delayed their tree to the free registers' latency,
-# and that part of the tree (69 BUFx16f leaf buffers and 62 BUFx16f delay
-# buffers ahead of the gates, 1.8 mW) ran in idle. The gates are clustered as
-# registers are, and leaf buffers are BUFx8: a leaf of 20 um needs no
-# BUFx16f, whose internal power was most of what the ungated leaves took.
-# The delay buffer derate of 0 does not reach the builder's latency balance
-# across the gates (CTS-0033), which on the fifth build still put 44 BUFx16f
-# delay buffers ahead of them (0.64 mW in idle).
-set leaf_buffer BUFx8_ASAP7_75t_L
-set_wire_rc -clock -layer $clock_wire_layer
-repair_clock_inverters
-clock_tree_synthesis \
-  -root_buf $clock_root_buffer \
-  -buf_list $clock_buffers \
-  -apply_ndr none \
-  -delay_buffer_derate 0 \
-  -sink_clustering_buffer $leaf_buffer \
-  -macro_clustering_size $clock_cluster_size \
-  -macro_clustering_max_diameter $clock_cluster_diameter \
-  -sink_clustering_enable \
-  -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter \
-  -dont_use_dummy_load
-report_cts -out_file $reports/4_1_cts.rpt
-detailed_placement
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
 # Tree queries
@@ -160,6 +122,45 @@ proc clock_buffer { master name input x y } {
 }
 
 # -----------------------------------------------------------------------------
+# Trees
+# -----------------------------------------------------------------------------
+# The top's 281 clock gates each root a tree, and with the builder's default
+# rule every root net (588 nets, up to 66 um in the band) took double
+# spacing: global route then needed 100 congestion iterations (33 min) and
+# dropped the rule net by net. The trees get no non-default rule.
+#
+# The builder treats clock gates as macros: it clustered the 277 of core_clk
+# four to a leaf buffer and delayed their tree to the free registers' latency,
+# and that part of the tree (69 BUFx16f leaf buffers and 62 BUFx16f delay
+# buffers ahead of the gates, 1.8 mW) ran in idle. The gates are clustered as
+# registers are, and leaf buffers are BUFx8: a leaf of 20 um needs no
+# BUFx16f, whose internal power was most of what the ungated leaves took.
+# The delay buffer derate of 0 does not reach the builder's latency balance
+# across the gates (CTS-0033), which on the fifth build still put 44 BUFx16f
+# delay buffers ahead of them (0.64 mW in idle).
+set leaf_buffer BUFx8_ASAP7_75t_L
+set_wire_rc -clock -layer $clock_wire_layer
+repair_clock_inverters
+
+clock_tree_synthesis \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -apply_ndr none \
+  -delay_buffer_derate 0 \
+  -sink_clustering_buffer $leaf_buffer \
+  -macro_clustering_size $clock_cluster_size \
+  -macro_clustering_max_diameter $clock_cluster_diameter \
+  -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -dont_use_dummy_load
+report_cts -out_file $reports/4_1_cts.rpt
+detailed_placement
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
 # Trunk and root
 # -----------------------------------------------------------------------------
 # The core clock pin sits on the south edge below the channel between the
@@ -199,35 +200,20 @@ repair_clock_nets -max_wire_length $clock_max_wire
 detailed_placement
 estimate_parasitics -placement
 
-# -----------------------------------------------------------------------------
-# Delay buffers ahead of the gates
-# -----------------------------------------------------------------------------
-# The tree builder's latency balance (CTS-0033) delays early clock gates with
-# BUFx16f delay buffers ahead of them, which the delay buffer derate of 0 does
-# not stop. Ahead of a gate they run in idle: on the fifth build 44 of them
-# took 0.64 of the top's 2.42 mW in idle. Each delay buffer whose fan-out
-# reaches only clock gates, through buffers, is taken out here, and the gate
-# balance below delays those gates behind them instead, where the delay stops
-# with the gate. Delay buffers ahead of free registers stay.
-proc gate_only_fanout { inst } {
-  set queue [list [[net_driver_of $inst] getNet]]
-  while { [llength $queue] } {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set load [$iterm getInst]
-      if { [is_buffer $load] } {
-        lappend queue [[net_driver_of $load] getNet]
-      } elseif { ![is_clock_gate $load] } {
-        return 0
-      }
-    }
-  }
-  return 1
-}
 
+# -----------------------------------------------------------------------------
+# Builder's delay buffers
+# -----------------------------------------------------------------------------
+# The tree builder's latency balance (CTS-0033) delays early sinks with
+# BUFx16f delay buffers, which the delay buffer derate of 0 does not stop.
+# Ahead of a gate they run in idle: on the fifth build 44 of them took 0.64 of
+# the top's 2.42 mW in idle. The builder also times a gate over a whole unit
+# by the unit's tree behind it, and on the seventh build's first tree it
+# delayed the free registers by about 150 ps to meet the configuration and
+# queue registers (84 delay buffers; free registers' mean 683 ps at SS). All
+# of them are taken out here: the unit gates are fed early and the balance
+# below puts the delay behind the gates, where it stops with them, and ahead
+# of a free leaf only where the leaf is still early.
 proc remove_clock_buffer { inst } {
   set input [[$inst findITerm A] getNet]
   set output [[net_driver_of $inst] getNet]
@@ -247,14 +233,14 @@ proc remove_clock_buffer { inst } {
 
 set removable {}
 foreach inst [[block] getInsts] {
-  if { [string match *delaybuf_* [$inst getName]] && [is_buffer $inst] && [gate_only_fanout $inst] } {
+  if { [string match *delaybuf_* [$inst getName]] && [is_buffer $inst] } {
     lappend removable [$inst getName]
   }
 }
 foreach name $removable {
   remove_clock_buffer [[block] findInst $name]
 }
-note "delay buffers ahead of clock gates only: [llength $removable] removed"
+note "builder's delay buffers: [llength $removable] removed"
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
@@ -449,10 +435,101 @@ foreach inst $free_buffers {
   if { [[$inst getMaster] getName] ne [dict get $original [$inst getName]] } {
     incr sized
   }
-  set worst [expr {max($worst, [max_load_slew $inst])}]
+  set slew [max_load_slew $inst]
+  if { $slew > $worst } {
+    set worst $slew
+    set worst_name [$inst getName]
+  }
+}
+if { $worst > $clock_free_slew } {
+  note [format "free tree: worst load slew at the output of %s" $worst_name]
 }
 note [format "free tree buffers: %d (%s), %d sized down within %.0f ps; worst load slew %.1f ps at the slow corner" \
   [llength $free_buffers] $masters $sized $clock_free_slew $worst]
+detailed_placement
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Clock slew
+# -----------------------------------------------------------------------------
+# The sizing above and the leaf split reach only the buffers ahead of the
+# gates and nets that drive registers alone. On the seventh build a builder
+# net behind a gate, with 40 ps of wire, left three register clock pins at
+# 98 ps of slew at TT against 60 ps. Every tree buffer whose loads see more
+# than the limit at the slow corner steps up the ladder, before the balance
+# below times the tree. The trunk and its wire repeaters are left as built.
+proc clock_tree_buffers { } {
+  set found {}
+  foreach port {core_clk fabric_clk} {
+    set queue [list [[[block] findBTerm $port] getNet]]
+    while { [llength $queue] } {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [is_buffer $inst] } {
+          if { ![regexp {^(clktrunk|clkroot|wire|max_length)} [$inst getName]] } {
+            lappend found $inst
+          }
+          lappend queue [[net_driver_of $inst] getNet]
+        } elseif { [is_clock_gate $inst] && [[$inst findITerm GCLK] getNet] ne "NULL" } {
+          lappend queue [[$inst findITerm GCLK] getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# A buffer already at the top of the ladder moves to its loads' centre once.
+set clock_slew_limit 70.0
+set stepped 0
+set centred {}
+for { set round 1 } { $round <= 4 } { incr round } {
+  set raised 0
+  foreach inst [clock_tree_buffers] {
+    if { [max_load_slew $inst] <= $clock_slew_limit } {
+      continue
+    }
+    set rank [lsearch $ladder [[$inst getMaster] getName]]
+    if { $rank >= 0 && $rank < [llength $ladder] - 1 } {
+      swap_to $inst [lindex $ladder [expr {$rank + 1}]]
+      incr raised
+    } elseif { [lsearch -exact $centred [$inst getName]] < 0 } {
+      set xs {}
+      set ys {}
+      foreach iterm [[[net_driver_of $inst] getNet] getITerms] {
+        if { [$iterm isInputSignal] } {
+          lassign [iterm_centre $iterm] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      set n [llength $xs]
+      $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / $n)}] [expr {int([tcl::mathop::+ {*}$ys] / $n)}]
+      lappend centred [$inst getName]
+      incr raised
+    }
+  }
+  incr stepped $raised
+  if { !$raised } {
+    break
+  }
+  estimate_parasitics -placement
+}
+set worst 0.0
+set worst_name ""
+foreach inst [clock_tree_buffers] {
+  set slew [max_load_slew $inst]
+  if { $slew > $worst } {
+    set worst $slew
+    set worst_name [$inst getName]
+  }
+}
+note [format "clock slew: %d steps up, %d buffers centred; worst load slew %.1f ps at the slow corner (%s)" \
+  $stepped [llength $centred] $worst $worst_name]
 detailed_placement
 estimate_parasitics -placement
 
@@ -599,10 +676,330 @@ proc leaf_gate { net } {
   return ""
 }
 
+# A feed buffer's input is tried on the candidate nets (net, arrival, x, y)
+# whose modelled arrival at the pin best meets the target: driver arrival, a
+# fixed part and 0.3 ps per um to the driver, the fixed part corrected after
+# each timed trial.
+proc choose_feed { buffer pin_name target count } {
+  global candidates
+  set input [$buffer findITerm A]
+  lassign [iterm_centre $input] bx by
+  set fixed 25.0
+  set tried {}
+  set best ""
+  for { set trial 0 } { $trial < $count } { incr trial } {
+    set pick ""
+    foreach candidate $candidates {
+      lassign $candidate net arrival x y
+      if { [dict exists $tried [$net getName]] } {
+        continue
+      }
+      set distance [dbu [expr {abs($x - $bx) + abs($y - $by)}]]
+      set error [expr {abs($arrival + $fixed + 0.3 * $distance - $target)}]
+      if { $pick eq "" || $error < [lindex $pick 0] } {
+        set pick [list $error $net $arrival $distance]
+      }
+    }
+    if { $pick eq "" } {
+      break
+    }
+    lassign $pick error net arrival distance
+    dict set tried [$net getName] 1
+    if { [$input getNet] ne "NULL" } {
+      $input disconnect
+    }
+    $input connect $net
+    estimate_parasitics -placement
+    set timed [pin_arrival $pin_name]
+    set fixed [expr {$timed - $arrival - 0.3 * $distance}]
+    if { $best eq "" || abs($timed - $target) < abs([lindex $best 1] - $target) } {
+      set best [list $net $timed]
+    }
+    if { abs($timed - $target) < 5.0 } {
+      break
+    }
+  }
+  $input disconnect
+  $input connect [lindex $best 0]
+}
+
+# Unit gates fed early.
+# The configuration registers and the crossbar queues sit behind a gate over
+# the whole unit, ahead of their own gates. The builder clocks such a gate
+# at the leaves' latency, and its registers come the unit's own tree later:
+# on the seventh build the configuration registers' late leaves came 308 ps
+# after their unit gate, where the free registers' mean, without the
+# builder's delay, was 343 ps. Each unit gate gets a feed buffer of its own
+# at its clock pin, fed from the root net or a later free net, whose arrival
+# brings the late leaves behind the gate (at the balance's percentile) to the
+# target, less the tolerance, so that the balance below only adds delay. The
+# target is the latest of the free registers' mean and each unit's earliest.
+# A builder buffer left without loads goes.
+proc gates_behind { inst } {
+  set found {}
+  set queue [list [[net_driver_of $inst] getNet]]
+  while { [llength $queue] } {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { [is_buffer $load] } {
+        lappend queue [[net_driver_of $load] getNet]
+      } elseif { [is_clock_gate $load] } {
+        lappend found $load
+      }
+    }
+  }
+  return $found
+}
+
+# Leaf nets behind a gate, through buffers and gates
+proc leaves_behind { inst } {
+  set leaves {}
+  set queue [list [[net_driver_of $inst] getNet]]
+  while { [llength $queue] } {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { [is_buffer $load] || [is_clock_gate $load] } {
+        lappend queue [[net_driver_of $load] getNet]
+      } else {
+        dict set leaves [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $leaves]
+}
+
+proc remove_idle_buffers { net } {
+  while { $net ne "NULL" } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        return
+      }
+    }
+    set driver [net_driver $net]
+    if { $driver eq "" || ![is_buffer [$driver getInst]] } {
+      return
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+proc free_mean { leaves } {
+  set free {}
+  dict for {name values} $leaves {
+    if { [leaf_gate [[block] findNet $name]] eq "" } {
+      lappend free {*}$values
+    }
+  }
+  return [mean $free]
+}
+
+# The late leaves behind a gate, at the balance's percentile of its registers
+proc late_behind { gate leaves } {
+  global clock_balance_percentile
+  set means {}
+  foreach name [leaves_behind $gate] {
+    if { [dict exists $leaves $name] } {
+      set values [dict get $leaves $name]
+      set leaf_mean [mean $values]
+      foreach value $values {
+        lappend means $leaf_mean
+      }
+    }
+  }
+  set means [lsort -real $means]
+  return [lindex $means [expr {int($clock_balance_percentile * ([llength $means] - 1))}]]
+}
+
+# The builder puts the clock gates on a macro tree and the registers on a
+# tree of their own, both hung on its root net. On the seventh build the
+# leaves behind the gates came about 70 ps after the free leaves beside
+# them, and the balance then delayed 101 free leaves by buffers that never
+# stop (0.39 mW in idle). Each tree's top buffer is found here, so that each
+# tree can be delayed as a whole by a short chain at its top, the gates' tree
+# ahead of the registers', and the gates' balance delay can go behind them.
+set tree_tops {}
+foreach iterm [$root_net getITerms] {
+  if { ![$iterm isInputSignal] || ![is_buffer [$iterm getInst]] } {
+    continue
+  }
+  set kind gates
+  set queue [list [[net_driver_of [$iterm getInst]] getNet]]
+  while { [llength $queue] } {
+    set queue [lassign $queue net]
+    foreach load [$net getITerms] {
+      if { ![$load isInputSignal] } {
+        continue
+      }
+      set inst [$load getInst]
+      if { [is_buffer $inst] } {
+        lappend queue [[net_driver_of $inst] getNet]
+      } elseif { ![is_clock_gate $inst] } {
+        set kind registers
+      }
+    }
+  }
+  if { [dict exists $tree_tops $kind] } {
+    error "two $kind trees on the root net: [iterm_name $iterm] and [dict get $tree_tops $kind]"
+  }
+  dict set tree_tops $kind [iterm_name $iterm]
+}
+note "builder's trees: [join [lmap {kind pin} $tree_tops {format {%s at %s} $kind $pin}] {, }]"
+
+# The outermost gate that a leaf net hangs from, through buffers and gates,
+# or "" for a free leaf
+proc outer_gate { net } {
+  set found ""
+  for { set depth 0 } { $depth < 96 } { incr depth } {
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { [is_clock_gate $inst] } {
+      set found $inst
+      set net [[$inst findITerm CLK] getNet]
+    } elseif { [is_buffer $inst] } {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+    if { $net eq "NULL" } {
+      break
+    }
+  }
+  return $found
+}
+
+# The late leaves behind the gates outside the units, at the balance's
+# percentile of their registers
+proc outer_gated_late { leaves unit_names } {
+  global clock_balance_percentile
+  set means {}
+  dict for {name values} $leaves {
+    set gate [outer_gate [[block] findNet $name]]
+    if { $gate eq "" || [lsearch -exact $unit_names [$gate getName]] >= 0 } {
+      continue
+    }
+    set leaf_mean [mean $values]
+    foreach value $values {
+      lappend means $leaf_mean
+    }
+  }
+  if { ![llength $means] } {
+    return 0.0
+  }
+  set means [lsort -real $means]
+  return [lindex $means [expr {int($clock_balance_percentile * ([llength $means] - 1))}]]
+}
+
+set unit_gates {}
+foreach inst [[block] getInsts] {
+  if { [is_clock_gate $inst] && [llength [gates_behind $inst]] } {
+    lappend unit_gates $inst
+  }
+}
+if { [llength $unit_gates] } {
+  # Each unit gate first takes its feed from the root net, which gives the
+  # earliest that its registers can come.
+  set leaves [leaf_arrivals core_clk]
+  set depths {}
+  set fed 0
+  set target [free_mean $leaves]
+  set natural $target
+  foreach gate $unit_gates {
+    set pin_name "[$gate getName]/CLK"
+    set depth [expr {[late_behind $gate $leaves] - [pin_arrival $pin_name]}]
+    set clock_pin [$gate findITerm CLK]
+    set old [$clock_pin getNet]
+    set feed [clock_buffer $clock_feed_buffer clkunit_$fed $root_net 0 0]
+    lassign [iterm_centre $clock_pin] x y
+    $feed setLocation [expr {int($x)}] [expr {int($y)}]
+    $feed setPlacementStatus PLACED
+    $clock_pin disconnect
+    $clock_pin connect [[$feed findITerm Y] getNet]
+    remove_idle_buffers $old
+    dict set depths [$gate getName] [list $feed $depth]
+    incr fed
+  }
+  estimate_parasitics -placement
+  dict for {name entry} $depths {
+    lassign $entry feed depth
+    set earliest [expr {[pin_arrival "$name/CLK"] + $depth}]
+    note [format "unit gate %s: %d gates behind, %.1f ps from its clock pin to its late leaves, which come at %.1f ps at the earliest" \
+      $name [llength [gates_behind [[block] findInst $name]]] $depth $earliest]
+    set target [expr {max($target, $earliest)}]
+  }
+  set unit_names [lmap gate $unit_gates {$gate getName}]
+  # The gates outside the units hang on the gates' tree, and their late
+  # leaves (at the balance's percentile) bound the target as well.
+  set outer [outer_gated_late [leaf_arrivals core_clk] $unit_names]
+  note [format "gates outside the units: late leaves at %.1f ps" $outer]
+  set target [expr {max($target, $outer)}]
+  # Each tree is delayed as a whole at its top, one buffer at a time, until
+  # the free registers' mean, or the outer gates' late leaves, lie within the
+  # tolerance of the target; the gate balance below then puts the rest of a
+  # gate's delay behind it.
+  foreach {tree load} [list registers [dict get $tree_tops registers] gates [dict get $tree_tops gates]] {
+    for { set step 0 } { $step < 2 * $clock_align_steps } { incr step } {
+      set leaves [leaf_arrivals core_clk]
+      if { $tree eq "registers" } {
+        set now [free_mean $leaves]
+      } else {
+        set now [outer_gated_late $leaves $unit_names]
+      }
+      note [format "%s' tree %d: %.1f ps against %.1f ps" $tree $step $now $target]
+      if { $now >= $target - $clock_balance_tolerance } {
+        break
+      }
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $load] \
+        -buffer_name clk${tree}_$step -net_name clknet_${tree}_$step
+      detailed_placement
+      estimate_parasitics -placement
+    }
+  }
+  # Each unit gate is then fed, from the root net or a later free net, for
+  # its late leaves to meet the target less the tolerance. The feeds are
+  # chosen once both chains stand, since a chain moves the nets after it.
+  set root_arrival [pin_arrival [iterm_name [net_driver $root_net]]]
+  set candidates {}
+  foreach net [ungated_nets core_clk] {
+    set driver [net_driver $net]
+    if { $driver ne "" && [pin_arrival [iterm_name $driver]] >= $root_arrival } {
+      lappend candidates [list $net [pin_arrival [iterm_name $driver]] {*}[iterm_centre $driver]]
+    }
+  }
+  dict for {name entry} $depths {
+    lassign $entry feed depth
+    choose_feed $feed "$name/CLK" [expr {$target - $depth - $clock_balance_tolerance}] $clock_feed_candidates
+    note [format "unit gate %s: clock pin at %.1f ps (wanted %.1f)" $name [pin_arrival "$name/CLK"] \
+      [expr {$target - $depth - $clock_balance_tolerance}]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  note [format "unit gates: target %.1f ps, free registers' mean %.1f ps before the chains" $target $natural]
+}
+
+
 # Gate balance: a gate whose latest leaf lies more than the tolerance ahead
 # of the target gets a delay buffer right behind it, in rounds, so that the
 # delay that the builder put ahead of the gates now stops with them, and one
 # buffer serves all the gate's leaves.
+# A unit gate's delay would move all the gates behind it as well, which the
+# same round delays on their own, so the registers right behind a unit gate
+# are left to the leaf balance.
+set unit_names [lmap gate $unit_gates {$gate getName}]
 set targets {}
 set gate_delays 0
 foreach clock {core_clk fabric_clk} {
@@ -613,7 +1010,7 @@ foreach clock {core_clk fabric_clk} {
     set latest {}
     dict for {name values} [leaf_arrivals $clock] {
       set gate [leaf_gate [[block] findNet $name]]
-      if { $gate eq "" } {
+      if { $gate eq "" || [lsearch -exact $unit_names [$gate getName]] >= 0 } {
         continue
       }
       set key [$gate getName]
@@ -784,49 +1181,6 @@ for { set step 0 } { $step < $clock_align_steps } { incr step } {
 # from the ungated tree net whose arrival best meets the top registers' mean.
 # Trials time the pin and correct the delay model (driver arrival, a fixed
 # part and 0.3 ps per um to the driver) before the next candidate is chosen.
-proc choose_feed { buffer pin_name target count } {
-  global candidates
-  set input [$buffer findITerm A]
-  lassign [iterm_centre $input] bx by
-  set fixed 25.0
-  set tried {}
-  set best ""
-  for { set trial 0 } { $trial < $count } { incr trial } {
-    set pick ""
-    foreach candidate $candidates {
-      lassign $candidate net arrival x y
-      if { [dict exists $tried [$net getName]] } {
-        continue
-      }
-      set distance [dbu [expr {abs($x - $bx) + abs($y - $by)}]]
-      set error [expr {abs($arrival + $fixed + 0.3 * $distance - $target)}]
-      if { $pick eq "" || $error < [lindex $pick 0] } {
-        set pick [list $error $net $arrival $distance]
-      }
-    }
-    if { $pick eq "" } {
-      break
-    }
-    lassign $pick error net arrival distance
-    dict set tried [$net getName] 1
-    if { [$input getNet] ne "NULL" } {
-      $input disconnect
-    }
-    $input connect $net
-    estimate_parasitics -placement
-    set timed [pin_arrival $pin_name]
-    set fixed [expr {$timed - $arrival - 0.3 * $distance}]
-    if { $best eq "" || abs($timed - $target) < abs([lindex $best 1] - $target) } {
-      set best [list $net $timed]
-    }
-    if { abs($timed - $target) < 5.0 } {
-      break
-    }
-  }
-  $input disconnect
-  $input connect [lindex $best 0]
-}
-
 set lane_branch [list clknet_lanes_0 clknet_lanes_1]
 set candidates {}
 foreach net [ungated_nets core_clk] {

@@ -136,7 +136,29 @@ proc port_names { patterns } {
 
 set host_ports    [port_names {host*}]
 set channel_ports [port_names {chan*}]
-set south_ports   [port_names {ahb_* fabric_clk fabric_rst_n core_rst_n scan_* test_mode}]
+# The lanes' scan ports (scan_in and scan_out 0 to 15, four of each a lane)
+# stand at the foot of the channel between lanes 2 and 3, those of the
+# western lanes west of the clock pin and those of the eastern lanes east of
+# it. The lanes' scan pins face the band, so from anywhere else on the south
+# edge a route has to pass a lane; on the eighth and ninth builds the ports
+# lay under lane 2 and global route took scan_in[8] to [11] round its west
+# side (375 ps of wire on the ninth build).
+set lane_scan_west {}
+set lane_scan_east {}
+foreach bit {0 1 2 3 8 9 10 11} {
+  lappend lane_scan_west "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+foreach bit {4 5 6 7 12 13 14 15} {
+  lappend lane_scan_east "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+set lane_scan_west [port_names $lane_scan_west]
+set lane_scan_east [port_names $lane_scan_east]
+set south_ports {}
+foreach name [port_names {ahb_* fabric_clk fabric_rst_n core_rst_n scan_* test_mode}] {
+  if { [lsearch -exact $lane_scan_west $name] < 0 && [lsearch -exact $lane_scan_east $name] < 0 } {
+    lappend south_ports $name
+  }
+}
 
 set_io_pin_constraint -pin_names $host_ports    -region left:$band_y0-$band_y1
 set_io_pin_constraint -pin_names $channel_ports -region right:$band_y0-$band_y1
@@ -147,6 +169,19 @@ set_io_pin_constraint -pin_names $south_ports \
 set clock_x [expr {round($centre_x / $m7_track_pitch) * $m7_track_pitch}]
 place_pin -pin_name core_clk -layer $pin_layer_v -location [list $clock_x 0] \
   -pin_size [list $clock_pin_width [expr {4 * $clock_pin_width}]] -force_to_die_boundary
+
+# The lanes' scan ports step away from the clock pin at the pin spacing. With
+# the pin placer's regions instead, the other south ports took their slots
+# (PPL-0107).
+foreach {side names} [list -1 $lane_scan_west 1 $lane_scan_east] {
+  set index 0
+  foreach name $names {
+    set x [expr {$clock_x + $side * ($clock_pin_keepout + $lane_scan_gap + $index * $pin_spacing_um)}]
+    place_pin -pin_name $name -layer $pin_layer_v -location [list $x 0] \
+      -pin_size $lane_scan_pin_size -force_to_die_boundary
+    incr index
+  }
+}
 
 place_pins -hor_layers [list $pin_layer_h M6] -ver_layers $pin_layer_v -min_distance $pin_spacing_um \
   -corner_avoidance 2 \

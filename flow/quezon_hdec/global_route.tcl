@@ -57,6 +57,17 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilizatio
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization $repair_max_util
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_timing.rpt
+
+# That full route can take a long way round: on the ninth top build it gave
+# scan_in[11] 375 ps of wire and 1,128 ps of slew at lane 2's pin, -303.8 ps
+# of setup, after both repairs had passed. Slew and load are repaired once
+# more on the final routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -max_wire_length $route_max_wire -slew_margin $route_slew_margin -cap_margin $route_slew_margin \
+  -max_utilization $repair_max_util
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_final.rpt
 check_placement -verbose
 
 # -----------------------------------------------------------------------------

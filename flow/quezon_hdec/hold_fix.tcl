@@ -25,6 +25,19 @@ foreach line $lines {
   lappend endpoints [$inst findITerm $pin]
 }
 puts "hold_fix: [llength $endpoints] endpoints"
+
+# A buffer stands first by its endpoint; where the router then finds a pin
+# without an access point (DRT-1231 on the ninth build, a neighbour's scan
+# enable), the stage is run again with the buffers by their drivers, then
+# halfway between. mk/top.mk runs the attempts in turn.
+set attempt 0
+if { [info exists ::env(HOLD_FIX_ATTEMPT)] } {
+  set attempt $::env(HOLD_FIX_ATTEMPT)
+}
+if { $attempt ni {0 1 2} } {
+  error "hold_fix: attempt $attempt is not 0, 1 or 2"
+}
+puts "hold_fix: attempt $attempt ([lindex {endpoint driver halfway} $attempt] side)"
 if { ![llength $endpoints] } {
   save_stage 5_4_hold_fix
   exit
@@ -54,7 +67,24 @@ foreach iterm $endpoints {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
   set box [$iterm getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
+  set x [$box xMin]
+  set y [$box yMin]
+  if { $attempt > 0 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      error "hold_fix: [$net getName] has no driving cell"
+    }
+    # A lane's pin is taken at the lane's pin, not at the lane's corner
+    set drive_box [$driver getBBox]
+    if { $attempt == 1 } {
+      set x [$drive_box xMin]
+      set y [$drive_box yMin]
+    } else {
+      set x [expr {($x + [$drive_box xMin]) / 2}]
+      set y [expr {($y + [$drive_box yMin]) / 2}]
+    }
+  }
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend touched $net $output
   lappend added $buffer
@@ -71,12 +101,35 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+foreach buffer $added {
+  set_placement_padding -instances [get_cells [$buffer getName]] -left 3 -right 3
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-foreach net $touched {
+# A new cell can leave a neighbour's pin without an access point to its old
+# wire (DRT-1231 on an untouched scan enable net), so the nets of every cell
+# within 2 um of a new one are routed again as well.
+set reach [um 2.0]
+foreach buffer $added {
+  set box [$buffer getBBox]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if { [$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach ||
+         [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+        lappend touched $net
+      }
+    }
+  }
+}
+foreach net [lsort -unique $touched] {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }

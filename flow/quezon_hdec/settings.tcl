@@ -64,6 +64,16 @@ set clock_pin_width   0.144
 # No other pin within this distance of the wide core clock pin, whose M5
 # spacing to a neighbour on the next track breaks the rule at the die edge
 set clock_pin_keepout 1.0
+# The lanes' scan ports stand sixteen on each side of the clock pin, the
+# first this far beyond its keepout, at the pin spacing; pins as the placer
+# draws them on M5
+set lane_scan_gap      0.5
+set lane_scan_pin_size {0.024 0.084}
+# Buffers of the lane scan nets: across the channel's centre from the clock
+# trunk, and this far above the band's southern edge at the channel's top
+set lane_scan_buffer         BUFx4f_ASAP7_75t_R
+set lane_scan_channel_offset 3.0
+set lane_scan_band_step      2.5
 
 # -----------------------------------------------------------------------------
 # Power grid
