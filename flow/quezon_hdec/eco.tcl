@@ -95,14 +95,33 @@ proc swap_pass { side floor guard } {
   set swaps 0
   foreach failing [failing_endpoints $side $floor] {
     lassign $failing endpoint scene
-    foreach cell [path_cells $endpoint $side $scene] {
+    set cells [path_cells $endpoint $side $scene]
+    # A clock gate's enable that misses setup may take the gate's faster
+    # flavour, whose setup time is shorter (u_xbar/u_queue_gate on the tenth
+    # top build: -2.6 ps with every gate of its path already SLVT, +4.4 ps
+    # with the gate in SLVT). Its clock output then comes a little earlier,
+    # which the next passes see.
+    if { $side eq "max" && ![get_property $endpoint is_port] } {
+      set gate [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+      if { [string match ICG* [[$gate getMaster] getName]] } {
+        lappend cells [list $gate $endpoint]
+      }
+    }
+    foreach cell $cells {
       lassign $cell inst pin
       set twin [flavour_twin [$inst getMaster] $step]
       if { $twin eq "" || [get_property $pin $other] < $guard } {
         continue
       }
       puts "eco: [$inst getName] [[$inst getMaster] getName] -> [$twin getName]"
-      $inst swapMaster $twin
+      # A clock gate swapped in odb left this session's clock arrivals wrong
+      # behind it (setup -1065.3 ps at once, -15.4 ps when read afresh, on
+      # the tenth top build); the timer's own replacement keeps them.
+      if { [string match ICG* [[$inst getMaster] getName]] } {
+        replace_cell [get_cells -of_objects $pin] [$twin getName]
+      } else {
+        $inst swapMaster $twin
+      }
       dict set ::swapped [$inst getName] [$twin getName]
       incr swaps
       if { [get_property $endpoint slack_$side] >= $floor } {
@@ -146,9 +165,12 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_c
 # Hold endpoints left for buffers
 # -----------------------------------------------------------------------------
 # A hold miss that no flavour swap can reach (a path of RVT hold buffers, or a
-# scan hop) takes one hold buffer ahead of its endpoint in the next stage,
-# where setup has room for it.
+# scan hop) takes hold buffers ahead of its endpoint in the next stage, where
+# setup has room for them: one for each eco_hold_step ps that it lacks of the
+# floor. On the tenth top build one buffer each left a scan hop 0.7 ps short
+# at sign-off, from -12.6 ps here.
 set eco_hold_setup_room 25
+set eco_hold_step       8.0
 set holds {}
 foreach failing [failing_endpoints min $eco_hold_floor] {
   lassign $failing endpoint scene
@@ -163,12 +185,14 @@ foreach failing [failing_endpoints min $eco_hold_floor] {
     puts [format "eco: hold %.1f ps at %s left, setup %.1f ps" $hold [get_full_name $endpoint] $setup]
     continue
   }
-  puts [format "eco: hold %.1f ps at %s (%s), setup %.1f ps, takes a hold buffer" $hold [get_full_name $endpoint] $scene $setup]
-  dict set holds $key 1
+  set count [expr {max(1, int(ceil(($eco_hold_floor - $hold) / $eco_hold_step)))}]
+  puts [format "eco: hold %.1f ps at %s (%s), setup %.1f ps, takes %d hold buffers" \
+    $hold [get_full_name $endpoint] $scene $setup $count]
+  dict set holds $key $count
 }
 set file [open $build_dir/5_3_eco.holds w]
-foreach key [dict keys $holds] {
-  puts $file $key
+dict for {key count} $holds {
+  puts $file "$key $count"
 }
 close $file
 

@@ -7,7 +7,8 @@ load_stage 5_3_eco clocked
 set reports $build_dir/reports
 set block [ord::get_db_block]
 
-# Endpoints chosen by the ECO stage, one per line as instance and pin
+# Endpoints chosen by the ECO stage, one per line as instance, pin and the
+# number of buffers
 set file [open $build_dir/5_3_eco.holds]
 set lines [split [string trim [read $file]] "\n"]
 close $file
@@ -17,12 +18,15 @@ foreach line $lines {
     continue
   }
   # Names hold escaped brackets, which a Tcl list would unescape
-  lassign [split $line " "] name pin
+  lassign [split $line " "] name pin buffers
   set inst [$block findInst $name]
   if { $inst eq "NULL" || [$inst findITerm $pin] eq "NULL" } {
     error "hold_fix: $name $pin matches nothing"
   }
-  lappend endpoints [$inst findITerm $pin]
+  if { ![string is integer -strict $buffers] || $buffers < 1 } {
+    error "hold_fix: '$buffers' is no number of buffers for $name $pin"
+  }
+  lappend endpoints [list [$inst findITerm $pin] $buffers]
 }
 puts "hold_fix: [llength $endpoints] endpoints"
 
@@ -58,14 +62,9 @@ set master [[ord::get_db] findMaster $hold_fix_buffer]
 set touched {}
 set added {}
 set count 0
-foreach iterm $endpoints {
+foreach endpoint $endpoints {
+  lassign $endpoint iterm buffers
   set net [$iterm getNet]
-  set buffer [odb::dbInst_create $block $master hold_fix_$count]
-  set output [odb::dbNet_create $block net_hold_fix_$count]
-  $iterm disconnect
-  $iterm connect $output
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
   set box [$iterm getBBox]
   set x [$box xMin]
   set y [$box yMin]
@@ -74,7 +73,6 @@ foreach iterm $endpoints {
     if { $driver eq "NULL" } {
       error "hold_fix: [$net getName] has no driving cell"
     }
-    # A lane's pin is taken at the lane's pin, not at the lane's corner
     set drive_box [$driver getBBox]
     if { $attempt == 1 } {
       set x [$drive_box xMin]
@@ -84,11 +82,22 @@ foreach iterm $endpoints {
       set y [expr {($y + [$drive_box yMin]) / 2}]
     }
   }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend touched $net $output
-  lappend added $buffer
-  incr count
+  # The buffers of one endpoint follow each other on the way to it
+  $iterm disconnect
+  set current $net
+  for { set index 0 } { $index < $buffers } { incr index } {
+    set buffer [odb::dbInst_create $block $master hold_fix_$count]
+    set output [odb::dbNet_create $block net_hold_fix_$count]
+    [$buffer findITerm A] connect $current
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend touched $current $output
+    lappend added $buffer
+    set current $output
+    incr count
+  }
+  $iterm connect $current
 }
 global_connect
 
