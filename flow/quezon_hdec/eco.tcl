@@ -114,9 +114,12 @@ proc swap_pass { side floor guard } {
         continue
       }
       puts "eco: [$inst getName] [[$inst getMaster] getName] -> [$twin getName]"
-      # A clock gate swapped in odb left this session's clock arrivals wrong
-      # behind it (setup -1065.3 ps at once, -15.4 ps when read afresh, on
-      # the tenth top build); the timer's own replacement keeps them.
+      # A clock gate goes through the timer's own replacement. After the
+      # tenth top build's first pass, with its queue gate swapped among 23
+      # other cells, this session still read setup -1065.3 ps where a fresh
+      # session on the swapped database reads -15.4 ps, so the passes after
+      # a gate swap work from a wrong worst slack (two more swaps, both
+      # toward a faster flavour); the sign-off run times the result.
       if { [string match ICG* [[$inst getMaster] getName]] } {
         replace_cell [get_cells -of_objects $pin] [$twin getName]
       } else {
