@@ -23,16 +23,16 @@ quezon_hdec,bench_latency_cycles,11
 quezon_hdec,bench_peak_end_ns,9364.77
 quezon_hdec,bench_peak_start_ns,7016.82
 quezon_hdec,bench_requests_per_ns,4.4004
-quezon_hdec,cell_area_um2,5888.86
+quezon_hdec,cell_area_um2,5759.58
 quezon_hdec,core_area_um2,82184.5
 quezon_hdec,die_area_um2,84749.1
 quezon_hdec,excepted_endpoints,352
 quezon_hdec,exceptions,7
-quezon_hdec,hold_slack_ns,0.002122
+quezon_hdec,hold_slack_ns,0.003808
 quezon_hdec,max_delays_ns,10.909
 quezon_hdec,period_ns,0.909
-quezon_hdec,power_mw,92.2655
-quezon_hdec,setup_slack_ns,0.003818
-quezon_hdec,synth_cells,26732
-quezon_hdec,timed_endpoints,35310
-quezon_hdec,wire_length_um,404998
+quezon_hdec,power_mw,91.4851
+quezon_hdec,setup_slack_ns,0.004533
+quezon_hdec,synth_cells,26099
+quezon_hdec,timed_endpoints,35314
+quezon_hdec,wire_length_um,394681

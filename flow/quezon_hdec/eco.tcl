@@ -150,6 +150,31 @@ for { set pass 1 } { $pass <= $eco_passes && ([worst max] < 0 || [worst min] < $
 }
 
 # -----------------------------------------------------------------------------
+# Unit gates
+# -----------------------------------------------------------------------------
+# Each unit gate drives its unit's whole tree, and the configuration
+# registers' gate in LVT set the late end of the core clock: its output edge
+# took 129.6 ps at SS and its latest register 540.8 ps, against 428.9 ps for
+# the earliest of the top's, so the skew across the hierarchy came to
+# 112.0 ps on the tenth top build. In SLVT that gate brings it to 97.7 ps,
+# with setup and hold at sign-off unchanged (+4.5 and +3.8 ps), both timed on
+# that build's netlist and parasitics. The swaps are listed only, after the
+# passes, since this session's timing went wrong after a gate swap (above);
+# the sign-off run times them.
+foreach name {u_core_regs/u_cfg_gate/u_icg u_xbar/u_queue_gate/u_icg} {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst eq "NULL" } {
+    error "eco: no unit gate $name"
+  }
+  set twin [flavour_twin [$inst getMaster] 1]
+  if { [dict exists $swapped $name] || $twin eq "" } {
+    continue
+  }
+  puts "eco: $name [[$inst getMaster] getName] -> [$twin getName] (unit gate)"
+  dict set swapped $name [$twin getName]
+}
+
+# -----------------------------------------------------------------------------
 # Reports and the swap list
 # -----------------------------------------------------------------------------
 # Extraction has dropped the router's patches from this session's database,
