@@ -140,6 +140,104 @@ proc swap_pass { side floor guard } {
 set eco_guard  5
 set eco_passes 4
 set swapped [dict create]
+
+# -----------------------------------------------------------------------------
+# Leakage recovery
+# -----------------------------------------------------------------------------
+# SLVT leaks about ten times as much as LVT, and LVT ten times as much as RVT
+# (BUFx2 at TT: 10.4, 1.15 and 0.12 nW). On the tenth top build 7,053 of the
+# top's SLVT cells had over 100 ps of setup slack at SS, and leakage was
+# 0.153 mW of the top's own 1.232 mW in idle, which missed the 15% idle limit
+# at 15.7% of its peak. So, before the passes, a cell of the data path takes
+# the next slower flavour where its output has room: SLVT over leak_slack_sl
+# ps of setup slack, combinational LVT over leak_slack_l ps. Flops, clock
+# gates and the cells of clock nets keep theirs. Where an endpoint then falls
+# under leak_floor, the cells of its worst path get their flavours back,
+# until none is left. A slower flavour only adds to hold.
+set leak_slack_sl 100.0
+set leak_slack_l  250.0
+set leak_floor    10.0
+set leak_rounds   8
+
+proc leak_twin { inst } {
+  global leak_slack_sl leak_slack_l
+  set db_inst [sta::sta_to_db_inst $inst]
+  set master [$db_inst getMaster]
+  set name [$master getName]
+  if { [$master isBlock] || [$master isSequential] || [regexp {^(ICG|TAP|FILL|DECAP|TIE)} $name] } {
+    return ""
+  }
+  if { ![regexp {_ASAP7_75t_(SL|L)$} $name -> flavour] } {
+    return ""
+  }
+  set worst 1e30
+  foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      continue
+    }
+    if { [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" } {
+      return ""
+    }
+    set slack [get_property $pin slack_max]
+    if { $slack ne "" && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  set limit [expr {$flavour eq "SL" ? $leak_slack_sl : $leak_slack_l}]
+  if { $worst >= 1e29 || $worst <= $limit } {
+    return ""
+  }
+  return [flavour_twin $master -1]
+}
+
+set leaked [dict create]
+foreach inst [get_cells *] {
+  if { [catch { leak_twin $inst } twin] } {
+    continue
+  }
+  if { $twin eq "" } {
+    continue
+  }
+  set db_inst [sta::sta_to_db_inst $inst]
+  dict set leaked [$db_inst getName] [list $db_inst [$db_inst getMaster]]
+}
+dict for {name entry} $leaked {
+  lassign $entry db_inst master
+  $db_inst swapMaster [flavour_twin $master -1]
+}
+puts [format "eco leakage: %d cells to a slower flavour, setup %.1f ps, hold %.1f ps" \
+  [dict size $leaked] [worst max] [worst min]]
+for { set round 1 } { $round <= $leak_rounds } { incr round } {
+  set back 0
+  foreach failing [failing_endpoints max $leak_floor] {
+    lassign $failing endpoint scene
+    set path [find_timing_paths -path_delay max -scenes $scene -to $endpoint]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set name [$db_inst getName]
+      if { [dict exists $leaked $name] } {
+        $db_inst swapMaster [lindex [dict get $leaked $name] 1]
+        dict unset leaked $name
+        incr back
+      }
+    }
+  }
+  puts [format "eco leakage round %d: %d cells back, setup %.1f ps, hold %.1f ps" \
+    $round $back [worst max] [worst min]]
+  if { !$back } {
+    break
+  }
+}
+dict for {name entry} $leaked {
+  lassign $entry db_inst master
+  dict set swapped $name [[$db_inst getMaster] getName]
+}
+puts "eco leakage: [dict size $leaked] cells kept in a slower flavour"
 for { set pass 1 } { $pass <= $eco_passes && ([worst max] < 0 || [worst min] < $eco_hold_floor) } { incr pass } {
   set swaps [swap_pass min $eco_hold_floor $eco_guard]
   incr swaps [swap_pass max 0 [expr {$eco_hold_floor + $eco_guard}]]
