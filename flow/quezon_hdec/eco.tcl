@@ -150,27 +150,50 @@ set swapped [dict create]
 # 0.153 mW of the top's own 1.232 mW in idle, which missed the 15% idle limit
 # at 15.7% of its peak. So, before the passes, a cell of the data path takes
 # the next slower flavour where its output has room: SLVT over leak_slack_sl
-# ps of setup slack, combinational LVT over leak_slack_l ps. Flops, clock
-# gates and the cells of clock nets keep theirs. Where an endpoint then falls
-# under leak_floor, the cells of its worst path get their flavours back,
-# until none is left. A slower flavour only adds to hold.
-set leak_slack_sl 100.0
-set leak_slack_l  250.0
-set leak_floor    10.0
-set leak_rounds   8
+# ps of setup slack, combinational LVT over leak_slack_l ps. A flop takes RVT
+# where its outputs and its data and scan inputs all have leak_slack_l ps of
+# setup slack and its inputs leak_hold_flop ps of hold slack, since an RVT
+# flop holds longer. Clock gates and the cells of clock nets keep theirs.
+# Where an endpoint then falls under leak_floor, the cells of its worst path
+# get their flavours back, until none is left. A slower gate only adds to
+# hold. With LVT flops kept and 250 ps for LVT gates, the tenth top build's
+# own idle share came to 15.03% (1.147 of 7.633 mW) in power runs.
+set leak_slack_sl  100.0
+set leak_slack_l   200.0
+set leak_hold_flop 15.0
+set leak_floor     10.0
+set leak_rounds    8
 
 proc leak_twin { inst } {
-  global leak_slack_sl leak_slack_l
+  global leak_slack_sl leak_slack_l leak_hold_flop
   set db_inst [sta::sta_to_db_inst $inst]
   set master [$db_inst getMaster]
   set name [$master getName]
-  if { [$master isBlock] || [$master isSequential] || [regexp {^(ICG|TAP|FILL|DECAP|TIE)} $name] } {
+  if { [$master isBlock] || [regexp {^(ICG|TAP|FILL|DECAP|TIE)} $name] } {
     return ""
   }
   if { ![regexp {_ASAP7_75t_(SL|L)$} $name -> flavour] } {
     return ""
   }
   set worst 1e30
+  if { [$master isSequential] } {
+    if { $flavour ne "L" || ![string match SDF* $name] } {
+      return ""
+    }
+    foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+      if { [get_property $pin lib_pin_name] in {CLK SE} } {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      set hold [get_property $pin slack_min]
+      if { $setup eq "" || $hold eq "" || $hold <= $leak_hold_flop } {
+        return ""
+      }
+      if { $setup < $worst } {
+        set worst $setup
+      }
+    }
+  }
   foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
     set net [get_nets -quiet -of_objects $pin]
     if { $net eq "" } {
