@@ -537,8 +537,12 @@ Targets and timing budgets
 ==========================
 
 Setup is analysed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV.
-LVT is the primary flavour, with RVT and SLVT used for repair. The targets are
-listed below.
+LVT is the primary flavour, with RVT and SLVT used for repair. On the routed
+top, cells of the data path with room take the next slower flavour before
+the last repair (SLVT with over 100 ps of setup slack, LVT gates and flops
+with over 200 ps), since SLVT leaks about ten times as much as LVT and LVT
+ten times as much as RVT, and leakage counts against the idle limit. The
+targets are listed below.
 
 =====================================================  ====================
 Item                                                   Target

@@ -235,3 +235,13 @@ at the fast corner. A dash means that the stage was not reached.
      - 0
      - 0 router markers
      - 82,185 (core)
+   * - quezon_hdec-leakage (tenth build)
+     - quezon_hdec
+     - fb233cb
+     - routed, route fix, ECO, hold fix, GDS, whole sign-off run, own scripts
+     - +4.5 (flat +1.8)
+     - 0
+     - +5.8 (FF; flat +5.8)
+     - 0
+     - 0 router markers; 368 M4.W.3 (sign-off DRC, tool row)
+     - 82,185 (core)

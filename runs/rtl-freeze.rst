@@ -105,7 +105,7 @@ top build had called for it::
     quezon_hdec (own)          8.910     1.802     20.2
 
 The same change was made again, unaltered, in the commit that brought the
-tenth top build (quezon_hdec lane scan record), with a clock tree step that
+tenth top build (quezon_hdec leakage record), with a clock tree step that
 delays the builder's gate tree and register tree apart. The idle power of the
 eighth top build, made with the RTL of commit ``a387a70``, called for it::
 

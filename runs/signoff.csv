@@ -28,11 +28,11 @@ quezon_hdec,core_area_um2,82184.5
 quezon_hdec,die_area_um2,84749.1
 quezon_hdec,excepted_endpoints,352
 quezon_hdec,exceptions,7
-quezon_hdec,hold_slack_ns,0.003808
+quezon_hdec,hold_slack_ns,0.005839
 quezon_hdec,max_delays_ns,10.909
 quezon_hdec,period_ns,0.909
-quezon_hdec,power_mw,91.4851
-quezon_hdec,setup_slack_ns,0.004533
+quezon_hdec,power_mw,91.1382
+quezon_hdec,setup_slack_ns,0.004515
 quezon_hdec,synth_cells,26099
 quezon_hdec,timed_endpoints,35314
 quezon_hdec,wire_length_um,394681

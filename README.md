@@ -19,17 +19,16 @@ whole sign-off run, made again on the current RTL, ends in SIGNOFF PASS (27
 checks passed, figures in `runs/signoff.csv`). The top (`quezon_hdec`) is
 routed on the lane's final views with no router marker, finished and
 streamed to GDS with the four lanes merged. Its whole sign-off run ends in
-SIGNOFF OPEN: slack, clocks, IR drop, electrical, power, LVS, gatesim and
-the rest pass, and one DRC rule stays open as a `tool:` row (section 2). The
-top's figures below come from its eighth build, made with the RTL of the
-fifth and the flow of commit `1a9cdf7`, judged by a whole run at that commit
-(runs/quezon_hdec-input-margin.rst), and from the project's own scripts on
-that build. RTL freeze is declared at commit `78085fa` (runs/rtl-freeze.rst);
-one RTL change followed it, to the crossbar's queue and port state flops,
-for the top's idle power, and is listed there with the report line that
-called for it. A seventh top build, with unit clock gates over the
-configuration registers and the crossbar queues, failed sign-off and was
-taken out again (runs/quezon_hdec-unit-gates.rst).
+SIGNOFF OPEN: slack, clocks, IR drop, electrical, power, LVS, gatesim, levels
+and the rest pass, and one DRC rule stays open as a `tool:` row (section 2).
+The top's figures below come from its tenth build, made with the flow of
+commit `fb233cb` and judged by a whole run at that commit
+(runs/quezon_hdec-leakage.rst), and from the project's own scripts on that
+build. RTL freeze is declared at commit `78085fa` (runs/rtl-freeze.rst);
+two RTL changes followed it, for the top's idle power, and are listed there
+with the report lines that called for them: the crossbar's queue and port
+state flops, and unit clock gates over the configuration registers and the
+crossbar queues.
 
 ## Targets and results
 
@@ -38,18 +37,18 @@ figure and the run that gave it.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup | 909 ps at SS with 5% OCV | lane +23.0 ps; top +3.8 ps; flat across the hierarchy -19.3 ps at host3_req_valid into lane 3's root clock gate | lane and top whole runs, `make checks` flat timing | met at sign-off, flat open |
-| Hold | 8 ps uncertainty, SS and FF | lane +6.1 ps; top +2.1 ps; flat +2.1 ps at FF | lane and top whole runs, `make checks` flat timing | met |
+| Core clock, setup | 909 ps at SS with 5% OCV | lane +23.0 ps; top +4.5 ps; flat across the hierarchy +1.8 ps | lane and top whole runs, `make checks` flat timing | met |
+| Hold | 8 ps uncertainty, SS and FF | lane +6.1 ps; top +5.8 ps; flat +5.8 ps at FF | lane and top whole runs, `make checks` flat timing | met |
 | Throughput | 4.4 G requests/s | 4.4004 requests/ns | bench run `workload` | met |
 | Latency without contention | 14 cycles | 11 cycles | bench run `latency` | met |
 | Lane utilization at RTL freeze | 54% | 51.5% (54.7% finished) | runs/rtl-freeze.rst | missed by 2.5 points |
-| Static IR drop per rail at 1.25 x peak | 3% (lane 0.6%, top 1.8% at peak) | summed VDD 2.447%, VSS 2.427% at 1.25 x peak; lane 0.465% and 0.446%, top 1.493% and 1.496% at peak | lane and top whole runs, `make checks` IR sum | met |
-| Idle standard-cell power | 15% of full load | whole block 11.1%, lane 7.7%, top's own logic 20.9% (1.801 of 8.639 mW) | `make checks` idle power | whole block and lane met, top's own logic missed |
-| Core skew across the hierarchy | 100 ps | 77.6 ps at SS over 25,835 register and SRAM clock pins | `make checks` skew | met |
-| SLVT share of cells | 32% | 18.6% of the whole block (lane 17.6%, top 21.4%) | `make checks` SLVT | met |
+| Static IR drop per rail at 1.25 x peak | 3% (lane 0.6%, top 1.8% at peak) | summed VDD 2.440%, VSS 2.223% at 1.25 x peak; lane 0.465% and 0.446%, top 1.487% and 1.332% at peak | lane and top whole runs, `make checks` IR sum | met |
+| Idle standard-cell power | 15% of full load | whole block 9.4%, lane 7.7%, top's own logic 14.99% (1.126 of 7.512 mW), 0.01 points inside the limit | `make checks` idle power | met |
+| Core skew across the hierarchy | 100 ps | 97.8 ps at SS over 25,835 register and SRAM clock pins | `make checks` skew | met |
+| SLVT share of cells | 32% | 13.5% of the whole block (lane 17.6%, top 0.9%) | `make checks` SLVT | met |
 | Setup / hold uncertainty | 27 ps / 8 ps | in every SDC | `signoff run --early` at both levels | met |
 | Port budgets | host in 360 ps, AHB in 900 ps, channel out 450 ps | in every SDC, with 450 ps on credit inputs and output delays on host and AHB outputs | `signoff run --early` at both levels | met |
-| Cells | about 111,000 and 18 SRAMs | 115,014 at synthesis: lane 22,069 (four copies), top's own 26,738; 18 SRAMs | top synthesis log, runs/rtl-freeze.rst | top exceeds its 15,000 estimate |
+| Cells | about 111,000 and 18 SRAMs | 114,375 at synthesis: lane 22,069 (four copies), top's own 26,099; 18 SRAMs | top whole run, runs/rtl-freeze.rst | top exceeds its 15,000 estimate |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | top 99.7% lines, 99.4% branches, mutants 30 of 30 and 18 of 20; lane 100% and 100%, 30 of 30 and 19 of 20 | `make ci-function-top`, `make ci-function-lane` | met |
 
 Top IR maps at peak power (VDD, VSS), drawn by `make ir-maps`:
@@ -67,11 +66,16 @@ CI; the two protocol models (`make model`) and the decode proof
 sign-off run ends in SIGNOFF PASS; the top from synthesis to GDS, with
 structure, crossings, equivalence, the RTL comparison, gatesim, placement,
 macros, grid, routing, LVS, parasitics, corners, power, IR drop, slack,
-clocks (TT clock slew 46.3 ps against 60 ps), electrical, port budgets and
-levels passing in its whole run (runs/quezon_hdec-input-margin.rst); core
-skew across the hierarchy, the summed IR drop, the SLVT share, the idle
-power of the whole block, scan shift through all 21 chains of the final
+clocks (TT clock slew 45.1 ps against 60 ps), electrical, port budgets and
+levels passing in its whole run (runs/quezon_hdec-leakage.rst); flat timing
+and core skew across the hierarchy, the summed IR drop, the SLVT share, the
+idle power of every level, scan shift through all 21 chains of the final
 netlists and the four-state reset check.
+
+The idle power of the top's own logic passes by 0.01 points (14.99% against
+15%). It rests on power runs whose activity comes from a simulation without
+cell delays, which leaves glitch power out, so it is an estimate with no
+margin; the record of the tenth build lists where the idle power goes.
 
 Open, each listed with its figure in `signoff/pending`:
 
@@ -80,28 +84,26 @@ Open, each listed with its figure in `signoff/pending`:
   top's DRC does not draw the metal of the kit SRAMs inside the lane's GDS,
   which the lane's own run draws; the lane's whole run, whose DRC saw such
   pads on their bars with no marker, stands in.
-- Idle power of the top's own logic: 20.9% of its peak (the whole block's
-  11.1% and the lane's 7.7% pass). Unit gates over the configuration
-  registers and crossbar queues, tried on the seventh build, gave 18.6%: the
-  free registers, no longer delayed by the tree builder, took 0.39 mW of
-  leaf delays in idle. A ninth build with those gates and the builder's
-  gate and register trees each delayed by a chain at its top took the leaf
-  delays out and read 14.3% in power runs on its final database
-  (runs/quezon_hdec-split-trees.rst), but it misses setup at lane 2's scan
-  inputs, which its global route sent round the lane, and hold by 1.8 ps,
-  so it was not signed off and its changes are not on main.
-- Flat timing across the hierarchy (the project's script, both levels' final
-  netlists and SPEF): func/SS setup -19.3 ps at one endpoint, the enable of
-  lane 3's root clock gate from host3_req_valid. Flat timing asks 67.3 ps of
-  setup at that lane pin, where the lane's slow view asks 37.8 ps, and the
-  sign-off run meets it by +10.4 ps; flat hold meets.
 - The lane utilization at freeze (51.5% against 54%).
 
-Known weakness of the flow: the hold fix stage routes its new buffers
-incrementally, and on the ninth build that route stopped on DRT-1231 (a
-neighbouring scan enable pin without an access point), also with the wires
-of every net within 2 um taken up and the buffer padded. The eighth build's
-hold fix routed clean.
+Known weaknesses of the flow:
+
+- The ECO session's timing goes wrong after it swaps a clock gate's flavour:
+  on the tenth build it read setup -1065.3 ps where a fresh session on the
+  same database reads -15.4 ps (flow SDC), and its later passes made two
+  more swaps toward a faster flavour. The unit gates' swaps are therefore
+  listed after the passes, and the sign-off run times every swap.
+- The leakage recovery found no endpoint under its 10 ps floor after its
+  swaps, so it gave no flavour back; it was not seen to give one back on any
+  build.
+- The hold fix stage routes its new buffers incrementally. On the ninth
+  build that route stopped on DRT-1231 (a neighbouring scan enable pin
+  without an access point); the stage now tries other buffer places after
+  that error, and the tenth build's first attempt routed clean, so the
+  other attempts have not been seen to run.
+- The flat timing and skew scripts copy the same parasitics files, so they
+  must not run at the same time (one failed on a missing file when they
+  did); `make checks` runs them one after the other.
 
 Two control mutants of the top's function checks survive (18 of 20 caught),
 and both are equivalent, so no test can kill them:
