@@ -98,7 +98,9 @@ reason = "no configuration register that the lane copies has a field above bit 2
 # Power
 # -----------------------------------------------------------------------------
 # The lane is fed where the top's M7 straps cross its M6 supply pins, as
-# flow/scripts/ir_sources.tcl lists them from the power stage's database.
+# flow/scripts/ir_sources.tcl lists them from the lane's power stage database
+# and the strap centres that the top's power stage writes; the top's power
+# stage stops when these points do not lie under its straps.
 [power]
 mode = "func"
 workload = "$power_run"
@@ -106,241 +108,275 @@ from_ns = "$power_from"
 to_ns = "$power_to"
 sources.VDD = [
   ["M6", 2.000, 94.065],
-  ["M6", 21.968, 94.065],
-  ["M6", 41.936, 94.065],
-  ["M6", 61.904, 94.065],
-  ["M6", 81.872, 94.065],
-  ["M6", 101.840, 94.065],
-  ["M6", 121.808, 94.065],
+  ["M6", 19.664, 94.065],
+  ["M6", 37.328, 94.065],
+  ["M6", 54.992, 94.065],
+  ["M6", 72.656, 94.065],
+  ["M6", 90.320, 94.065],
+  ["M6", 107.984, 94.065],
+  ["M6", 125.648, 94.065],
   ["M6", 2.000, 88.665],
-  ["M6", 21.968, 88.665],
-  ["M6", 41.936, 88.665],
-  ["M6", 61.904, 88.665],
-  ["M6", 81.872, 88.665],
-  ["M6", 101.840, 88.665],
-  ["M6", 121.808, 88.665],
+  ["M6", 19.664, 88.665],
+  ["M6", 37.328, 88.665],
+  ["M6", 54.992, 88.665],
+  ["M6", 72.656, 88.665],
+  ["M6", 90.320, 88.665],
+  ["M6", 107.984, 88.665],
+  ["M6", 125.648, 88.665],
   ["M6", 2.000, 83.265],
-  ["M6", 21.968, 83.265],
-  ["M6", 41.936, 83.265],
-  ["M6", 61.904, 83.265],
-  ["M6", 81.872, 83.265],
-  ["M6", 101.840, 83.265],
-  ["M6", 121.808, 83.265],
+  ["M6", 19.664, 83.265],
+  ["M6", 37.328, 83.265],
+  ["M6", 54.992, 83.265],
+  ["M6", 72.656, 83.265],
+  ["M6", 90.320, 83.265],
+  ["M6", 107.984, 83.265],
+  ["M6", 125.648, 83.265],
   ["M6", 2.000, 77.865],
-  ["M6", 21.968, 77.865],
-  ["M6", 41.936, 77.865],
-  ["M6", 61.904, 77.865],
-  ["M6", 81.872, 77.865],
-  ["M6", 101.840, 77.865],
-  ["M6", 121.808, 77.865],
+  ["M6", 19.664, 77.865],
+  ["M6", 37.328, 77.865],
+  ["M6", 54.992, 77.865],
+  ["M6", 72.656, 77.865],
+  ["M6", 90.320, 77.865],
+  ["M6", 107.984, 77.865],
+  ["M6", 125.648, 77.865],
   ["M6", 2.000, 72.465],
-  ["M6", 21.968, 72.465],
-  ["M6", 41.936, 72.465],
-  ["M6", 61.904, 72.465],
-  ["M6", 81.872, 72.465],
-  ["M6", 101.840, 72.465],
-  ["M6", 121.808, 72.465],
+  ["M6", 19.664, 72.465],
+  ["M6", 37.328, 72.465],
+  ["M6", 54.992, 72.465],
+  ["M6", 72.656, 72.465],
+  ["M6", 90.320, 72.465],
+  ["M6", 107.984, 72.465],
+  ["M6", 125.648, 72.465],
   ["M6", 2.000, 67.065],
-  ["M6", 21.968, 67.065],
-  ["M6", 41.936, 67.065],
-  ["M6", 61.904, 67.065],
-  ["M6", 81.872, 67.065],
-  ["M6", 101.840, 67.065],
-  ["M6", 121.808, 67.065],
+  ["M6", 19.664, 67.065],
+  ["M6", 37.328, 67.065],
+  ["M6", 54.992, 67.065],
+  ["M6", 72.656, 67.065],
+  ["M6", 90.320, 67.065],
+  ["M6", 107.984, 67.065],
+  ["M6", 125.648, 67.065],
   ["M6", 2.000, 61.665],
-  ["M6", 21.968, 61.665],
-  ["M6", 41.936, 61.665],
-  ["M6", 61.904, 61.665],
-  ["M6", 81.872, 61.665],
-  ["M6", 101.840, 61.665],
-  ["M6", 121.808, 61.665],
+  ["M6", 19.664, 61.665],
+  ["M6", 37.328, 61.665],
+  ["M6", 54.992, 61.665],
+  ["M6", 72.656, 61.665],
+  ["M6", 90.320, 61.665],
+  ["M6", 107.984, 61.665],
+  ["M6", 125.648, 61.665],
   ["M6", 2.000, 56.265],
-  ["M6", 21.968, 56.265],
-  ["M6", 41.936, 56.265],
-  ["M6", 61.904, 56.265],
-  ["M6", 81.872, 56.265],
-  ["M6", 101.840, 56.265],
-  ["M6", 121.808, 56.265],
+  ["M6", 19.664, 56.265],
+  ["M6", 37.328, 56.265],
+  ["M6", 54.992, 56.265],
+  ["M6", 72.656, 56.265],
+  ["M6", 90.320, 56.265],
+  ["M6", 107.984, 56.265],
+  ["M6", 125.648, 56.265],
   ["M6", 2.000, 50.865],
-  ["M6", 21.968, 50.865],
-  ["M6", 41.936, 50.865],
-  ["M6", 61.904, 50.865],
-  ["M6", 81.872, 50.865],
-  ["M6", 101.840, 50.865],
-  ["M6", 121.808, 50.865],
+  ["M6", 19.664, 50.865],
+  ["M6", 37.328, 50.865],
+  ["M6", 54.992, 50.865],
+  ["M6", 72.656, 50.865],
+  ["M6", 90.320, 50.865],
+  ["M6", 107.984, 50.865],
+  ["M6", 125.648, 50.865],
   ["M6", 2.000, 45.465],
-  ["M6", 21.968, 45.465],
-  ["M6", 41.936, 45.465],
-  ["M6", 61.904, 45.465],
-  ["M6", 81.872, 45.465],
-  ["M6", 101.840, 45.465],
-  ["M6", 121.808, 45.465],
+  ["M6", 19.664, 45.465],
+  ["M6", 37.328, 45.465],
+  ["M6", 54.992, 45.465],
+  ["M6", 72.656, 45.465],
+  ["M6", 90.320, 45.465],
+  ["M6", 107.984, 45.465],
+  ["M6", 125.648, 45.465],
   ["M6", 2.000, 40.065],
-  ["M6", 21.968, 40.065],
-  ["M6", 41.936, 40.065],
-  ["M6", 61.904, 40.065],
-  ["M6", 81.872, 40.065],
-  ["M6", 101.840, 40.065],
-  ["M6", 121.808, 40.065],
+  ["M6", 19.664, 40.065],
+  ["M6", 37.328, 40.065],
+  ["M6", 54.992, 40.065],
+  ["M6", 72.656, 40.065],
+  ["M6", 90.320, 40.065],
+  ["M6", 107.984, 40.065],
+  ["M6", 125.648, 40.065],
   ["M6", 2.000, 34.665],
-  ["M6", 21.968, 34.665],
-  ["M6", 41.936, 34.665],
-  ["M6", 61.904, 34.665],
-  ["M6", 81.872, 34.665],
-  ["M6", 101.840, 34.665],
-  ["M6", 121.808, 34.665],
+  ["M6", 19.664, 34.665],
+  ["M6", 37.328, 34.665],
+  ["M6", 54.992, 34.665],
+  ["M6", 72.656, 34.665],
+  ["M6", 90.320, 34.665],
+  ["M6", 107.984, 34.665],
+  ["M6", 125.648, 34.665],
   ["M6", 2.000, 29.265],
-  ["M6", 21.968, 29.265],
-  ["M6", 41.936, 29.265],
-  ["M6", 61.904, 29.265],
-  ["M6", 81.872, 29.265],
-  ["M6", 101.840, 29.265],
-  ["M6", 121.808, 29.265],
+  ["M6", 19.664, 29.265],
+  ["M6", 37.328, 29.265],
+  ["M6", 54.992, 29.265],
+  ["M6", 72.656, 29.265],
+  ["M6", 90.320, 29.265],
+  ["M6", 107.984, 29.265],
+  ["M6", 125.648, 29.265],
   ["M6", 2.000, 23.865],
-  ["M6", 21.968, 23.865],
-  ["M6", 41.936, 23.865],
-  ["M6", 61.904, 23.865],
-  ["M6", 81.872, 23.865],
-  ["M6", 101.840, 23.865],
-  ["M6", 121.808, 23.865],
+  ["M6", 19.664, 23.865],
+  ["M6", 37.328, 23.865],
+  ["M6", 54.992, 23.865],
+  ["M6", 72.656, 23.865],
+  ["M6", 90.320, 23.865],
+  ["M6", 107.984, 23.865],
+  ["M6", 125.648, 23.865],
   ["M6", 2.000, 18.465],
-  ["M6", 21.968, 18.465],
-  ["M6", 41.936, 18.465],
-  ["M6", 61.904, 18.465],
-  ["M6", 81.872, 18.465],
-  ["M6", 101.840, 18.465],
-  ["M6", 121.808, 18.465],
+  ["M6", 19.664, 18.465],
+  ["M6", 37.328, 18.465],
+  ["M6", 54.992, 18.465],
+  ["M6", 72.656, 18.465],
+  ["M6", 90.320, 18.465],
+  ["M6", 107.984, 18.465],
+  ["M6", 125.648, 18.465],
   ["M6", 2.000, 13.065],
-  ["M6", 21.968, 13.065],
-  ["M6", 41.936, 13.065],
-  ["M6", 61.904, 13.065],
-  ["M6", 81.872, 13.065],
-  ["M6", 101.840, 13.065],
-  ["M6", 121.808, 13.065],
+  ["M6", 19.664, 13.065],
+  ["M6", 37.328, 13.065],
+  ["M6", 54.992, 13.065],
+  ["M6", 72.656, 13.065],
+  ["M6", 90.320, 13.065],
+  ["M6", 107.984, 13.065],
+  ["M6", 125.648, 13.065],
   ["M6", 2.000, 7.665],
-  ["M6", 21.968, 7.665],
-  ["M6", 41.936, 7.665],
-  ["M6", 61.904, 7.665],
-  ["M6", 81.872, 7.665],
-  ["M6", 101.840, 7.665],
-  ["M6", 121.808, 7.665],
+  ["M6", 19.664, 7.665],
+  ["M6", 37.328, 7.665],
+  ["M6", 54.992, 7.665],
+  ["M6", 72.656, 7.665],
+  ["M6", 90.320, 7.665],
+  ["M6", 107.984, 7.665],
+  ["M6", 125.648, 7.665],
   ["M6", 2.000, 2.265],
-  ["M6", 21.968, 2.265],
-  ["M6", 41.936, 2.265],
-  ["M6", 61.904, 2.265],
-  ["M6", 81.872, 2.265],
-  ["M6", 101.840, 2.265],
-  ["M6", 121.808, 2.265],
+  ["M6", 19.664, 2.265],
+  ["M6", 37.328, 2.265],
+  ["M6", 54.992, 2.265],
+  ["M6", 72.656, 2.265],
+  ["M6", 90.320, 2.265],
+  ["M6", 107.984, 2.265],
+  ["M6", 125.648, 2.265],
 ]
 sources.VSS = [
-  ["M6", 11.984, 93.393],
-  ["M6", 31.952, 93.393],
-  ["M6", 51.920, 93.393],
-  ["M6", 71.888, 93.393],
-  ["M6", 91.856, 93.393],
-  ["M6", 111.824, 93.393],
-  ["M6", 11.984, 87.993],
-  ["M6", 31.952, 87.993],
-  ["M6", 51.920, 87.993],
-  ["M6", 71.888, 87.993],
-  ["M6", 91.856, 87.993],
-  ["M6", 111.824, 87.993],
-  ["M6", 11.984, 82.593],
-  ["M6", 31.952, 82.593],
-  ["M6", 51.920, 82.593],
-  ["M6", 71.888, 82.593],
-  ["M6", 91.856, 82.593],
-  ["M6", 111.824, 82.593],
-  ["M6", 11.984, 77.193],
-  ["M6", 31.952, 77.193],
-  ["M6", 51.920, 77.193],
-  ["M6", 71.888, 77.193],
-  ["M6", 91.856, 77.193],
-  ["M6", 111.824, 77.193],
-  ["M6", 11.984, 71.793],
-  ["M6", 31.952, 71.793],
-  ["M6", 51.920, 71.793],
-  ["M6", 71.888, 71.793],
-  ["M6", 91.856, 71.793],
-  ["M6", 111.824, 71.793],
-  ["M6", 11.984, 66.393],
-  ["M6", 31.952, 66.393],
-  ["M6", 51.920, 66.393],
-  ["M6", 71.888, 66.393],
-  ["M6", 91.856, 66.393],
-  ["M6", 111.824, 66.393],
-  ["M6", 11.984, 60.993],
-  ["M6", 31.952, 60.993],
-  ["M6", 51.920, 60.993],
-  ["M6", 71.888, 60.993],
-  ["M6", 91.856, 60.993],
-  ["M6", 111.824, 60.993],
-  ["M6", 11.984, 55.593],
-  ["M6", 31.952, 55.593],
-  ["M6", 51.920, 55.593],
-  ["M6", 71.888, 55.593],
-  ["M6", 91.856, 55.593],
-  ["M6", 111.824, 55.593],
-  ["M6", 11.984, 50.193],
-  ["M6", 31.952, 50.193],
-  ["M6", 51.920, 50.193],
-  ["M6", 71.888, 50.193],
-  ["M6", 91.856, 50.193],
-  ["M6", 111.824, 50.193],
-  ["M6", 11.984, 44.793],
-  ["M6", 31.952, 44.793],
-  ["M6", 51.920, 44.793],
-  ["M6", 71.888, 44.793],
-  ["M6", 91.856, 44.793],
-  ["M6", 111.824, 44.793],
-  ["M6", 11.984, 39.393],
-  ["M6", 31.952, 39.393],
-  ["M6", 51.920, 39.393],
-  ["M6", 71.888, 39.393],
-  ["M6", 91.856, 39.393],
-  ["M6", 111.824, 39.393],
-  ["M6", 11.984, 33.993],
-  ["M6", 31.952, 33.993],
-  ["M6", 51.920, 33.993],
-  ["M6", 71.888, 33.993],
-  ["M6", 91.856, 33.993],
-  ["M6", 111.824, 33.993],
-  ["M6", 11.984, 28.593],
-  ["M6", 31.952, 28.593],
-  ["M6", 51.920, 28.593],
-  ["M6", 71.888, 28.593],
-  ["M6", 91.856, 28.593],
-  ["M6", 111.824, 28.593],
-  ["M6", 11.984, 23.193],
-  ["M6", 31.952, 23.193],
-  ["M6", 51.920, 23.193],
-  ["M6", 71.888, 23.193],
-  ["M6", 91.856, 23.193],
-  ["M6", 111.824, 23.193],
-  ["M6", 11.984, 17.793],
-  ["M6", 31.952, 17.793],
-  ["M6", 51.920, 17.793],
-  ["M6", 71.888, 17.793],
-  ["M6", 91.856, 17.793],
-  ["M6", 111.824, 17.793],
-  ["M6", 11.984, 12.393],
-  ["M6", 31.952, 12.393],
-  ["M6", 51.920, 12.393],
-  ["M6", 71.888, 12.393],
-  ["M6", 91.856, 12.393],
-  ["M6", 111.824, 12.393],
-  ["M6", 11.984, 6.993],
-  ["M6", 31.952, 6.993],
-  ["M6", 51.920, 6.993],
-  ["M6", 71.888, 6.993],
-  ["M6", 91.856, 6.993],
-  ["M6", 111.824, 6.993],
-  ["M6", 11.984, 1.593],
-  ["M6", 31.952, 1.593],
-  ["M6", 51.920, 1.593],
-  ["M6", 71.888, 1.593],
-  ["M6", 91.856, 1.593],
-  ["M6", 111.824, 1.593],
+  ["M6", 10.832, 93.393],
+  ["M6", 28.496, 93.393],
+  ["M6", 46.160, 93.393],
+  ["M6", 63.824, 93.393],
+  ["M6", 81.488, 93.393],
+  ["M6", 99.152, 93.393],
+  ["M6", 116.816, 93.393],
+  ["M6", 10.832, 87.993],
+  ["M6", 28.496, 87.993],
+  ["M6", 46.160, 87.993],
+  ["M6", 63.824, 87.993],
+  ["M6", 81.488, 87.993],
+  ["M6", 99.152, 87.993],
+  ["M6", 116.816, 87.993],
+  ["M6", 10.832, 82.593],
+  ["M6", 28.496, 82.593],
+  ["M6", 46.160, 82.593],
+  ["M6", 63.824, 82.593],
+  ["M6", 81.488, 82.593],
+  ["M6", 99.152, 82.593],
+  ["M6", 116.816, 82.593],
+  ["M6", 10.832, 77.193],
+  ["M6", 28.496, 77.193],
+  ["M6", 46.160, 77.193],
+  ["M6", 63.824, 77.193],
+  ["M6", 81.488, 77.193],
+  ["M6", 99.152, 77.193],
+  ["M6", 116.816, 77.193],
+  ["M6", 10.832, 71.793],
+  ["M6", 28.496, 71.793],
+  ["M6", 46.160, 71.793],
+  ["M6", 63.824, 71.793],
+  ["M6", 81.488, 71.793],
+  ["M6", 99.152, 71.793],
+  ["M6", 116.816, 71.793],
+  ["M6", 10.832, 66.393],
+  ["M6", 28.496, 66.393],
+  ["M6", 46.160, 66.393],
+  ["M6", 63.824, 66.393],
+  ["M6", 81.488, 66.393],
+  ["M6", 99.152, 66.393],
+  ["M6", 116.816, 66.393],
+  ["M6", 10.832, 60.993],
+  ["M6", 28.496, 60.993],
+  ["M6", 46.160, 60.993],
+  ["M6", 63.824, 60.993],
+  ["M6", 81.488, 60.993],
+  ["M6", 99.152, 60.993],
+  ["M6", 116.816, 60.993],
+  ["M6", 10.832, 55.593],
+  ["M6", 28.496, 55.593],
+  ["M6", 46.160, 55.593],
+  ["M6", 63.824, 55.593],
+  ["M6", 81.488, 55.593],
+  ["M6", 99.152, 55.593],
+  ["M6", 116.816, 55.593],
+  ["M6", 10.832, 50.193],
+  ["M6", 28.496, 50.193],
+  ["M6", 46.160, 50.193],
+  ["M6", 63.824, 50.193],
+  ["M6", 81.488, 50.193],
+  ["M6", 99.152, 50.193],
+  ["M6", 116.816, 50.193],
+  ["M6", 10.832, 44.793],
+  ["M6", 28.496, 44.793],
+  ["M6", 46.160, 44.793],
+  ["M6", 63.824, 44.793],
+  ["M6", 81.488, 44.793],
+  ["M6", 99.152, 44.793],
+  ["M6", 116.816, 44.793],
+  ["M6", 10.832, 39.393],
+  ["M6", 28.496, 39.393],
+  ["M6", 46.160, 39.393],
+  ["M6", 63.824, 39.393],
+  ["M6", 81.488, 39.393],
+  ["M6", 99.152, 39.393],
+  ["M6", 116.816, 39.393],
+  ["M6", 10.832, 33.993],
+  ["M6", 28.496, 33.993],
+  ["M6", 46.160, 33.993],
+  ["M6", 63.824, 33.993],
+  ["M6", 81.488, 33.993],
+  ["M6", 99.152, 33.993],
+  ["M6", 116.816, 33.993],
+  ["M6", 10.832, 28.593],
+  ["M6", 28.496, 28.593],
+  ["M6", 46.160, 28.593],
+  ["M6", 63.824, 28.593],
+  ["M6", 81.488, 28.593],
+  ["M6", 99.152, 28.593],
+  ["M6", 116.816, 28.593],
+  ["M6", 10.832, 23.193],
+  ["M6", 28.496, 23.193],
+  ["M6", 46.160, 23.193],
+  ["M6", 63.824, 23.193],
+  ["M6", 81.488, 23.193],
+  ["M6", 99.152, 23.193],
+  ["M6", 116.816, 23.193],
+  ["M6", 10.832, 17.793],
+  ["M6", 28.496, 17.793],
+  ["M6", 46.160, 17.793],
+  ["M6", 63.824, 17.793],
+  ["M6", 81.488, 17.793],
+  ["M6", 99.152, 17.793],
+  ["M6", 116.816, 17.793],
+  ["M6", 10.832, 12.393],
+  ["M6", 28.496, 12.393],
+  ["M6", 46.160, 12.393],
+  ["M6", 63.824, 12.393],
+  ["M6", 81.488, 12.393],
+  ["M6", 99.152, 12.393],
+  ["M6", 116.816, 12.393],
+  ["M6", 10.832, 6.993],
+  ["M6", 28.496, 6.993],
+  ["M6", 46.160, 6.993],
+  ["M6", 63.824, 6.993],
+  ["M6", 81.488, 6.993],
+  ["M6", 99.152, 6.993],
+  ["M6", 116.816, 6.993],
+  ["M6", 10.832, 1.593],
+  ["M6", 28.496, 1.593],
+  ["M6", 46.160, 1.593],
+  ["M6", 63.824, 1.593],
+  ["M6", 81.488, 1.593],
+  ["M6", 99.152, 1.593],
+  ["M6", 116.816, 1.593],
 ]
-
-

@@ -75,10 +75,10 @@ set m6_pitch          5.4
 set m6_offset         0.513
 set supply_pin_layer  M6
 
-# The top's M7 straps cross the lane's M6 pins here, in lane coordinates. With
-# a 9.6 um channel the lane step of 139.776 um holds seven strap pitches.
-set m7_strap_pitch    19.968
-set m7_strap_phase    {VDD 2.0 VSS 11.984}
+# The lane's IR run is fed where the top's M7 straps cross its M6 pins. The
+# top's power stage writes their centres in lane coordinates
+# (build/quezon_hdec/m7_over_lane.tcl) and stops when the lane's sign-off
+# sources do not lie under them.
 
 # -----------------------------------------------------------------------------
 # Scan

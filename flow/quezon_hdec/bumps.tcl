@@ -84,3 +84,30 @@ proc check_bump_sources { generated committed } {
     error "the power sources in $committed differ from the grid's, see $generated"
   }
 }
+
+# The lane's sign-off IR sources (signoff/hdec_lane.toml, written by
+# flow/scripts/ir_sources.tcl) must lie under the M7 straps that the top
+# builds over every lane: for each net, the set of their x coordinates must be
+# the set of strap centres, in lane coordinates.
+proc check_lane_sources { committed centres } {
+  set file [open $committed]
+  set text [read $file]
+  close $file
+  set found {}
+  foreach {all net body} [regexp -all -inline {sources\.(VDD|VSS)\s*=\s*\[([^=]*?)\n\]} $text] {
+    set xs {}
+    foreach {point x} [regexp -all -inline {\[\s*"M6"\s*,\s*([-0-9.]+)\s*,} $body] {
+      lappend xs [format %.3f $x]
+    }
+    dict set found $net [lsort -real -unique $xs]
+  }
+  foreach net {VDD VSS} {
+    set want [lsort -real -unique [dict get $centres $net]]
+    set have [expr {[dict exists $found $net] ? [dict get $found $net] : {}}]
+    if { $have ne $want } {
+      error "the lane's $net sources in $committed lie at x = {$have}, not under the top's M7 straps at x = {$want}"
+    }
+  }
+  puts "lane IR sources in $committed lie under the top's M7 straps"
+}
+

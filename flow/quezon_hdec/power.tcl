@@ -165,5 +165,6 @@ puts "M7 over each lane: VDD at [dict get $straps VDD], VSS at [dict get $straps
 source flow/quezon_hdec/bumps.tcl
 write_bump_sources $build_dir/power_sources.toml
 check_bump_sources $build_dir/power_sources.toml signoff/quezon_hdec.toml
+check_lane_sources signoff/hdec_lane.toml $straps
 
 save_stage 2_2_power
