@@ -245,3 +245,33 @@ at the fast corner. A dash means that the stage was not reached.
      - 0
      - 0 router markers; 368 M4.W.3 (sign-off DRC, tool row)
      - 82,185 (core)
+   * - hdec_lane-outline (lane 91.8 um high, not kept)
+     - hdec_lane
+     - ac2c99e with the outline changed
+     - routed, ECO, GDS, views, whole sign-off run (PASS)
+     - +29.1
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 11,472 (core)
+   * - hdec_lane-outline (top on that lane, band 4.32 um lower, not kept)
+     - quezon_hdec
+     - ac2c99e with the outline changed
+     - global route
+     - -541.7 (estimated parasitics)
+     - -17.37
+     - -15.2 (estimated)
+     - 0
+     - \-
+     - 79,826 (core)
+   * - hdec_lane-outline (top on that lane, band as on the tenth build, not kept)
+     - quezon_hdec
+     - ac2c99e with the outline changed
+     - global route
+     - -379.8 (estimated parasitics)
+     - -24.92
+     - +2.5 (estimated)
+     - 0
+     - \-
+     - 82,185 (core)
