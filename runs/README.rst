@@ -275,3 +275,23 @@ at the fast corner. A dash means that the stage was not reached.
      - 0
      - \-
      - 82,185 (core)
+   * - hdec_lane-ir-feed (lane whole run with the corrected feed points)
+     - hdec_lane
+     - e2dea91
+     - whole sign-off run (PASS)
+     - +23.0
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 12,025 (core)
+   * - hdec_lane-ir-feed (top whole run on the tenth build, made again)
+     - quezon_hdec
+     - e2dea91
+     - whole sign-off run (OPEN: drc tool row), IR sum
+     - +4.5
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 368 M4.W.3 (sign-off DRC, tool row)
+     - 82,185 (core)

@@ -116,12 +116,27 @@ overflow and came through its iterations without such detours; the band's
 M4 congestion leaves global route's outcome to chance, and the shorter lane
 only changed the draw.
 
+A third session on the clock repair database of the build with the band
+4.32 um lower closed the die's margins round the lanes to routing on M2 to
+M7 (north of the upper lanes, beside the lanes outside the band, and along
+the south edge outside the span of its ports, x = 75 to 168 um) and routed
+with ``-allow_congestion``. After all 50 overflow iterations an overflow of
+22,748 remained and setup read -1,434.3 ps (``idle_in[2]`` of the
+configuration registers)::
+
+    Total          3458760        725013           20.96%            16 / 17 / 22748
+    [WARNING GRT-0115] Global routing finished with congestion.
+
+So the band of that placement does not route inside itself: its M4 demand
+has to come down, by a lower density in the band or a different spread of
+the master list SRAMs' neighbours, before the margins can be closed.
+
 Decision
 ========
 
 The outline change was not kept, and the lane utilization stays open in
 ``signoff/pending`` at 51.5%. A top built on the 91.8 um lane needs the band's
-horizontal demand on M4 lowered, or global route kept out of the die's
-margins round the lanes, before the outline can change; neither was tried.
+horizontal demand on M4 lowered before the outline can change; closing the
+margins alone leaves the overflow in place, as above.
 The lane IR feed points, found wrong while the top's power stage was read for
 this run, were corrected on the main line (lane IR feed commit).

@@ -44,8 +44,11 @@ Open
 ====
 
 The lane outline was sized for 54% on an earlier netlist, and the frozen RTL
-fills 51.5% of it, which misses the 54% target by 2.5 points. A smaller
-outline would move every lane pin and the top's lane grid, and was not made.
+fills 51.5% of it, which misses the 54% target by 2.5 points. A lane 91.8 um
+high, with the same width and pins, was built on the frozen RTL: it reads
+53.9% and its whole sign-off run passes, but the top's global route on it
+missed setup by 380 to 540 ps, so the outline was not changed (hdec_lane
+outline record).
 The block holds 22,069 x 4 + 32,148 = 120,424 cells at synthesis against the
 estimate of about 111,000.
 

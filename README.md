@@ -15,16 +15,22 @@ hardened once and placed four times under the top (`quezon_hdec`).
 
 **Status: the lane is signed off, the block is not.** The lane (`hdec_lane`)
 is routed, finished and streamed to GDS with its hand-off views, and its
-whole sign-off run, made again on the current RTL, ends in SIGNOFF PASS (27
-checks passed, figures in `runs/signoff.csv`). The top (`quezon_hdec`) is
+whole sign-off run, made again at commit `e2dea91` with its IR run fed under
+the top's M7 straps, ends in SIGNOFF PASS (28 checks passed, figures in
+`runs/signoff.csv`). The top (`quezon_hdec`) is
 routed on the lane's final views with no router marker, finished and
 streamed to GDS with the four lanes merged. Its whole sign-off run ends in
 SIGNOFF OPEN: slack, clocks, IR drop, electrical, power, LVS, gatesim, levels
 and the rest pass, and one DRC rule stays open as a `tool:` row (section 2).
 The top's figures below come from its tenth build, made with the flow of
-commit `fb233cb` and judged by a whole run at that commit
-(runs/quezon_hdec-leakage.rst), and from the project's own scripts on that
-build. RTL freeze is declared at commit `78085fa` (runs/rtl-freeze.rst);
+commit `fb233cb` (runs/quezon_hdec-leakage.rst) and judged by a whole run
+made again at commit `e2dea91` after the lane's (runs/hdec_lane-ir-feed.rst),
+and from the project's own scripts on that build: the IR sum was run again on
+the two new reports, and the other scripts, which read only the netlists,
+parasitics and power runs, are from the build's own record. The only flow
+change since `fb233cb` that the build did not run through is the power
+stage's check of the lane's IR feed points, which passes on the tenth
+build's straps when run by hand. RTL freeze is declared at commit `78085fa` (runs/rtl-freeze.rst);
 two RTL changes followed it, for the top's idle power, and are listed there
 with the report lines that called for them: the crossbar's queue and port
 state flops, and unit clock gates over the configuration registers and the
@@ -41,8 +47,8 @@ figure and the run that gave it.
 | Hold | 8 ps uncertainty, SS and FF | lane +6.1 ps; top +5.8 ps; flat +5.8 ps at FF | lane and top whole runs, `make checks` flat timing | met |
 | Throughput | 4.4 G requests/s | 4.4004 requests/ns | bench run `workload` | met |
 | Latency without contention | 14 cycles | 11 cycles | bench run `latency` | met |
-| Lane utilization at RTL freeze | 54% | 51.5% (54.7% finished) | runs/rtl-freeze.rst | missed by 2.5 points |
-| Static IR drop per rail at 1.25 x peak | 3% (lane 0.6%, top 1.8% at peak) | summed VDD 2.440%, VSS 2.223% at 1.25 x peak; lane 0.465% and 0.446%, top 1.487% and 1.332% at peak | lane and top whole runs, `make checks` IR sum | met |
+| Lane utilization at RTL freeze | 54% | 51.5% (54.7% finished); 53.9% on a 91.8 um lane that was not kept | runs/rtl-freeze.rst, runs/hdec_lane-outline.rst | missed by 2.5 points |
+| Static IR drop per rail at 1.25 x peak | 3% (lane 0.6%, top 1.8% at peak) | summed VDD 2.442%, VSS 2.222% at 1.25 x peak; lane 0.467% and 0.446%, top 1.487% and 1.332% at peak | lane and top whole runs at `e2dea91`, `make checks` IR sum | met |
 | Idle standard-cell power | 15% of full load | whole block 9.4%, lane 7.7%, top's own logic 14.99% (1.126 of 7.512 mW), 0.01 points inside the limit | `make checks` idle power | met |
 | Core skew across the hierarchy | 100 ps | 97.8 ps at SS over 25,835 register and SRAM clock pins | `make checks` skew | met |
 | SLVT share of cells | 32% | 13.5% of the whole block (lane 17.6%, top 0.9%) | `make checks` SLVT | met |
@@ -63,7 +69,8 @@ self-checking bench (twelve runs, all passing on the RTL and on both levels'
 synthesized and final netlists); coverage and mutants at both levels, in
 CI; the two protocol models (`make model`) and the decode proof
 (`make formal`); the lane from RTL to GDS and hand-off views, whose whole
-sign-off run ends in SIGNOFF PASS; the top from synthesis to GDS, with
+sign-off run ends in SIGNOFF PASS, with its IR run fed where the top's M7
+straps cross its supply pins (the top's power stage stops when they do not); the top from synthesis to GDS, with
 structure, crossings, equivalence, the RTL comparison, gatesim, placement,
 macros, grid, routing, LVS, parasitics, corners, power, IR drop, slack,
 clocks (TT clock slew 45.1 ps against 60 ps), electrical, port budgets and
@@ -84,10 +91,20 @@ Open, each listed with its figure in `signoff/pending`:
   top's DRC does not draw the metal of the kit SRAMs inside the lane's GDS,
   which the lane's own run draws; the lane's whole run, whose DRC saw such
   pads on their bars with no marker, stands in.
-- The lane utilization at freeze (51.5% against 54%).
+- The lane utilization at freeze (51.5% against 54%). A lane 91.8 um high
+  reads 53.9% and its own whole run passes, but two top builds on it failed
+  at global route (setup -379.8 and -541.7 ps against -74.5 ps on the tenth
+  build), so the outline was not changed (runs/hdec_lane-outline.rst).
 
 Known weaknesses of the flow:
 
+- The band is congested on M4 before global route's overflow iterations:
+  their first pass leaves an overflow of about 23,000 (22,889 on the tenth
+  build, 90% of it in the band, most of it horizontal on M4). The tenth
+  build came through its iterations with no net sent out of the band; two
+  builds on a shorter lane did not, and their iterations took host and lane
+  scan nets round the lanes through the die's margins (a 675 um net into
+  lane 3). The lane outline waits on a fix for this.
 - The ECO session's timing goes wrong after it swaps a clock gate's flavour:
   on the tenth build it read setup -1065.3 ps where a fresh session on the
   same database reads -15.4 ps (flow SDC), and its later passes made two
