@@ -101,8 +101,8 @@ Utilization
 The lane at RTL freeze is its database after the scan swap: every cell of the
 synthesized netlist with its flops as scan flops, the taps and the four SRAMs,
 before placement adds any buffer. Cells, taps and SRAMs are summed over the
-core area, with fill and decap left out. One point of the 12,025 um2 core is
-about 120 um2 of cells, so the outline must be set again when the cell area
+core area, with fill and decap left out. One point of the 11,472 um2 core is
+about 115 um2 of cells, so the outline must be set again when the cell area
 at freeze moves by more than that. The script also requires exactly four
 SRAMs.
 

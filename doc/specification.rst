@@ -600,6 +600,13 @@ Outline 122 x 90 um                         10,980 (53.8%)
 The height is two 42 um SRAMs stacked (84 um) with 3 um of halo above and
 below, and the width follows from the area.
 
+The built lane is 130.176 x 91.8 um, with a core of 127.98 x 89.64 um
+(11,472 um2). The synthesis of the frozen RTL is larger than the estimate, so
+the width grew, and it stays a multiple of the grid that fixes the top's lane
+step. The height takes the two SRAM stacks (84.48 um with their gap) and 5.16
+um of logic rows below them, so that the scan-swapped lane fills 53.9% of the
+core (3,345 um2 of cells, 35 um2 of taps and 2,809 um2 of SRAM).
+
 Band height
 -----------
 

@@ -8,6 +8,10 @@ LANE_THREADS  := 8
 LANE_SOURCES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/hdec_lane.json"))["files"]))')
 LANE_STAGE    := flow/scripts/run_stage.sh
 LANE_OPENROAD := DESIGN_LEVEL=hdec_lane openroad -exit -no_init -threads $(LANE_THREADS)
+# Detailed route is most of the lane's run time (1 h 40 min at 8 threads on the
+# frozen RTL) and the only stage given more threads; its result repeats at
+# this fixed count.
+LANE_DR_THREADS := 11
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can add
 # DFFHQx4, which has no scan twin.
@@ -79,7 +83,10 @@ lane-global-route: lane-clock-tree
 	$(call lane_stage,9_global_route,8_clock_tree.odb,global_route)
 
 lane-detail-route: lane-global-route
-	$(call lane_stage,10_detail_route,9_global_route.odb,detail_route)
+	$(LANE_STAGE) --log $(LANE_BUILD)/logs/10_detail_route.log $(LANE_BUILD)/10_detail_route.odb \
+	  $(LANE_BUILD)/9_global_route.odb $(LANE_COMMON) flow/scripts/detail_route.tcl -- \
+	  env STAGE_IN=$(LANE_BUILD)/9_global_route.odb STAGE_OUT=$(LANE_BUILD)/10_detail_route.odb \
+	  DESIGN_LEVEL=hdec_lane openroad -exit -no_init -threads $(LANE_DR_THREADS) flow/scripts/detail_route.tcl
 
 # Two sessions: the first extracts and chooses flavour swaps, the second makes
 # them on the routed database, whose router patches extraction would drop.

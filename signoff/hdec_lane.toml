@@ -107,14 +107,6 @@ workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
 sources.VDD = [
-  ["M6", 2.000, 94.065],
-  ["M6", 19.664, 94.065],
-  ["M6", 37.328, 94.065],
-  ["M6", 54.992, 94.065],
-  ["M6", 72.656, 94.065],
-  ["M6", 90.320, 94.065],
-  ["M6", 107.984, 94.065],
-  ["M6", 125.648, 94.065],
   ["M6", 2.000, 88.665],
   ["M6", 19.664, 88.665],
   ["M6", 37.328, 88.665],
@@ -253,13 +245,6 @@ sources.VDD = [
   ["M6", 125.648, 2.265],
 ]
 sources.VSS = [
-  ["M6", 10.832, 93.393],
-  ["M6", 28.496, 93.393],
-  ["M6", 46.160, 93.393],
-  ["M6", 63.824, 93.393],
-  ["M6", 81.488, 93.393],
-  ["M6", 99.152, 93.393],
-  ["M6", 116.816, 93.393],
   ["M6", 10.832, 87.993],
   ["M6", 28.496, 87.993],
   ["M6", 46.160, 87.993],

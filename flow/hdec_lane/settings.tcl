@@ -25,13 +25,15 @@ set macro_libs [dict create \
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# Outline from the synthesis with 24 remap regions: about 3,320 um2 of cells,
-# about 300 um2 more once the flops are scan flops, about 35 um2 of taps and
-# 2,809 um2 of SRAM fill 54% of a 12,030 um2 core. The width stays a multiple
-# of the M7 pitch that fixes the top's lane step, so the height grows.
+# Outline from the frozen RTL's scan-swapped database: 3,345 um2 of cells,
+# about 35 um2 of taps and 2,809 um2 of SRAM fill 54% of an 11,475 um2 core.
+# The width stays a multiple of the M7 pitch that fixes the top's lane step,
+# so the height gives: 166 rail pairs of 0.54 um make a core 89.64 um high.
+# The first outline, 96.12 um high, was sized on an earlier netlist and left
+# the frozen RTL at 51.5%.
 set target_utilization 54.0
 set die_width         130.176
-set die_height        96.12
+set die_height        91.8
 set core_margin       1.08
 
 # SRAM stacks against the west and east core edges, flush with the north edge.
