@@ -193,7 +193,8 @@ top-hold-fix: top-eco
 	  $(TOP_FLOW)/hold_fix.tcl -- $(MAKE) --no-print-directory top-do-hold_fix
 
 # Where the router finds a pin without an access point after the buffers are
-# placed (DRT-1231), the next attempt places them elsewhere (hold_fix.tcl).
+# placed (DRT-1231), the next attempt places them elsewhere and frees that
+# pin's neighbourhood (hold_fix.tcl).
 top-do-hold_fix:
 	for attempt in 0 1 2; do \
 	  HOLD_FIX_ATTEMPT=$$attempt openroad -exit -no_init -threads $(TOP_DR_THREADS) $(TOP_FLOW)/hold_fix.tcl \

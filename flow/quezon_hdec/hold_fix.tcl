@@ -122,20 +122,49 @@ foreach inst $locked {
 # wire (DRT-1231 on an untouched scan enable net), so the nets of every cell
 # within 2 um of a new one are routed again as well.
 set reach [um 2.0]
-foreach buffer $added {
-  set box [$buffer getBBox]
+proc cells_near { block box reach } {
+  set near {}
   foreach inst [$block getInsts] {
     set other [$inst getBBox]
     if { [$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach ||
          [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach } {
       continue
     }
+    lappend near $inst
+  }
+  return $near
+}
+proc touch_nets { cells } {
+  upvar touched touched
+  foreach inst $cells {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
         lappend touched $net
       }
     }
+  }
+}
+foreach buffer $added {
+  touch_nets [cells_near $block [$buffer getBBox] $reach]
+}
+# A pin that an earlier attempt's router found without an access point is
+# freed as well: the wires of every net of the cells within 2 um of its cell
+# are taken up, so that no kept wire round it is in the way. On the eleventh
+# build all three attempts stopped on the scan enable pin of a flop 16 um from
+# every new buffer, whose net was routed again only because another of its 21
+# pins stood beside one; the full route had reached that pin.
+for { set earlier 0 } { $earlier < $attempt } { incr earlier } {
+  set file [open $build_dir/logs/hold_fix.$earlier.log]
+  set text [read $file]
+  close $file
+  foreach {match name pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text] {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" || [$inst findITerm $pin] eq "NULL" } {
+      error "hold_fix: the pin $name/$pin of attempt $earlier matches nothing"
+    }
+    puts "hold_fix: freeing the cells round $name/$pin (attempt $earlier)"
+    touch_nets [cells_near $block [$inst getBBox] $reach]
   }
 }
 foreach net [lsort -unique $touched] {
