@@ -187,7 +187,8 @@ top-do-eco:
 	  $(TOP_OPENROAD) flow/scripts/eco_apply.tcl > $(TOP_BUILD)/logs/eco_apply.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/eco_apply.log; exit 1; }
 
-# Hold misses that no swap reaches take a buffer each, routed incrementally.
+# Hold misses that no swap reaches take a buffer each, and nets over their slew
+# limit a buffer at their driver, routed incrementally.
 top-hold-fix: top-eco
 	$(TOP_STAGE) $(TOP_BUILD)/5_4_hold_fix.odb $(TOP_BUILD)/5_3_eco.odb.hash $(TOP_COMMON) \
 	  $(TOP_FLOW)/hold_fix.tcl -- $(MAKE) --no-print-directory top-do-hold_fix

@@ -256,6 +256,7 @@ for { set round 1 } { $round <= $leak_rounds } { incr round } {
     break
   }
 }
+
 dict for {name entry} $leaked {
   lassign $entry db_inst master
   dict set swapped $name [[$db_inst getMaster] getName]
@@ -342,6 +343,61 @@ foreach failing [failing_endpoints min $eco_hold_floor] {
 set file [open $build_dir/5_3_eco.holds w]
 dict for {key count} $holds {
   puts $file "$key $count"
+}
+close $file
+
+# -----------------------------------------------------------------------------
+# Nets over their slew limit
+# -----------------------------------------------------------------------------
+# Repair at global route leaves a margin for slew, but a detailed route can
+# still take a net over: on the eleventh top build the net of
+# u_core_regs/select_region[0] (a flop of x1 drive with 8 loads) reached
+# 455 ps at SS against the 320 ps limit, with the flop in RVT or LVT. The
+# driver of each such net gets a buffer in the next stage, which takes over
+# all of its loads.
+proc slew_violators { } {
+  tee -variable text -quiet { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { ![string match "*(VIOLATED)*" $line] } {
+      continue
+    }
+    if { ![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)\s*$} $line -> pin] } {
+      error "eco: unread slew line '$line'"
+    }
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+proc slew_drivers { pins } {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach pin $pins {
+    if { ![regexp {^(.*)/([^/]+)$} $pin -> inst_name term] } {
+      puts "eco: slew over the limit at the port $pin, left"
+      continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if { $inst eq "NULL" || [$inst findITerm $term] eq "NULL" } {
+      error "eco: slew pin $pin matches nothing"
+    }
+    set net [[$inst findITerm $term] getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      error "eco: the net [$net getName] over its slew limit has no driving cell"
+    }
+    lappend drivers "[[$driver getInst] getName] [[$driver getMTerm] getName]"
+  }
+  return [lsort -unique $drivers]
+}
+set slews [slew_drivers [slew_violators]]
+set file [open $build_dir/5_3_eco.slews w]
+foreach driver $slews {
+  puts "eco: slew over the limit on the net of [join $driver /], takes a buffer"
+  puts $file $driver
 }
 close $file
 

@@ -1,5 +1,5 @@
 # =============================================================================
-# hold_fix.tcl : hold buffers on the routed top
+# hold_fix.tcl : hold and slew buffers on the routed top
 # =============================================================================
 
 source flow/quezon_hdec/load.tcl
@@ -30,6 +30,26 @@ foreach line $lines {
 }
 puts "hold_fix: [llength $endpoints] endpoints"
 
+# Drivers whose nets the ECO stage found over their slew limit, one per line
+# as instance and output pin. Each gets a buffer beside it that takes over
+# all of its loads.
+set file [open $build_dir/5_3_eco.slews]
+set lines [split [string trim [read $file]] "\n"]
+close $file
+set slew_drivers {}
+foreach line $lines {
+  if { $line eq "" } {
+    continue
+  }
+  lassign [split $line " "] name pin
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL" } {
+    error "hold_fix: slew driver $name $pin matches nothing"
+  }
+  lappend slew_drivers [$inst findITerm $pin]
+}
+puts "hold_fix: [llength $slew_drivers] nets over their slew limit"
+
 # A buffer stands first by its endpoint; where the router then finds a pin
 # without an access point (DRT-1231 on the ninth build, a neighbour's scan
 # enable), the stage is run again with the buffers by their drivers, then
@@ -42,7 +62,7 @@ if { $attempt ni {0 1 2} } {
   error "hold_fix: attempt $attempt is not 0, 1 or 2"
 }
 puts "hold_fix: attempt $attempt ([lindex {endpoint driver halfway} $attempt] side)"
-if { ![llength $endpoints] } {
+if { ![llength $endpoints] && ![llength $slew_drivers] } {
   save_stage 5_4_hold_fix
   exit
 }
@@ -98,6 +118,30 @@ foreach endpoint $endpoints {
     incr count
   }
   $iterm connect $current
+}
+set slew_fix_buffer BUFx4f_ASAP7_75t_L
+set slew_master [[ord::get_db] findMaster $slew_fix_buffer]
+foreach driver $slew_drivers {
+  set net [$driver getNet]
+  set box [[$driver getInst] getBBox]
+  set buffer [odb::dbInst_create $block $slew_master slew_fix_$count]
+  set output [odb::dbNet_create $block net_slew_fix_$count]
+  if { [llength [$net getBTerms]] } {
+    error "hold_fix: the net [$net getName] over its slew limit drives a port"
+  }
+  foreach load [$net getITerms] {
+    if { $load ne $driver } {
+      $load disconnect
+      $load connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  lappend touched $net $output
+  lappend added $buffer
+  incr count
 }
 global_connect
 
@@ -191,7 +235,7 @@ if { [file exists $reports/5_4_drc.rpt] } {
   set markers [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
 }
-puts "hold_fix: $count hold buffers, $markers routing markers"
+puts "hold_fix: $count hold and slew buffers, $markers routing markers"
 if { $markers } {
   error "hold_fix: $markers routing markers, see $reports/5_4_drc.rpt"
 }
