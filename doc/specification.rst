@@ -522,7 +522,7 @@ places.
 Bumps stand on a 50 um grid at (25 + 50i, 25 + 50j) um from the die origin,
 with VDD where i + j is even and VSS where it is odd. A bump whose landing
 pad would overhang the die is lost, so the die is widened until every pad that
-it cuts lies wholly on it. The built die (285.120 x 297.240 um) holds 6 x 6
+it cuts lies wholly on it. The built die (285.120 x 288.600 um) holds 6 x 6
 bump sites, 18 for each rail. Each bump feeds the M9 straps under its 20 um
 landing pad, and these feed points are the sources of the top's IR analysis.
 

@@ -295,3 +295,33 @@ at the fast corner. A dash means that the stage was not reached.
      - 0
      - 368 M4.W.3 (sign-off DRC, tool row)
      - 82,185 (core)
+   * - quezon_hdec-upper-channel (lane whole run on the 91.8 um lane)
+     - hdec_lane
+     - 0afdd12
+     - whole sign-off run (PASS)
+     - +29.1
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 11,472 (core)
+   * - quezon_hdec-upper-channel (eleventh build, first finished database, not kept)
+     - quezon_hdec
+     - 54987b1
+     - routed, route fix, ECO, hold fix, GDS, whole sign-off run (FAIL: slack, electrical; stopped in DRC)
+     - -8.0
+     - -0.008
+     - not read
+     - 0
+     - 0 router markers
+     - 79,758 (core)
+   * - quezon_hdec-upper-channel (eleventh build)
+     - quezon_hdec
+     - 1c538dd
+     - routed, route fix, ECO, hold and slew fix, GDS, whole sign-off runs, own scripts
+     - -8.0 (flat +6.9)
+     - -0.008
+     - +0.8 (FF; flat +0.8)
+     - 0
+     - 0 router markers; 320 M4.W.3 (sign-off DRC, tool row)
+     - 79,758 (core)

@@ -77,20 +77,20 @@ Top on the new lane
 Both top builds placed and built their clock trees as the tenth build did,
 and both failed at global route:
 
-=================================  ==============  ==============  ==============
-Figure                             Tenth build     Band 4.32 um    Band where the
-                                                   lower           tenth had it
-=================================  ==============  ==============  ==============
-Die (um)                           285.120 x       285.120 x       285.120 x
-                                   297.240         288.600         297.240
-Clock repair, setup (ps)           -44.8           -59.8           -50.1
-First-pass overflow                22,889          24,324          not read
-Overflow iterations                19              27              29
-Wire after the first route (um)    462,797         530,111         554,567
-Setup after the first route (ps)   -103.3          -1,273.7        -1,316.7
-Setup at the end of the stage (ps) -74.5           -541.7          -379.8
-Setup TNS at the end (ns)          -0.72           -17.37          -24.92
-=================================  ==============  ==============  ==============
+===================================  ==============  ==============  ==============
+Figure                               Tenth build     Band 4.32 um    Band where the
+                                                     lower           tenth had it
+===================================  ==============  ==============  ==============
+Die (um)                             285.120 x       285.120 x       285.120 x
+                                     297.240         288.600         297.240
+Clock repair, setup (ps)             -44.8           -59.8           -50.1
+First-pass overflow                  22,889          24,324          not read
+Overflow iterations                  19              27              29
+Wire after the first route (um)      462,797         530,111         554,567
+Setup after the first route (ps)     -103.3          -1,273.7        -1,316.7
+Setup at the end of the stage (ps)   -74.5           -541.7          -379.8
+Setup TNS at the end (ns)            -0.72           -17.37          -24.92
+===================================  ==============  ==============  ==============
 
 The first-pass overflow was read in sessions of their own from each build's
 clock repair database (``global_route -congestion_iterations 0
@@ -140,3 +140,14 @@ horizontal demand on M4 lowered before the outline can change; closing the
 margins alone leaves the overflow in place, as above.
 The lane IR feed points, found wrong while the top's power stage was read for
 this run, were corrected on the main line (lane IR feed commit).
+
+Later
+=====
+
+The reading above, that the band's M4 demand beside the master list SRAMs
+caused the overflow, was wrong. A later look at the same congestion reports
+GCell by GCell put 86% of the first-pass overflow of both builds in the one
+row of GCells at the upper lanes' pin edge, filled by nets that feed all four
+lanes from drivers that global placement had put in the channel between the
+upper lanes. With that channel closed, the top routed on the 91.8 um lane and
+the outline was changed (quezon_hdec upper channel record).

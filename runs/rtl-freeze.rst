@@ -19,6 +19,8 @@ The figures of each level at freeze are listed below. Cell counts are from
 synthesis of the frozen RTL with ``REMAP_REGIONS`` at 24, and utilization is
 measured by ``make -f mk/checks.mk checks-utilization`` on the lane's
 scan-swapped database (standard cells, taps and SRAMs over the lane core).
+The outlines are those that the frozen RTL called for and that the final
+builds have (section 3).
 
 ==============================  ======================  ======================
 Figure                          ``hdec_lane``           ``quezon_hdec``
@@ -26,12 +28,28 @@ Figure                          ``hdec_lane``           ``quezon_hdec``
 Cells at synthesis              22,069                  32,148 (own logic)
 Flip-flops                      4,533                   7,879
 SRAMs                           4 ``fakeram_256x64``    2 ``fakeram_256x128``
-Outline (um)                    130.176 x 96.12         282.556 x 297.240
-Core area (um2)                 12,025                  83,286
-Lane utilization at freeze      51.5%                   not applicable
+Outline (um)                    130.176 x 91.8          285.120 x 288.600
+Core area (um2)                 11,472                  79,758
+Lane utilization at freeze      53.9%                   not applicable
 ==============================  ======================  ======================
 
-The utilization check reads::
+The utilization check on that lane reads::
+
+    cells                3345.1
+    taps                   34.5
+    SRAMs (4)            2809.0
+    core                11472.1
+    utilization           53.9%
+    PASS utilization: 53.9% (54% +- 1)
+
+The block holds 22,069 x 4 + 32,148 = 120,424 cells at synthesis against the
+estimate of about 111,000.
+
+Outline
+=======
+
+At freeze the lane was 130.176 x 96.12 um (core 12,025 um2), sized for 54%
+on an earlier netlist, and the frozen RTL filled 51.5% of it::
 
     cells                3345.1
     taps                   36.6
@@ -40,17 +58,13 @@ The utilization check reads::
     utilization           51.5%
     FAIL utilization: 51.5% is outside 54% +- 1
 
-Open
-====
-
-The lane outline was sized for 54% on an earlier netlist, and the frozen RTL
-fills 51.5% of it, which misses the 54% target by 2.5 points. A lane 91.8 um
-high, with the same width and pins, was built on the frozen RTL: it reads
-53.9% and its whole sign-off run passes, but the top's global route on it
-missed setup by 380 to 540 ps, so the outline was not changed (hdec_lane
-outline record).
-The block holds 22,069 x 4 + 32,148 = 120,424 cells at synthesis against the
-estimate of about 111,000.
+A lane 91.8 um high, with the same width and pins, reads 53.9% and its whole
+sign-off run passes, but the first two top builds on it failed at global
+route (hdec_lane outline record). The cause was top logic in the channel
+between the upper lanes; with that channel closed to global placement the
+eleventh top build routed on the 91.8 um lane (quezon_hdec upper channel
+record), and the lane outline changed to 130.176 x 91.8 um, the top's die
+to 285.120 x 288.600 um.
 
 Changes after freeze
 ====================

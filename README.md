@@ -13,28 +13,26 @@ hardened once and placed four times under the top (`quezon_hdec`).
 
 ![Routed top with its four lanes](runs/img/quezon_hdec-routed.png)
 
-**Status: the lane is signed off, the block is not.** The lane (`hdec_lane`)
-is routed, finished and streamed to GDS with its hand-off views, and its
-whole sign-off run, made again at commit `e2dea91` with its IR run fed under
-the top's M7 straps, ends in SIGNOFF PASS (28 checks passed, figures in
-`runs/signoff.csv`). The top (`quezon_hdec`) is
-routed on the lane's final views with no router marker, finished and
-streamed to GDS with the four lanes merged. Its whole sign-off run ends in
-SIGNOFF OPEN: slack, clocks, IR drop, electrical, power, LVS, gatesim, levels
-and the rest pass, and one DRC rule stays open as a `tool:` row (section 2).
-The top's figures below come from its tenth build, made with the flow of
-commit `fb233cb` (runs/quezon_hdec-leakage.rst) and judged by a whole run
-made again at commit `e2dea91` after the lane's (runs/hdec_lane-ir-feed.rst),
-and from the project's own scripts on that build: the IR sum was run again on
-the two new reports, and the other scripts, which read only the netlists,
-parasitics and power runs, are from the build's own record. The only flow
-change since `fb233cb` that the build did not run through is the power
-stage's check of the lane's IR feed points, which passes on the tenth
-build's straps when run by hand. RTL freeze is declared at commit `78085fa` (runs/rtl-freeze.rst);
-two RTL changes followed it, for the top's idle power, and are listed there
-with the report lines that called for them: the crossbar's queue and port
-state flops, and unit clock gates over the configuration registers and the
-crossbar queues.
+**Status: the lane is signed off, the block is not.** The lane (`hdec_lane`,
+130.176 x 91.8 um, 53.9% utilization at RTL freeze) is routed, finished and
+streamed to GDS with its hand-off views, and its whole sign-off run, made at
+commit `0afdd12`, ends in SIGNOFF PASS (27 checks passed, figures in
+`runs/signoff.csv`). The top (`quezon_hdec`, 285.120 x 288.600 um) is routed
+on the lane's final views with no router marker, finished and streamed to
+GDS with the four lanes merged. Its whole sign-off run, made at commit
+`1c538dd` on the eleventh top build (runs/quezon_hdec-upper-channel.rst)
+with the slack row in `signoff/pending`, ends in SIGNOFF OPEN (27 passed;
+open: drc, slack). An earlier whole run of the same build, started before
+that row was added, ended in SIGNOFF FAIL on the same items. Clocks, IR drop, electrical, power, LVS, gatesim,
+levels and the rest pass; setup misses by 8.0 ps at one endpoint against the
+lane's timing views (flat timing across the hierarchy passes that path at
++6.9 ps), and one DRC rule stays open as a `tool:` row (section 2). The
+figures below come from those runs and from the project's own scripts on
+the same build, run as the `make checks` targets one at a time. RTL freeze is declared at commit `78085fa`
+(runs/rtl-freeze.rst); two RTL changes followed it, for the top's idle
+power, and are listed there with the report lines that called for them: the
+crossbar's queue and port state flops, and unit clock gates over the
+configuration registers and the crossbar queues.
 
 ## Targets and results
 
@@ -43,15 +41,15 @@ figure and the run that gave it.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup | 909 ps at SS with 5% OCV | lane +23.0 ps; top +4.5 ps; flat across the hierarchy +1.8 ps | lane and top whole runs, `make checks` flat timing | met |
-| Hold | 8 ps uncertainty, SS and FF | lane +6.1 ps; top +5.8 ps; flat +5.8 ps at FF | lane and top whole runs, `make checks` flat timing | met |
+| Core clock, setup | 909 ps at SS with 5% OCV | lane +29.1 ps; top -8.0 ps at one endpoint (u_xbar/u_queue_gate/u_icg/ENA); flat across the hierarchy +6.9 ps (the same path) | lane and top whole runs, `make checks` flat timing | missed by 8.0 ps at the top (lane views) |
+| Hold | 8 ps uncertainty, SS and FF | lane +6.1 ps; top +0.8 ps; flat +0.8 ps at FF | lane and top whole runs, `make checks` flat timing | met |
 | Throughput | 4.4 G requests/s | 4.4004 requests/ns | bench run `workload` | met |
 | Latency without contention | 14 cycles | 11 cycles | bench run `latency` | met |
-| Lane utilization at RTL freeze | 54% | 51.5% (54.7% finished); 53.9% on a 91.8 um lane that was not kept | runs/rtl-freeze.rst, runs/hdec_lane-outline.rst | missed by 2.5 points |
-| Static IR drop per rail at 1.25 x peak | 3% (lane 0.6%, top 1.8% at peak) | summed VDD 2.442%, VSS 2.222% at 1.25 x peak; lane 0.467% and 0.446%, top 1.487% and 1.332% at peak | lane and top whole runs at `e2dea91`, `make checks` IR sum | met |
-| Idle standard-cell power | 15% of full load | whole block 9.4%, lane 7.7%, top's own logic 14.99% (1.126 of 7.512 mW), 0.01 points inside the limit | `make checks` idle power | met |
-| Core skew across the hierarchy | 100 ps | 97.8 ps at SS over 25,835 register and SRAM clock pins | `make checks` skew | met |
-| SLVT share of cells | 32% | 13.5% of the whole block (lane 17.6%, top 0.9%) | `make checks` SLVT | met |
+| Lane utilization at RTL freeze | 54% | 53.9% (3,345.1 um2 of cells, 34.5 of taps, 2,809.0 of SRAM over 11,472.1 um2) | runs/rtl-freeze.rst, `make checks` utilization | met |
+| Static IR drop per rail at 1.25 x peak | 3% (lane 0.6%, top 1.8% at peak) | summed VDD 2.520%, VSS 2.280% at 1.25 x peak; lane 0.473% and 0.451%, top 1.544% and 1.373% at peak | lane and top whole runs, `make checks` IR sum | met |
+| Idle standard-cell power | 15% of full load | whole block 9.4%, lane 8.0%, top's own logic 13.8% (1.060 of 7.669 mW) | `make checks` idle power | met |
+| Core skew across the hierarchy | 100 ps | 96.9 ps at SS over 25,835 register and SRAM clock pins | `make checks` skew | met |
+| SLVT share of cells | 32% | 13.4% of the whole block (lane 17.6%, top 1.1%) | `make checks` SLVT | met |
 | Setup / hold uncertainty | 27 ps / 8 ps | in every SDC | `signoff run --early` at both levels | met |
 | Port budgets | host in 360 ps, AHB in 900 ps, channel out 450 ps | in every SDC, with 450 ps on credit inputs and output delays on host and AHB outputs | `signoff run --early` at both levels | met |
 | Cells | about 111,000 and 18 SRAMs | 114,375 at synthesis: lane 22,069 (four copies), top's own 26,099; 18 SRAMs | top whole run, runs/rtl-freeze.rst | top exceeds its 15,000 estimate |
@@ -72,17 +70,19 @@ CI; the two protocol models (`make model`) and the decode proof
 sign-off run ends in SIGNOFF PASS, with its IR run fed where the top's M7
 straps cross its supply pins (the top's power stage stops when they do not); the top from synthesis to GDS, with
 structure, crossings, equivalence, the RTL comparison, gatesim, placement,
-macros, grid, routing, LVS, parasitics, corners, power, IR drop, slack,
-clocks (TT clock slew 45.1 ps against 60 ps), electrical, port budgets and
-levels passing in its whole run (runs/quezon_hdec-leakage.rst); flat timing
-and core skew across the hierarchy, the summed IR drop, the SLVT share, the
-idle power of every level, scan shift through all 21 chains of the final
-netlists and the four-state reset check.
+macros, grid, routing, LVS, parasitics, corners, power, IR drop, hold,
+clocks (TT clock slew 37.6 ps against 60 ps), electrical, port budgets and
+levels passing in its whole run (runs/quezon_hdec-upper-channel.rst); the
+lane utilization at freeze (53.9%); flat timing and core skew across the
+hierarchy, the summed IR drop, the SLVT share, the idle power of every
+level, scan shift through all 21 chains of the final netlists and the
+four-state reset check.
 
-The idle power of the top's own logic passes by 0.01 points (14.99% against
-15%). It rests on power runs whose activity comes from a simulation without
-cell delays, which leaves glitch power out, so it is an estimate with no
-margin; the record of the tenth build lists where the idle power goes.
+The idle power of the top's own logic reads 13.8% against 15% on the
+eleventh build (14.99% on the tenth). It rests on power runs whose activity
+comes from a simulation without cell delays, which leaves glitch power out,
+so it is an estimate; the record of the tenth build lists where the idle
+power goes.
 
 Open, each listed with its figure in `signoff/pending`:
 
@@ -91,33 +91,43 @@ Open, each listed with its figure in `signoff/pending`:
   top's DRC does not draw the metal of the kit SRAMs inside the lane's GDS,
   which the lane's own run draws; the lane's whole run, whose DRC saw such
   pads on their bars with no marker, stands in.
-- The lane utilization at freeze (51.5% against 54%). A lane 91.8 um high
-  reads 53.9% and its own whole run passes, but two top builds on it failed
-  at global route (setup -379.8 and -541.7 ps against -74.5 ps on the tenth
-  build), so the outline was not changed (runs/hdec_lane-outline.rst).
+- Top setup: -8.0 ps at SS in `func` at one of 17,061 endpoints, the
+  crossbar queue gate's enable (`u_xbar/u_queue_gate/u_icg/ENA`), reached
+  from `u_lane2/xbar_valid` through three buffers and five OR gates that are
+  all SLVT already, so no flavour swap is left. Flat timing across the
+  hierarchy reads that path at +6.9 ps; the miss is against the lane's
+  timing view. The gate's clock buffer in RVT reads +3.2 ps there on the
+  flow's constraints but leaves a queue register's hold at +0.2 ps, and was
+  not made (runs/quezon_hdec-upper-channel.rst).
 
 Known weaknesses of the flow:
 
-- The band is congested on M4 before global route's overflow iterations:
-  their first pass leaves an overflow of about 23,000 (22,889 on the tenth
-  build, 90% of it in the band, most of it horizontal on M4). The tenth
-  build came through its iterations with no net sent out of the band; two
-  builds on a shorter lane did not, and their iterations took host and lane
-  scan nets round the lanes through the die's margins (a 675 um net into
-  lane 3). The lane outline waits on a fix for this.
+- Global placement fills any free channel between the lanes with the band's
+  logic. On the tenth build the upper channel held the drivers of 85 of the
+  122 nets that feed all four lanes, and global route's first pass left
+  19,682 of its 22,889 overflow in the one row of GCells at the upper lanes'
+  pin edge; two builds on a shorter lane then sent nets round the lanes.
+  Soft blockages now keep both channels free (first pass 3,634 on the
+  eleventh build), but nothing checks that a channel stays empty.
 - The ECO session's timing goes wrong after it swaps a clock gate's flavour:
   on the tenth build it read setup -1065.3 ps where a fresh session on the
   same database reads -15.4 ps (flow SDC), and its later passes made two
-  more swaps toward a faster flavour. The unit gates' swaps are therefore
-  listed after the passes, and the sign-off run times every swap.
+  more swaps toward a faster flavour; on the eleventh build it read
+  -556.6 ps after its first pass, and ended at -17.0 ps where a fresh
+  session reads -8.0 ps. The unit gates' swaps are therefore listed after
+  the passes, and the sign-off run times every swap.
 - The leakage recovery found no endpoint under its 10 ps floor after its
   swaps, so it gave no flavour back; it was not seen to give one back on any
   build.
-- The hold fix stage routes its new buffers incrementally. On the ninth
-  build that route stopped on DRT-1231 (a neighbouring scan enable pin
-  without an access point); the stage now tries other buffer places after
-  that error, and the tenth build's first attempt routed clean, so the
-  other attempts have not been seen to run.
+- The hold fix stage routes its new buffers incrementally. On the eleventh
+  build every first attempt stopped on DRT-1231 at the scan enable pin of
+  `u_core_regs/region_host_mask[10][14]`, 16 um from any new buffer, and so
+  did the second and third (buffers by their drivers, then halfway) until
+  the next attempt also freed that pin's neighbourhood; the second attempt
+  has since routed clean twice. The third attempt has not been seen to pass.
+- The slew buffers of the hold fix stage take over all loads of a net whose
+  slew the ECO session reads over the limit; only one net (eleventh build)
+  has been through it.
 - The flat timing and skew scripts copy the same parasitics files, so they
   must not run at the same time (one failed on a missing file when they
   did); `make checks` runs them one after the other.
