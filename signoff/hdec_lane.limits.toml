@@ -29,3 +29,8 @@ ir_drop_pct = 0.6
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at RTL freeze: 130.176 x 91.8 um, 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11951

@@ -63,3 +63,9 @@ min = 4.4
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# Outline at RTL freeze: 285.120 x 288.600 um, near-square around the
+# four lanes, the band and the bump pads that the die cuts
+[[goal]]
+figure = "die_area_um2"
+max = 82286
