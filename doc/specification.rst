@@ -368,10 +368,13 @@ finer gates stops as well:
   enable, credits, granularity, block size, ECC inject, extent command fields,
   decoder and region registers), which change only on a register access or in
   reset; its enable is the registered access valid or the synchronized reset.
-- ``u_xbar/u_queue_gate`` clocks the 32 crossbar queues, which change only on
-  a push (a lane's valid), on a pop (granted only to a queue that holds an
-  entry) or in reset; its enable is any lane's valid, any queue's entry or the
-  synchronized reset.
+- ``u_xbar/g_lane[N].u_queue_gate`` (N = 0 to 3) clocks lane N's eight
+  crossbar queues, which change only on a push (lane N's valid), on a pop
+  (granted only to a queue that holds an entry) or in reset; its enable is
+  lane N's valid, an entry in one of lane N's queues or the synchronized
+  reset. Since the enable comes from lane N and its own queues alone, its
+  path runs from that lane's crossbar output pins and does not cross the
+  band to the other lanes.
 
 The ports, the epoch counts and the credit load stay on the top's clock
 ahead of these gates.

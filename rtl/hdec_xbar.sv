@@ -59,22 +59,26 @@ module hdec_xbar
   logic [PORTS-1:0][LANES-1:0]            queue_pop;
   logic [PORTS-1:0][LANES-1:0]            queue_credit;
 
-  // The queues change only on a push, which needs the lane's valid, on a pop,
-  // which the port grants only to a queue that holds an entry, or in reset.
-  // Their clock passes a gate enabled from those alone, so that the queues'
-  // own gates and the tree that reaches them stop while no request is in the
-  // crossbar.
-  logic queue_clk;
-
-  hdec_clock_gate u_queue_gate (
-    .clk         (clk),
-    .enable      (!rst_n || (|lane_valid) || (|queue_ready)),
-    .test_enable (test_mode),
-    .gated_clk   (queue_clk)
-  );
-
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    request_t incoming;
+    request_t         incoming;
+    logic [PORTS-1:0] held;
+    logic             queue_clk;
+
+    // A lane's queues change only on its push, which needs the lane's valid,
+    // on a pop, which a port grants only to a queue that holds an entry, or in
+    // reset. Each lane's eight queues therefore share one gate, enabled by
+    // that lane's valid and its own queues alone, so that the enable path
+    // stays beside the lane's output pins and never crosses the band.
+    for (genvar p = 0; p < PORTS; p++) begin : g_held
+      assign held[p] = queue_ready[p][l];
+    end
+
+    hdec_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (!rst_n || lane_valid[l] || (|held)),
+      .test_enable (test_mode),
+      .gated_clk   (queue_clk)
+    );
 
     assign incoming.dpa     = lane_dpa[l];
     assign incoming.tag     = lane_tag[l];

@@ -283,7 +283,11 @@ for { set pass 1 } { $pass <= $eco_passes && ([worst max] < 0 || [worst min] < $
 # that build's netlist and parasitics. The swaps are listed only, after the
 # passes, since this session's timing went wrong after a gate swap (above);
 # the sign-off run times them.
-foreach name {u_core_regs/u_cfg_gate/u_icg u_xbar/u_queue_gate/u_icg} {
+set unit_gates {u_core_regs/u_cfg_gate/u_icg}
+for { set lane 0 } { $lane < 4 } { incr lane } {
+  lappend unit_gates "u_xbar/g_lane\[$lane\].u_queue_gate/u_icg"
+}
+foreach name $unit_gates {
   set inst [[ord::get_db_block] findInst $name]
   if { $inst eq "NULL" } {
     error "eco: no unit gate $name"
