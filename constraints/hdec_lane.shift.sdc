@@ -4,9 +4,8 @@
 
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 
-# Shift mode: every scan flop takes SI, so only the chains are timed.
-set_case_analysis 1 [get_ports scan_en]
-# Shift mode: every clock gate is open, so gated flops shift too.
-set_case_analysis 1 [get_ports test_mode]
-
+# Scan enable and test mode are left free and timed from their input delays
+# at the shift clock, so that every SE pin and every clock gate's test pin is
+# checked for the switch between shift and capture. The flow's eleven-cycle
+# bound on scan enable rests on this mode.
 source constraints/hdec_lane.common.sdc

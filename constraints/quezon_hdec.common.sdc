@@ -24,12 +24,22 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
+# The lane's timing views are written with the lane's own derates, so every
+# arc already holds 5% for the cells and wires inside the lane, and a second
+# 5% at the top would count it twice (23.9 ps on the clock to xbar_valid arc
+# at SS). The lane's cells take no derate here. Flat timing has no such cell.
+set lane_views [get_lib_cells -quiet */hdec_lane]
+if { [llength $lane_views] } {
+  set_timing_derate -early 1.0 -cell_delay $lane_views
+  set_timing_derate -late  1.0 -cell_delay $lane_views
+}
+
 # -----------------------------------------------------------------------------
 # Test mode
 # -----------------------------------------------------------------------------
 if { $test_state ne "" } {
-  # Sign-off modes hold scan enable and the clock gates' test enable: 0 in
-  # functional mode, 1 in shift. The flow leaves both free.
+  # Functional mode holds scan enable and the clock gates' test enable at 0.
+  # Shift mode and the flow leave both free.
   set_case_analysis $test_state [get_ports {scan_en test_mode}]
 }
 

@@ -30,6 +30,14 @@ name = "shift"
 sdc  = ["constraints/quezon_hdec.shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Lane views
+# -----------------------------------------------------------------------------
+# The lanes take no derate at the top (quezon_hdec.common.sdc): each arc of
+# their views already holds the lane's own 5%.
+[timing]
+depth_derates = "the lane's timing views are written with the lane's 5% early and late derates on every cell and wire inside it, so the top sets 1.0 on the hdec_lane cells to count them once"
+
+# -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------
 # The specification's budgets hold in both modes, and the budgets that the
