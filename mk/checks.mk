@@ -36,28 +36,41 @@ CHECKS := checks-utilization checks-idle-power checks-skew checks-slvt checks-ir
 # Every check runs even when an earlier one fails. A failing check whose name
 # (utilization, idle_power and so on) is a row of signoff/pending is open, any
 # other failure fails the target, and so does a row under a passing check.
-# A dry run lists each check's commands instead, because the loop below would
-# run the sub-makes and overwrite the logs.
+# The groups run side by side and the checks of a group one after the other:
+# flat timing and skew share one copy of the parasitics. A dry run lists each
+# check's commands instead, because the loop below would run the sub-makes
+# and overwrite the logs.
 PENDING := signoff/pending
+CHECK_GROUPS := checks-flat-timing+checks-skew checks-idle-power checks-scan-shift \
+                checks-utilization+checks-slvt+checks-ir-sum+checks-reset-x
 
 ifneq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
 checks: $(CHECKS)
 else
 checks:
 	@mkdir -p $(CHECKS_DIR)
+	@for check in $(CHECKS); do rm -f $(CHECKS_DIR)/$$check.status; done
+	@for group in $(CHECK_GROUPS); do \
+	  ( for check in $$(echo $$group | tr + ' '); do \
+	      $(MAKE) --no-print-directory -f mk/checks.mk $$check > $(CHECKS_DIR)/$$check.log 2>&1; \
+	      echo $$? > $(CHECKS_DIR)/$$check.status; \
+	    done ) & \
+	done; \
+	wait
 	@passed=0; open=0; failed=0; \
 	for check in $(CHECKS); do \
 	  key=$$(echo $${check#checks-} | tr - _); \
 	  row=$$(grep -sE "^$$key[[:space:]]" $(PENDING) | head -1); \
-	  if $(MAKE) --no-print-directory -f mk/checks.mk $$check > $(CHECKS_DIR)/$$check.log 2>&1; then \
+	  status=$$(cat $(CHECKS_DIR)/$$check.status 2>/dev/null || echo "not run"); \
+	  if [ "$$status" = 0 ]; then \
 	    if [ -n "$$row" ]; then \
 	      failed=$$((failed + 1)); echo "FAIL $$check: passes, but $(PENDING) still lists it"; \
 	    else \
 	      passed=$$((passed + 1)); echo "PASS $$check: $$(grep -hE '^PASS' $(CHECKS_DIR)/$$check.log | head -1)"; \
 	    fi; \
 	  else \
-	    reason=$$(grep -hE '^(FAIL|SIGNOFF)' $(CHECKS_DIR)/$$check.log | head -1); \
-	    reason=$${reason:-$$(tail -n 1 $(CHECKS_DIR)/$$check.log)}; \
+	    reason=$$(grep -shE '^(FAIL|SIGNOFF)' $(CHECKS_DIR)/$$check.log | head -1); \
+	    reason=$${reason:-$$(tail -n 1 $(CHECKS_DIR)/$$check.log 2>/dev/null || echo "$$status")}; \
 	    if [ -n "$$row" ]; then \
 	      open=$$((open + 1)); echo "OPEN $$check: $$reason"; \
 	    else \
