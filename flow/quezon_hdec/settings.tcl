@@ -190,8 +190,11 @@ set route_end_iteration     8
 # Routed repair
 # -----------------------------------------------------------------------------
 # The routed database is repaired when setup fails or hold falls under this
-# floor on extracted parasitics.
-set eco_hold_floor    2
+# floor on extracted parasitics. With a floor of 2 ps the eleventh top build
+# signed off at +0.8 ps of hold at FF, on a scan hop inside the core
+# registers whose capture clock comes 61 ps after its launch, so the floor
+# leaves a rebuild 5 ps.
+set eco_hold_floor    5
 
 # -----------------------------------------------------------------------------
 # Finish
