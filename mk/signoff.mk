@@ -65,16 +65,29 @@ signoff-lane: lane-final
 signoff-top: top-final signoff-lane
 	-signoff run signoff/quezon_hdec.toml -j $(SIGNOFF_JOBS) --out build/signoff/quezon_hdec
 
-# IR maps of both levels, drawn from the whole runs' node voltages at the
-# peak workload's power, with the drop at 1.25 times that power printed
-IR_LEVELS := hdec_lane quezon_hdec
+# IR maps of both levels and of the drop summed over the hierarchy, drawn
+# from the whole runs' node voltages at 1.25 times the peak workload's power.
+# IR_RUN_hdec_lane and IR_RUN_quezon_hdec name the runs in the titles, which
+# otherwise give the folder and the report's date.
+IR_LEVELS          := hdec_lane quezon_hdec
+IR_RAILS           := VDD VSS
+IR_SUPPLY          := 0.7
+IR_NOMINAL_VDD     := $(IR_SUPPLY)
+IR_NOMINAL_VSS     := 0
+IR_SCALE           := 1.25
+IR_RUN_hdec_lane   ?=
+IR_RUN_quezon_hdec ?=
 
 ir-maps:
 	@mkdir -p runs/img
-	@for level in $(IR_LEVELS); do \
-	  python3 scripts/ir_map.py build/signoff/$$level/ir/VDD.voltage.csv 0.7 0.7 1.25 runs/img/$$level-ir-VDD.png || exit 1; \
-	  python3 scripts/ir_map.py build/signoff/$$level/ir/VSS.voltage.csv 0 0.7 1.25 runs/img/$$level-ir-VSS.png || exit 1; \
-	done
+	@$(foreach level,$(IR_LEVELS),$(foreach rail,$(IR_RAILS), \
+	  python3 scripts/ir_map.py build/signoff/$(level) $(rail) $(IR_NOMINAL_$(rail)) $(IR_SUPPLY) $(IR_SCALE) \
+	    signoff/$(level).limits.toml runs/img/$(level)-ir-$(rail).png --run "$(IR_RUN_$(level))" &&)) \
+	$(foreach rail,$(IR_RAILS), \
+	  python3 scripts/ir_sum_map.py build/signoff/hdec_lane build/signoff/quezon_hdec $(rail) $(IR_NOMINAL_$(rail)) \
+	    $(IR_SUPPLY) $(IR_SCALE) signoff/hdec_lane.limits.toml signoff/quezon_hdec.limits.toml \
+	    runs/img/quezon_hdec-ir-sum-$(rail).png --lane-run "$(IR_RUN_hdec_lane)" --top-run "$(IR_RUN_quezon_hdec)" &&) \
+	true
 
 # A report that is missing or says FAIL fails the target, as does any script.
 ifneq ($(DRY_RUN),)
