@@ -91,7 +91,12 @@ set_output_delay {*}$fabric_outside -min 0   $ahb_outputs
 # Test ports
 # -----------------------------------------------------------------------------
 # Scan bits 0 to 19 are core_clk chains (lanes and top), bit 20 is the
-# fabric_clk chain. Both enables reach registers of both clocks.
+# fabric_clk chain. Both enables reach registers of both clocks, and both are
+# timed from the core clock alone, the clock of all but 150 of their loads.
+# A second delay on the fabric clock, whose registers are clocked about
+# 350 ps before the core registers at SS, timed every core register's SE
+# pin against that early edge in shift mode (hold -293 ps at SS on the
+# eleventh build).
 set test_enables  [get_ports {scan_en test_mode}]
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
   scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
@@ -103,8 +108,6 @@ set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
   scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
 set_input_delay  {*}$core_outside   -max 360 $test_enables
 set_input_delay  {*}$core_outside   -min 0   $test_enables
-set_input_delay  {*}$fabric_outside -max 360 -add_delay $test_enables
-set_input_delay  {*}$fabric_outside -min 0   -add_delay $test_enables
 set_input_delay  {*}$core_outside   -max 360 $core_scan_in
 set_input_delay  {*}$core_outside   -min 0   $core_scan_in
 set_output_delay {*}$core_outside   -max 360 $core_scan_out

@@ -283,9 +283,10 @@ for { set pass 1 } { $pass <= $eco_passes && ([worst max] < 0 || [worst min] < $
 # that build's netlist and parasitics. The swaps are listed only, after the
 # passes, since this session's timing went wrong after a gate swap (above);
 # the sign-off run times them.
+# The database keeps the generate blocks' brackets escaped.
 set unit_gates {u_core_regs/u_cfg_gate/u_icg}
 for { set lane 0 } { $lane < 4 } { incr lane } {
-  lappend unit_gates "u_xbar/g_lane\[$lane\].u_queue_gate/u_icg"
+  lappend unit_gates [format {u_xbar/g_lane\[%d\].u_queue_gate/u_icg} $lane]
 }
 foreach name $unit_gates {
   set inst [[ord::get_db_block] findInst $name]

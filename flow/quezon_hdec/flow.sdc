@@ -23,10 +23,11 @@ set_input_delay {*}$core_outside -max [expr {360 + $input_margin}] $host_inputs
 set_input_delay {*}$core_outside -max [expr {360 + $input_margin}] $core_scan_in
 
 # Scan enable and test mode switch only between shift and capture, at the
-# 100 MHz shift clock, so they get ten functional cycles here and no hold
-# check. No sign-off mode times them at the functional period.
+# 100 MHz shift clock, so they get ten functional cycles here. Their hold
+# check stays and is repaired: the shift mode at sign-off times both at the
+# shift clock, and on the eleventh build, made without that check, two SE
+# pins missed hold there at SS (by up to 14.5 ps) and three at FF.
 set_max_delay [expr {10 * $core_period}] -from [get_ports {scan_en test_mode}]
-set_false_path -hold -from [get_ports {scan_en test_mode}]
 
 # A fanout limit makes repair build trees, not chains, on scan_en and the
 # resets.
