@@ -164,3 +164,57 @@ No.  Failing case                                  Severity  Fix taken          
 ===  ============================================  ========  ========================================  ========================  ======
 
 
+
+Crossbar queue gates per lane
+=============================
+
+After RTL freeze the one gate over all 32 crossbar queues was split into one
+gate for each lane (``u_xbar/g_lane[N].u_queue_gate``), enabled by lane N's
+valid, an entry in one of lane N's eight queues or the synchronized reset.
+The change was read against the clock-gating and reset sections of the block
+specification and the crossbar section of the interface specification, and
+the cases below were worked through it.
+
+===  ============================================  ========  ========================================  ========================  ======
+No.  Failing case                                  Severity  Fix taken                                 Covered by                Status
+===  ============================================  ========  ========================================  ========================  ======
+1    The next top build runs its ECO stage. The    Medium    Build each name with ``format`` from a    ECO stage of the next     open
+     unit gate list writes the new names in                  braced pattern, so that the backslashes   top build, whose log
+     double quotes, so Tcl drops the backslashes             before the brackets are kept. The clock   must list the four
+     and ``findInst`` is asked for                           tree stage finds the unit gates by query  queue gates
+     ``u_xbar/g_lane[0].u_queue_gate/u_icg``.                and the timer accepts the database name,
+     The database keeps generate brackets                    so it needs no change.
+     escaped (earlier swap lists name
+     ``u_xbar/g_lane\[3\].g_port\[6\].u_queue``
+     cells), and ``findInst`` on a top database
+     returns NULL for such a name without the
+     backslashes. The stage stops on "eco: no
+     unit gate" before any swap is listed.
+
+2    No failing case in the RTL. Worked through    None      None needed.                              Every bench run, scan     open
+     on lane 2: a push into an idle queue, a                                                           shift through every
+     push and a pop in one cycle, a pop granted                                                        chain and the four-state
+     by an ungated arbiter (it needs the queue's                                                       reset check on the next
+     not-empty flag, which is in that lane's                                                           top build's netlist
+     enable), credit returns, a reset in
+     mid-traffic and the cycle after it,
+     ``test_mode`` high, BIST and idle (all four
+     gates close), and the epoch counts, which
+     stay on the ungated clock. A lockstep
+     simulation of the crossbar before and after
+     the change (random traffic under lane
+     credits, resets, credit loads and
+     ``test_mode``) gave identical outputs over
+     400,000 cycles and 100,565 sends, and
+     differed at once with the lane's valid or
+     its queue entries taken out of the enable.
+     It is not kept in the repository.
+===  ============================================  ========  ========================================  ========================  ======
+
+The enable path from a lane's valid now meets an OR of 18 inputs (the lane's
+valid, the reset and its own 16 slot valid bits) in place of 69, and each
+gate has a quarter of the queues behind it, so its feed should clock it less
+early. Its slack is a figure of the next top build, as is the idle power with
+three more gates and feed buffers on the free-running tree, which have
+0.090 mW of margin on the eleventh build (1.060 of 7.669 mW against the
+specification's 15%).
