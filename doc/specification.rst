@@ -319,11 +319,15 @@ Clock           ``func``   ``shift``  Logic
 ``fabric_clk``  2.0 ns     10 ns      AHB-Lite slave and the fabric half of the bridge
 ==============  =========  =========  =================================================
 
-In ``func`` mode ``scan_en`` and ``test_mode`` are 0, and in ``shift`` mode both
-are 1. The flow's SDC leaves both free so that shift paths are timed and
-repaired, and the sign-off modes set them by case analysis. This is needed
-because the timer passes no rising edge through the kit's clock gate while its
-test pin is held at 1, and would leave the gated registers untimed.
+In ``func`` mode ``scan_en`` and ``test_mode`` are 0, held by case analysis.
+The ``shift`` mode leaves both free and times them as inputs on ``core_clk``
+at the 10 ns shift period, with the test ports' input delay, so that every
+scan enable and clock gate test pin is checked for setup and hold as they
+switch between shift and capture. Holding ``test_mode`` at 1 would also
+leave the gated registers untimed, because the timer passes no rising edge
+through the kit's clock gate while its test pin is held at 1. The flow's SDC
+leaves both free as well and gives their paths ten core cycles (9.09 ns,
+under the shift period), with their hold checks repaired.
 
 ``core_clk`` enters at the centre of the south edge and runs north through the
 channel between lanes 2 and 3 to a root at the die centre. The top's tree
