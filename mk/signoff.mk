@@ -59,11 +59,15 @@ lane-final: lane-gds lane-views
 top-final: lane-final
 	$(MAKE) --no-print-directory top-gds
 
+# SIGNOFF_RECORD=--record renews runs/signoff.csv with the figures of a run
+# after a change that moves them, for the file to be committed.
+SIGNOFF_RECORD ?=
+
 signoff-lane: lane-final
-	-signoff run signoff/hdec_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/hdec_lane
+	-signoff run signoff/hdec_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/hdec_lane
 
 signoff-top: top-final signoff-lane
-	-signoff run signoff/quezon_hdec.toml -j $(SIGNOFF_JOBS) --out build/signoff/quezon_hdec
+	-signoff run signoff/quezon_hdec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/quezon_hdec
 
 # IR maps of both levels and of the drop summed over the hierarchy, drawn
 # from the whole runs' node voltages at 1.25 times the peak workload's power.
