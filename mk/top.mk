@@ -46,7 +46,7 @@ TOP_COMMON   := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_FLOW)/flow.s
 .PHONY: top top-synth top-do-synth top-lane-abstract top-do-lane-abstract top-floorplan \
         top-power top-scan-swap top-global-place top-scan-stitch top-detail-place top-image top-early ci-top \
         top-clock-tree top-clock-repair top-global-route top-detail-route top-route-fix top-eco top-hold-fix top-do-hold_fix top-finish top-gds top-do-gds \
-        top-routed-image top-signoff
+        top-routed-image top-signoff top-guard-case
 
 top: top-gds
 
@@ -143,6 +143,18 @@ top-scan-stitch: top-global-place
 top-detail-place: top-scan-stitch
 	$(TOP_STAGE) $(TOP_BUILD)/3_3_detail_place.odb $(TOP_BUILD)/3_2_scan_stitch.odb.hash $(TOP_COMMON) \
 	  $(TOP_FLOW)/detail_place.tcl -- $(MAKE) --no-print-directory top-do-detail_place
+
+# Global placement with the channel blockages removed must stop at the channel guard.
+top-guard-case:
+	@test -f $(TOP_BUILD)/2_3_scan_swap.odb || { echo "top-guard-case: no $(TOP_BUILD)/2_3_scan_swap.odb"; exit 1; }
+	@mkdir -p $(TOP_BUILD)/guard_case
+	@ln -sfn ../2_3_scan_swap.odb $(TOP_BUILD)/guard_case/2_3_scan_swap.odb
+	@ln -sfn ../lane $(TOP_BUILD)/guard_case/lane
+	@log=$(TOP_BUILD)/guard_case/global_place.log; \
+	if TOP_BUILD_DIR=$(TOP_BUILD)/guard_case GLOBAL_PLACE_CASE=tests/cases/global_place_open_channels.tcl \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/global_place.tcl > $$log 2>&1; then echo "top-guard-case: the bad input passed"; exit 1; \
+	elif grep -q 'channel guard: .* cells, deepest' $$log; then echo "top-guard-case: fails as it should ($$(grep -m1 'channel guard:' $$log))"; \
+	else echo "top-guard-case: failed without the channel guard's message, see $$log"; exit 1; fi
 
 # -----------------------------------------------------------------------------
 # Clock tree, routing and finishing

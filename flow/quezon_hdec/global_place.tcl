@@ -40,8 +40,107 @@ set upper_channel [odb::dbBlockage_create [block] \
   [[$upper_east getBBox] xMin] [[$upper_west getBBox] yMax]]
 $upper_channel setSoft
 
+# Bad input of make top-guard-case
+if { [info exists ::env(GLOBAL_PLACE_CASE)] && $::env(GLOBAL_PLACE_CASE) ne "" } {
+  source $::env(GLOBAL_PLACE_CASE)
+}
+
 global_placement -density $place_density -timing_driven -routability_driven \
   -pad_left $place_padding -pad_right $place_padding
+
+# -----------------------------------------------------------------------------
+# Channel guard
+# -----------------------------------------------------------------------------
+# The blockages are soft, so the placer can still spill the band's logic into
+# a channel. The stage stops when a channel holds any cell that the flow does
+# not put there on purpose.
+proc overlaps { inst x_min y_min x_max y_max } {
+  set box [$inst getBBox]
+  return [expr {[$box xMax] > $x_min && [$box xMin] < $x_max && [$box yMax] > $y_min && [$box yMin] < $y_max}]
+}
+
+set lower_x_min [[$lower_west getBBox] xMax]
+set lower_x_max [[$lower_east getBBox] xMin]
+set lower_y_min [[$lower_west getBBox] yMin]
+set ahb_line    [expr {$lower_y_min + [um $ahb_end]}]
+
+# AHB end and its paths to the band
+# Nets from the AHB end to the core registers run the length of the lower
+# channel, so their registers, inverters and repair buffers are placed along
+# it (24 cells on the eleventh build, up to three cells from the AHB end).
+# They are left out. Clock, reset and scan enable nets of more than 16 pins
+# are not followed, and a path ends at a register.
+set ahb_cells [dict create]
+set frontier {}
+foreach inst [[block] getInsts] {
+  if { ![$inst isFixed] && [overlaps $inst $lower_x_min $lower_y_min $lower_x_max $ahb_line] } {
+    dict set ahb_cells [$inst getName] 1
+    lappend frontier $inst
+  }
+}
+for { set step 0 } { $step < 3 } { incr step } {
+  set next {}
+  foreach inst $frontier {
+    if { $step > 0 && ([is_scan_flop $inst] || [is_plain_flop $inst] || [is_clock_gate $inst]) } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 16 } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if { [dict exists $ahb_cells [$neighbour getName]] || [[$neighbour getMaster] isBlock]
+             || [$neighbour isFixed]
+             || ![overlaps $neighbour $lower_x_min $lower_y_min $lower_x_max [[$lower_west getBBox] yMax]] } {
+          continue
+        }
+        dict set ahb_cells [$neighbour getName] 1
+        lappend next $neighbour
+      }
+    }
+  }
+  set frontier $next
+}
+
+# Cells in each channel
+# Taps and end caps stand locked in every row segment of both channels from
+# the floorplan on, and port buffers come only with detailed placement, so
+# every movable cell left in a channel is counted. Depth is measured from the
+# band edge of the channel to the cell's centre.
+set channels [list \
+  upper [[$upper_west getBBox] xMax] [[$upper_west getBBox] yMin] [[$upper_east getBBox] xMin] \
+    [[$upper_west getBBox] yMax] [[$upper_west getBBox] yMin] \
+  lower $lower_x_min $lower_y_min $lower_x_max [[$lower_west getBBox] yMax] [[$lower_west getBBox] yMax]]
+set intrusions {}
+foreach {channel x_min y_min x_max y_max band_edge} $channels {
+  set count 0
+  set deepest ""
+  set depth_max -1
+  foreach inst [[block] getInsts] {
+    if { [[$inst getMaster] isBlock] || [$inst isFixed] || [dict exists $ahb_cells [$inst getName]]
+         || ![overlaps $inst $x_min $y_min $x_max $y_max] } {
+      continue
+    }
+    incr count
+    set box [$inst getBBox]
+    set depth [expr {abs(([$box yMin] + [$box yMax]) / 2 - $band_edge)}]
+    if { $depth > $depth_max } {
+      set depth_max $depth
+      set deepest $inst
+    }
+  }
+  puts "Channel guard: $channel channel holds $count cells of the band"
+  if { $count > 0 } {
+    lappend intrusions [format "%s channel %d cells, deepest %s (%s) %.2f um from the band" \
+      $channel $count [$deepest getName] [[$deepest getMaster] getName] [dbu $depth_max]]
+  }
+}
+puts "Channel guard: [dict size $ahb_cells] cells on the AHB end and its paths left out"
+if { [llength $intrusions] > 0 } {
+  error "channel guard: [join $intrusions {; }]"
+}
 
 estimate_parasitics -placement
 report_worst_slack -max
