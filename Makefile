@@ -15,6 +15,7 @@ all: flow
 -include mk/lane.mk
 -include mk/top.mk
 -include mk/signoff.mk
+-include mk/handoff.mk
 -include mk/checks.mk
 
 clean:

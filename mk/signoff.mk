@@ -78,12 +78,13 @@ ir-maps:
 
 # A report that is missing or says FAIL fails the target, as does any script.
 ifneq ($(DRY_RUN),)
-signoff: signoff-top checks
+signoff: signoff-top checks handoff
 else
 signoff: signoff-top
 	@status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory ir-maps || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	for name in hdec_lane quezon_hdec; do \
 	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 	    build/signoff/$$name/report.json 2>/dev/null || echo "no report"); \
