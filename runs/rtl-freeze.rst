@@ -133,3 +133,22 @@ The function checks (``make ci-function-top``: design, bench, coverage and
 mutants) were run on the changed RTL: bench 16 of 16, lines 99.7% and
 branches 99.4%, mutants 30 of 30 and 18 of 20 (the two equivalent survivors
 of the README).
+
+A third change, to the crossbar's clock gating, was made in commit
+``3320742``. The whole sign-off run of the eleventh top build (commit
+``1c538dd``) called for it::
+
+    fail setup/func/SS: -0.00804 ns (at least 0), u_lane2 to
+      u_xbar/u_queue_gate/u_icg/ENA
+
+The one gate over all 32 crossbar queues (``hdec_xbar.sv``), enabled by the
+OR of every lane's valid, every queue's entry and the synchronized reset,
+became one gate for each lane's eight queues (``u_xbar/g_lane[N].u_queue_gate``),
+enabled by that lane's valid, its own queues' entries and the synchronized
+reset, with ``test_mode`` as the test enable. The behaviour at the ports and
+registers is unchanged. The change was reviewed against the requirements and
+the specification before the layout run (the design review record, section
+Crossbar queue gates per lane), and the function checks (``make
+ci-function-top``) were run on it: bench 16 of 16, lines 99.7% and branches
+99.4%, mutants 30 of 30 and 17 of 20. The third control survivor is
+equivalent as well, and the README lists it with the other two.
