@@ -138,8 +138,8 @@ A third change, to the crossbar's clock gating, was made in commit
 ``3320742``. The whole sign-off run of the eleventh top build (commit
 ``1c538dd``) called for it::
 
-    fail setup/func/SS: -0.00804 ns (at least 0), u_lane2 to
-      u_xbar/u_queue_gate/u_icg/ENA
+    setup/func/SS: -0.008038 ns (at least 0), u_lane2/xbar_valid to
+      u_xbar/u_queue_gate/u_icg/ENA; 1 of 17061 endpoints miss, by 0.008038 ns in all
 
 The one gate over all 32 crossbar queues (``hdec_xbar.sv``), enabled by the
 OR of every lane's valid, every queue's entry and the synchronized reset,
