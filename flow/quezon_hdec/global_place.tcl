@@ -40,6 +40,47 @@ set upper_channel [odb::dbBlockage_create [block] \
   [[$upper_east getBBox] xMin] [[$upper_west getBBox] yMax]]
 $upper_channel setSoft
 
+# -----------------------------------------------------------------------------
+# Strips outside the lanes
+# -----------------------------------------------------------------------------
+# The core reaches 2 to 6 um past the lanes' outer edges, and logic placed
+# there is wired to the band over a lane, on M7 alone. On the first build of
+# the per-lane queue gates global placement put 111 cells of the core
+# registers' access path (the acc_rdata registers and their AND gates) in
+# the south strip under lane 3, up to 27 um east of the last south pin; their
+# nets to the band crossed the lane, and global route's first pass read 10,282
+# of overflow against 4,578 on the eleventh build, with 662,136 um of wire
+# after it against 458,466. Soft blockages keep global placement out of the
+# north strip, the strips beside the lanes and the south strip beyond the
+# south pins (AHB-Lite, clocks, resets and test), whose port logic stays
+# under them.
+proc soft_blockage { x_min y_min x_max y_max } {
+  if { $x_max > $x_min && $y_max > $y_min } {
+    [odb::dbBlockage_create [block] $x_min $y_min $x_max $y_max] setSoft
+  }
+}
+
+set core [[block] getCoreArea]
+set south_pins {}
+foreach bterm [[block] getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    if { [[$bpin getBBox] yMax] <= [$core yMin] } {
+      lappend south_pins [[$bpin getBBox] xMin] [[$bpin getBBox] xMax]
+    }
+  }
+}
+set south_pins [lsort -integer $south_pins]
+set pin_margin [um 5.0]
+set upper_top    [[$upper_west getBBox] yMax]
+set lower_bottom [[$lower_west getBBox] yMin]
+soft_blockage [$core xMin] $upper_top [$core xMax] [$core yMax]
+soft_blockage [$core xMin] [$core yMin] [expr {[lindex $south_pins 0] - $pin_margin}] $lower_bottom
+soft_blockage [expr {[lindex $south_pins end] + $pin_margin}] [$core yMin] [$core xMax] $lower_bottom
+foreach {west east} [list $upper_west $upper_east $lower_west $lower_east] {
+  soft_blockage [$core xMin] [[$west getBBox] yMin] [[$west getBBox] xMin] [[$west getBBox] yMax]
+  soft_blockage [[$east getBBox] xMax] [[$east getBBox] yMin] [$core xMax] [[$east getBBox] yMax]
+}
+
 # Bad input of make top-guard-case
 if { [info exists ::env(GLOBAL_PLACE_CASE)] && $::env(GLOBAL_PLACE_CASE) ne "" } {
   source $::env(GLOBAL_PLACE_CASE)
