@@ -16,6 +16,7 @@ all: flow
 -include mk/top.mk
 -include mk/signoff.mk
 -include mk/checks.mk
+-include mk/bist.mk
 
 clean:
 	rm -rf build/*

@@ -242,6 +242,23 @@ control outputs are every ``*_valid`` and ``*_ready``, ``ahb_hreadyout``,
 ``ahb_hresp``, ``ahb_irq`` and ``scan_out``. Icarus cannot read concurrent
 assertions, and the script lists each one and leaves it out.
 
+Memory BIST on the final netlists
+---------------------------------
+
+``make bist-final`` builds the testbench under Verilator on the final
+netlists of both levels (the top's ``final.v`` with the lane's ``final.v``
+for ``hdec_lane``) and runs ``bist`` and ``bist_fault`` side by side. The
+cell models are those of the scan shift, with the kit's clock gate, and the
+SRAMs are the testbench's own models, which take the armed faults by the end
+of their instance path. ``LANE_FINAL_V`` and ``TOP_FINAL_V`` on the command
+line point it at other netlists, and ``BIST_FAULT`` at another memory.
+
+``bist`` passes on the testbench's pass line. ``bist_fault`` must also read
+back a ``BIST_FAIL`` with exactly one bit set, the bit of the memory that
+``BIST_FAULT`` names (lane 2 bank 1, bit 9, by default). Each BIST run prints
+``CORE_STATUS`` and all 18 fail bits. The simulation has no cell delays, and
+Verilator resolves no X, so the run shows function only.
+
 Failing cases
 =============
 

@@ -754,6 +754,9 @@ Run               Content
                   without an AHB transfer
 ``bist``          BIST with and without traffic, commands refused, the clear that follows
 ``commit``        Configuration written during traffic takes effect only at the commit
+``bist_fault``    One stuck bit in the memory that ``+fault_memory`` names (lane 2 bank 1 by default),
+                  whose bit must be the only one set in ``BIST_FAIL``. It is run by ``make bist-final``
+                  beside ``bist`` on the final netlists of both levels, and is not a sign-off run.
 ================  ====================================================================================
 
 The decode proof (``make formal``) checks that one decoder maps HPA one to one

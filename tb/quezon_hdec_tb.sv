@@ -1525,14 +1525,32 @@ module quezon_hdec_tb;
     if (missed != "") fail($sformatf("armed faults not taken by exactly one memory model:%s", missed));
   endfunction
 
+  int bist_runs;
+
+  function automatic string bist_fail_text(logic [17:0] bits);
+    string text;
+    text = "";
+    for (int l = 0; l < LANES; l++) text = {text, $sformatf("lane%0d bank0-3 %b %b %b %b, ", l, bits[4 * l], bits[4 * l + 1], bits[4 * l + 2], bits[4 * l + 3])};
+    return {text, $sformatf("descriptor %b, tag %b", bits[16], bits[17])};
+  endfunction
+
+  // The cycle counts run from the OKAY of the CTRL write to the first status
+  // read that shows the end, so they are late by up to one register read
+  // through the bridge.
   task automatic do_bist(logic [31:0] control);
     int version;
     longint start;
     longint poll_start;
+    longint bist_start;
+    longint done_after;
     logic [31:0] data;
+    logic [31:0] fail_bits;
     model.clear_tables();
     version = push_version(1'b1, 1'b1);
     reg_write(ADDR_CTRL, control);
+    bist_start = core_cycle;
+    bist_runs++;
+    done_after = -1;
     ready_low_until = core_cycle + BIST_CYCLES + CLEAR_CYCLES;
     ready_watch_from = core_cycle;
     ready_rise = -1;
@@ -1549,6 +1567,7 @@ module quezon_hdec_tb;
     forever begin
       poll_start = core_cycle;
       reg_read(ADDR_CORE_STATUS, data);
+      if (done_after < 0 && data[CORE_BIST_DONE]) done_after = core_cycle - bist_start;
       if (!data[CORE_BIST_BUSY] && !data[CORE_CLEARING]) break;
       if (ready_rise >= 0 && ready_rise < poll_start) begin
         fail($sformatf("host ready rose at cycle %0d, while CORE_STATUS still showed BIST or the clear (%08h)", ready_rise, data));
@@ -1561,8 +1580,12 @@ module quezon_hdec_tb;
     end
     close_version(version);
     check_faults_taken();
+    reg_read(ADDR_BIST_FAIL, fail_bits);
+    $display("BIST %0d done: CORE_STATUS %08h, BIST_DONE read %0d and the clear over %0d core cycles after the start",
+             bist_runs, data, done_after, core_cycle - bist_start);
+    $display("BIST %0d fail bits: BIST_FAIL %05h, expected %05h: %s", bist_runs, fail_bits, bist_fail_expected, bist_fail_text(18'(fail_bits)));
+    if (fail_bits != 32'(bist_fail_expected)) fail($sformatf("BIST_FAIL %05h, expected %05h", fail_bits, bist_fail_expected));
     post_expect(ADDR_CORE_STATUS, 32'h4, 32'hF);
-    post_expect(ADDR_BIST_FAIL, 32'(bist_fail_expected));
     post_expect(ADDR_IRQ_STATUS, 32'h2, 32'h2);
     post_write(ADDR_IRQ_STATUS, 32'h2);
     run_jobs();
@@ -3238,6 +3261,48 @@ module quezon_hdec_tb;
   endtask
 
   // ===========================================================================
+  // Run: bist_fault
+  // ===========================================================================
+  // One stuck bit in the memory that +fault_memory names by the end of its
+  // instance path, in the RTL's form or the netlist's. BIST_FAIL must hold
+  // that memory's bit alone.
+  function automatic string memory_name(int index);
+    if (index < 4 * LANES) return lane_memory(index / 4, index % 4);
+    return index == 4 * LANES ? DESCRIPTOR_MEMORY : TAG_MEMORY;
+  endfunction
+
+  task automatic test_bist_fault();
+    string memory;
+    int word;
+    int bit_index;
+    int index;
+
+    watchdog_cycles = 20000;
+    memory = lane_memory(2, 1);
+    word = 77;
+    bit_index = 23;
+    void'($value$plusargs("fault_memory=%s", memory));
+    void'($value$plusargs("fault_word=%d", word));
+    void'($value$plusargs("fault_bit=%d", bit_index));
+    index = -1;
+    for (int m = 0; m < 4 * LANES + 2; m++) begin
+      if (hdec_memory_fault::path_ends_with(memory_name(m), memory) || hdec_memory_fault::path_ends_with(memory, memory_name(m))) index = m;
+    end
+    if (index < 0) begin
+      fail($sformatf("%s names none of the 18 memories", memory));
+      return;
+    end
+
+    power_up(1'b0);
+    hdec_memory_fault::arm_stuck(memory, word, bit_index, 1'b1);
+    $display("fault: bit %0d of word %0d stuck at 1 in %s, BIST_FAIL bit %0d", bit_index, word, memory, index);
+    bist_fail_expected = 18'(1) << index;
+    run_bist();
+    hdec_memory_fault::disarm();
+    bist_fail_expected = '0;
+  endtask
+
+  // ===========================================================================
   // Run: commit
   // ===========================================================================
   task automatic register_access_rules();
@@ -3441,6 +3506,7 @@ module quezon_hdec_tb;
       "reset_fabric": test_reset_fabric();
       "reset_both":   test_reset_both();
       "bist":         test_bist();
+      "bist_fault":   test_bist_fault();
       "commit":       test_commit();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase

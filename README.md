@@ -181,6 +181,7 @@ with Z3 are needed for `make model` and `make formal` only.
 | `make bench` | The twelve bench runs under Verilator |
 | `make lane`, `make top` | Each level through its latest flow stage |
 | `make model`, `make formal` | The protocol models and the decode proof |
+| `make bist-final` | The bench's `bist` and `bist_fault` runs on both levels' final netlists (Verilator, kit cell models) |
 | `make signoff` | Both levels from RTL to GDS, the whole sign-off runs and the project's own scripts (hours) |
 
 `build/` holds every generated file and is not committed.
