@@ -44,8 +44,9 @@ $(BIST_DIR)/netlists.txt: FORCE
 # -----------------------------------------------------------------------------
 # Build
 # -----------------------------------------------------------------------------
-# The C++ is compiled without optimization: at -Os its 451 files of 788 MB
-# took over five minutes each.
+# The C++ is compiled without optimization. At -Os the compile units ran for
+# over five minutes each without finishing, while at -O0 all eight take about
+# ten minutes on four jobs.
 $(BIST_PROGRAM): $(BIST_DIR)/asap7_cells.v $(BIST_DIR)/netlists.txt $(LANE_FINAL_V) $(TOP_FINAL_V) \
                  $(BIST_MODELS) $(BENCH_FILES) design.json
 	verilator --binary --timing -j $(BIST_JOBS) --timescale 1ns/1ps \
