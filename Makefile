@@ -17,6 +17,7 @@ all: flow
 -include mk/signoff.mk
 -include mk/handoff.mk
 -include mk/checks.mk
+-include mk/bist.mk
 
 clean:
 	rm -rf build/*
