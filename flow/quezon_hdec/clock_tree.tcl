@@ -980,12 +980,26 @@ if { [llength $unit_gates] } {
       lappend candidates [list $net [pin_arrival [iterm_name $driver]] {*}[iterm_centre $driver]]
     }
   }
+  # A gate that no feed brings within the tolerance of its time takes delay
+  # buffers at its clock pin. On the first build of the per-lane queue gates
+  # the configuration registers' gate was fed at 142.6 ps for 187.1 ps, and
+  # global route read a hold of -69.6 ps at FF on a scan hop from those
+  # registers to a register of the gates' tree, clocked 128 ps apart.
+  set unit_delays 0
   dict for {name entry} $depths {
     lassign $entry feed depth
-    choose_feed $feed "$name/CLK" [expr {$target - $depth - $clock_balance_tolerance}] $clock_feed_candidates
-    note [format "unit gate %s: clock pin at %.1f ps (wanted %.1f)" $name [pin_arrival "$name/CLK"] \
-      [expr {$target - $depth - $clock_balance_tolerance}]]
+    set wanted [expr {$target - $depth - $clock_balance_tolerance}]
+    choose_feed $feed "$name/CLK" $wanted $clock_feed_candidates
+    while { [pin_arrival "$name/CLK"] < $wanted - $clock_balance_tolerance && $unit_delays < 4 * $clock_align_steps } {
+      lassign [iterm_centre [[[block] findInst $name] findITerm CLK]] x y
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins "$name/CLK"] -location [list [dbu $x] [dbu $y]] \
+        -buffer_name clkunitdelay_$unit_delays -net_name clknet_unitdelay_$unit_delays
+      incr unit_delays
+      estimate_parasitics -placement
+    }
+    note [format "unit gate %s: clock pin at %.1f ps (wanted %.1f)" $name [pin_arrival "$name/CLK"] $wanted]
   }
+  note "unit gates: $unit_delays delay buffers at their clock pins"
   detailed_placement
   estimate_parasitics -placement
   note [format "unit gates: target %.1f ps, free registers' mean %.1f ps before the chains" $target $natural]
