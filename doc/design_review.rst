@@ -178,13 +178,13 @@ the cases below were worked through it.
 ===  ============================================  ========  ========================================  ========================  ======
 No.  Failing case                                  Severity  Fix taken                                 Covered by                Status
 ===  ============================================  ========  ========================================  ========================  ======
-1    The next top build runs its ECO stage. The    Medium    Build each name with ``format`` from a    ECO stage of the next     open
-     unit gate list writes the new names in                  braced pattern, so that the backslashes   top build, whose log
-     double quotes, so Tcl drops the backslashes             before the brackets are kept. The clock   must list the four
-     and ``findInst`` is asked for                           tree stage finds the unit gates by query  queue gates
-     ``u_xbar/g_lane[0].u_queue_gate/u_icg``.                and the timer accepts the database name,
-     The database keeps generate brackets                    so it needs no change.
-     escaped (earlier swap lists name
+1    The next top build runs its ECO stage. The    Medium    Each name is built with ``format`` from   ECO stage of the first    closed
+     unit gate list writes the new names in                  a braced pattern, so that the             top build of the change,
+     double quotes, so Tcl drops the backslashes             backslashes before the brackets are       whose log lists the four
+     and ``findInst`` is asked for                           kept (commit ``ace2be8``). The clock      queue gates' swaps
+     ``u_xbar/g_lane[0].u_queue_gate/u_icg``.                tree stage finds the unit gates by
+     The database keeps generate brackets                    query and the timer accepts the
+     escaped (earlier swap lists name                        database name, so it needs no change.
      ``u_xbar/g_lane\[3\].g_port\[6\].u_queue``
      cells), and ``findInst`` on a top database
      returns NULL for such a name without the
