@@ -990,10 +990,12 @@ if { [llength $unit_gates] } {
     lassign $entry feed depth
     set wanted [expr {$target - $depth - $clock_balance_tolerance}]
     choose_feed $feed "$name/CLK" $wanted $clock_feed_candidates
+    set clock_pin [[[block] findInst $name] findITerm CLK]
     while { [pin_arrival "$name/CLK"] < $wanted - $clock_balance_tolerance && $unit_delays < 4 * $clock_align_steps } {
-      lassign [iterm_centre [[[block] findInst $name] findITerm CLK]] x y
-      insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins "$name/CLK"] -location [list [dbu $x] [dbu $y]] \
-        -buffer_name clkunitdelay_$unit_delays -net_name clknet_unitdelay_$unit_delays
+      lassign [iterm_centre $clock_pin] x y
+      set delay [clock_buffer $clock_delay_buffer clkunitdelay_$unit_delays [$clock_pin getNet] [expr {int($x)}] [expr {int($y)}]]
+      $clock_pin disconnect
+      $clock_pin connect [[$delay findITerm Y] getNet]
       incr unit_delays
       estimate_parasitics -placement
     }
