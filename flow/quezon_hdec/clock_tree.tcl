@@ -680,7 +680,9 @@ proc leaf_gate { net } {
 # whose modelled arrival at the pin best meets the target: driver arrival, a
 # fixed part and 0.3 ps per um to the driver, the fixed part corrected after
 # each timed trial.
-proc choose_feed { buffer pin_name target count } {
+# With latest given, a trial that comes no later than it is preferred to any
+# that does, so that delay buffers can make up the rest.
+proc choose_feed { buffer pin_name target count {latest ""} } {
   global candidates
   set input [$buffer findITerm A]
   lassign [iterm_centre $input] bx by
@@ -712,8 +714,10 @@ proc choose_feed { buffer pin_name target count } {
     estimate_parasitics -placement
     set timed [pin_arrival $pin_name]
     set fixed [expr {$timed - $arrival - 0.3 * $distance}]
-    if { $best eq "" || abs($timed - $target) < abs([lindex $best 1] - $target) } {
-      set best [list $net $timed]
+    set fits [expr {$latest eq "" || $timed <= $latest}]
+    if { $best eq "" || ($fits && ![lindex $best 2])
+         || ($fits == [lindex $best 2] && abs($timed - $target) < abs([lindex $best 1] - $target)) } {
+      set best [list $net $timed $fits]
     }
     if { abs($timed - $target) < 5.0 } {
       break
@@ -980,16 +984,18 @@ if { [llength $unit_gates] } {
       lappend candidates [list $net [pin_arrival [iterm_name $driver]] {*}[iterm_centre $driver]]
     }
   }
-  # A gate that no feed brings within the tolerance of its time takes delay
-  # buffers at its clock pin. On the first build of the per-lane queue gates
-  # the configuration registers' gate was fed at 142.6 ps for 187.1 ps, and
-  # global route read a hold of -69.6 ps at FF on a scan hop from those
-  # registers to a register of the gates' tree, clocked 128 ps apart.
+  # Each unit gate takes the feed that brings it closest to its time without
+  # coming later than the tolerance, and delay buffers at its clock pin make
+  # up the rest. On the first build of the per-lane queue gates the feeds
+  # alone left the configuration registers' gate at 142.6 ps for 187.1 ps,
+  # and global route read a hold of -69.6 ps at FF on a scan hop from those
+  # registers to a register of the gates' tree, clocked 128 ps apart; with
+  # delay buffers alone two queue gates came 23 and 29 ps late.
   set unit_delays 0
   dict for {name entry} $depths {
     lassign $entry feed depth
     set wanted [expr {$target - $depth - $clock_balance_tolerance}]
-    choose_feed $feed "$name/CLK" $wanted $clock_feed_candidates
+    choose_feed $feed "$name/CLK" $wanted $clock_feed_candidates [expr {$wanted + $clock_balance_tolerance}]
     set clock_pin [[[block] findInst $name] findITerm CLK]
     while { [pin_arrival "$name/CLK"] < $wanted - $clock_balance_tolerance && $unit_delays < 4 * $clock_align_steps } {
       lassign [iterm_centre $clock_pin] x y
