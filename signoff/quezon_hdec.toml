@@ -116,8 +116,8 @@ reason = "bursts are taken as single transfers and HPROT is ignored; HTRANS bit 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "fabric_rst_n"]
-modes  = ["func"]
-reason = "each raw reset enters only its own domain's two-flop synchronizer"
+modes  = ["func", "shift"]
+reason = "each raw reset enters only its own domain's two-flop synchronizer; in shift mode, where scan enable is free, its data input is the same"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -127,8 +127,16 @@ reason = "four-phase request and acknowledge levels of the register bridge"
 [[crossing]]
 scheme = "reset"
 from   = ["u_core_rst_sync.q", "u_fabric_rst_sync.q"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "each synchronized reset also enters the other domain's two-flop synchronizer, so that the bridge halves are reset as a pair"
+
+# Shift mode leaves test_mode free and times it on the core clock, so it
+# reaches the test enables of the fabric clock's gates as a crossing.
+[[crossing]]
+scheme = "static"
+from   = ["test_mode"]
+modes  = ["shift"]
+reason = "test_mode changes only when the block enters or leaves test, with both clocks at the shift period; it is 0 in the functional mode"
 
 [[crossing]]
 scheme = "synchroniser"
