@@ -320,31 +320,78 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_c
 # Hold endpoints left for buffers
 # -----------------------------------------------------------------------------
 # A hold miss that no flavour swap can reach (a path of RVT hold buffers, or a
-# scan hop) takes hold buffers ahead of its endpoint in the next stage, where
-# setup has room for them: one for each eco_hold_step ps that it lacks of the
-# floor. On the tenth top build one buffer each left a scan hop 0.7 ps short
-# at sign-off, from -12.6 ps here.
-set eco_hold_setup_room 25
-set eco_hold_step       8.0
+# scan hop) takes hold buffers in the next stage: one for each eco_hold_step
+# ps that it lacks of the floor at FF. On the tenth top build one buffer each
+# left a scan hop 0.7 ps short at sign-off, from -12.6 ps here.
+# Each buffer costs about eco_hold_ss_step ps at SS on every path through the
+# pin that takes it. The clean rebuild put five buffers on the data pins of
+# u_core_regs/first_region[*], whose setup slack of over 25 ps was taken as
+# room, and its sign-off run read setup -84.3 ps at SS at 12 such endpoints
+# (five buffers, about 146 ps at SS). So the buffers go on the pin of the
+# hold path nearest its endpoint whose worst setup slack at SS takes them all
+# with eco_hold_setup_guard ps to spare: where the short path leaves the long
+# one, the buffers delay the short path alone. A miss that no pin of its path
+# can take is listed and left to the sign-off run.
+set eco_hold_step        8.0
+set eco_hold_ss_step     30.0
+set eco_hold_setup_guard 10.0
+
+# Input pins of the worst hold path to an endpoint, from the endpoint back to
+# the launching register's output net; a launching register's clock pin is
+# not among them.
+proc hold_path_pins { endpoint scene } {
+  set path [find_timing_paths -path_delay min -scenes $scene -to $endpoint]
+  set end_name [get_full_name $endpoint]
+  set pins {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin is_port] || [get_property $pin direction] ne "input" } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { [[$inst getMaster] isSequential] && [get_full_name $pin] ne $end_name } {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if { $net eq "NULL" || [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    set pins [linsert $pins 0 $pin]
+  }
+  return $pins
+}
+
 set holds {}
+set left 0
 foreach failing [failing_endpoints min $eco_hold_floor] {
   lassign $failing endpoint scene
-  set iterm [sta::sta_to_db_pin $endpoint]
-  set key "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
-  if { [dict exists $holds $key] } {
-    continue
-  }
   set hold [get_property $endpoint slack_min]
-  set setup [get_property $endpoint slack_max]
-  if { $setup < $eco_hold_setup_room } {
-    puts [format "eco: hold %.1f ps at %s left, setup %.1f ps" $hold [get_full_name $endpoint] $setup]
+  set count [expr {max(1, int(ceil(($eco_hold_floor - $hold) / $eco_hold_step)))}]
+  set need [expr {$count * $eco_hold_ss_step + $eco_hold_setup_guard}]
+  set chosen ""
+  foreach pin [hold_path_pins $endpoint $scene] {
+    set setup [get_property $pin slack_max]
+    if { [string is double -strict $setup] && $setup >= $need } {
+      set chosen $pin
+      break
+    }
+  }
+  if { $chosen eq "" } {
+    puts [format "eco: hold %.1f ps at %s left, no pin of its path has %.1f ps of setup for %d buffers" \
+      $hold [get_full_name $endpoint] $need $count]
+    incr left
     continue
   }
-  set count [expr {max(1, int(ceil(($eco_hold_floor - $hold) / $eco_hold_step)))}]
-  puts [format "eco: hold %.1f ps at %s (%s), setup %.1f ps, takes %d hold buffers" \
-    $hold [get_full_name $endpoint] $scene $setup $count]
+  set iterm [sta::sta_to_db_pin $chosen]
+  set key "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+  if { [dict exists $holds $key] && [dict get $holds $key] >= $count } {
+    continue
+  }
+  puts [format "eco: hold %.1f ps at %s (%s) takes %d hold buffers at %s, setup there %.1f ps" \
+    $hold [get_full_name $endpoint] $scene $count [get_full_name $chosen] [get_property $chosen slack_max]]
   dict set holds $key $count
 }
+puts "eco: [dict size $holds] pins take hold buffers, $left hold endpoints left"
 set file [open $build_dir/5_3_eco.holds w]
 dict for {key count} $holds {
   puts $file "$key $count"
