@@ -336,12 +336,10 @@ set eco_hold_step        8.0
 set eco_hold_ss_step     30.0
 set eco_hold_setup_guard 10.0
 
-# Input pins of the worst hold path to an endpoint, from the endpoint back to
-# the launching register's output net; a launching register's clock pin is
-# not among them.
-proc hold_path_pins { endpoint scene } {
-  set path [find_timing_paths -path_delay min -scenes $scene -to $endpoint]
-  set end_name [get_full_name $endpoint]
+# Input pins of a hold path, from its endpoint back to the launching
+# register's output net; a launching register's clock pin is not among them.
+proc hold_path_pins { path } {
+  set end_name [get_full_name [get_property $path endpoint]]
   set pins {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -361,37 +359,67 @@ proc hold_path_pins { endpoint scene } {
   return $pins
 }
 
+# An endpoint can miss hold on several paths: the read path's first stage
+# registers take the value of any of 96 configuration registers through one
+# AND-OR tree. Up to eco_hold_paths of its missing paths are taken, the worst
+# first; a path is passed over where one of its pins already takes as many
+# buffers as it needs.
+set eco_hold_paths 24
 set holds {}
 set left 0
 foreach failing [failing_endpoints min $eco_hold_floor] {
   lassign $failing endpoint scene
-  set hold [get_property $endpoint slack_min]
-  set count [expr {max(1, int(ceil(($eco_hold_floor - $hold) / $eco_hold_step)))}]
-  set need [expr {$count * $eco_hold_ss_step + $eco_hold_setup_guard}]
-  set chosen ""
-  foreach pin [hold_path_pins $endpoint $scene] {
-    set setup [get_property $pin slack_max]
-    if { [string is double -strict $setup] && $setup >= $need } {
-      set chosen $pin
-      break
+  # A later timing query frees the paths found here, so each is read out
+  # before any pin's slack is asked for.
+  set found {}
+  foreach path [find_timing_paths -path_delay min -scenes $scene -to $endpoint -group_path_count $eco_hold_paths \
+                  -endpoint_path_count $eco_hold_paths -unique_paths_to_endpoint -slack_max $eco_hold_floor] {
+    lappend found [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+                     [hold_path_pins $path]]
+  }
+  foreach entry $found {
+    lassign $entry hold start pins
+    set count [expr {max(1, int(ceil(($eco_hold_floor - $hold) / $eco_hold_step)))}]
+    set need [expr {$count * $eco_hold_ss_step + $eco_hold_setup_guard}]
+    set covered 0
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set key "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+      if { [dict exists $holds $key] && [dict get $holds $key] >= $count } {
+        set covered 1
+        break
+      }
     }
+    if { $covered } {
+      continue
+    }
+    set chosen ""
+    foreach pin $pins {
+      set setup [get_property $pin slack_max]
+      if { [string is double -strict $setup] && $setup >= $need } {
+        set chosen $pin
+        break
+      }
+    }
+    if { $chosen eq "" } {
+      puts [format "eco: hold %.1f ps at %s from %s left, no pin of its path has %.1f ps of setup for %d buffers" \
+        $hold [get_full_name $endpoint] $start $need $count]
+      incr left
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $chosen]
+    set key "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+    puts [format "eco: hold %.1f ps at %s (%s) from %s takes %d hold buffers at %s, setup there %.1f ps" \
+      $hold [get_full_name $endpoint] $scene $start $count \
+      [get_full_name $chosen] [get_property $chosen slack_max]]
+    dict set holds $key $count
   }
-  if { $chosen eq "" } {
-    puts [format "eco: hold %.1f ps at %s left, no pin of its path has %.1f ps of setup for %d buffers" \
-      $hold [get_full_name $endpoint] $need $count]
-    incr left
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $chosen]
-  set key "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
-  if { [dict exists $holds $key] && [dict get $holds $key] >= $count } {
-    continue
-  }
-  puts [format "eco: hold %.1f ps at %s (%s) takes %d hold buffers at %s, setup there %.1f ps" \
-    $hold [get_full_name $endpoint] $scene $count [get_full_name $chosen] [get_property $chosen slack_max]]
-  dict set holds $key $count
 }
-puts "eco: [dict size $holds] pins take hold buffers, $left hold endpoints left"
+set total 0
+dict for {key count} $holds {
+  incr total $count
+}
+puts "eco: [dict size $holds] pins take $total hold buffers, $left hold paths left"
 set file [open $build_dir/5_3_eco.holds w]
 dict for {key count} $holds {
   puts $file "$key $count"
