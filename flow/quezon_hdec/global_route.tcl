@@ -68,6 +68,88 @@ repair_design -max_wire_length $route_max_wire -slew_margin $route_slew_margin -
   -max_utilization $repair_max_util
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_final.rpt
+
+# -----------------------------------------------------------------------------
+# Clock nets taken a long way round
+# -----------------------------------------------------------------------------
+# Global route can take a clock net far round a crowded spot. In the second
+# clean rebuild it took the 19.5 um net from the clock gate
+# u_core_regs/_16871_ (ICGx1) to its tree's first buffer up 42 um and back,
+# about 100 um, and the gate's output slew came to 254.6 ps at SS, 113.9 ps of
+# delay: a hold miss of -100.0 ps at SS on a scan hop between two of the
+# configuration registers, and over the 60 ps clock slew limit at TT. The
+# driver of a clock net whose slew at any load exceeds clock_route_slew ps
+# at SS on the routes gets a clock buffer beside it, which takes over all of
+# its loads and is routed again, unless it is a strong clock buffer already;
+# such a net is only listed. The tree's own estimate at the clock tree stage
+# reads up to about 90 ps at SS. Tried on the same build's global-route
+# database, routed again: that route took other clock nets round instead,
+# and listed two BUFx16f nets (234.3 and 151.3 ps) and one at 120.1 ps.
+set clock_route_slew   120.0
+set clock_route_buffer BUFx12f_ASAP7_75t_L
+set clock_route_strong {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+estimate_parasitics -global_routing
+set clock_drivers {}
+foreach net [get_nets -hierarchical *] {
+  set db_net [sta::sta_to_db_net $net]
+  if { $db_net eq "NULL" || [$db_net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [$db_net getFirstOutput]
+  if { $driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] } {
+    continue
+  }
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if { [string is double -strict $slew] && $slew > $worst } {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  if { $worst <= $clock_route_slew } {
+    continue
+  }
+  # A strong clock buffer ahead of the long wire would gain nothing.
+  set driver_master [[[$driver getInst] getMaster] getName]
+  if { [lsearch -exact $clock_route_strong $driver_master] >= 0 } {
+    puts [format "global_route: clock net %s from %s (%s) reaches %.1f ps of slew at SS at %s, left" \
+      [$db_net getName] [[$driver getInst] getName] $driver_master $worst $worst_pin]
+    continue
+  }
+  puts [format "global_route: clock net %s from %s (%s) reaches %.1f ps of slew at SS at %s, takes a buffer" \
+    [$db_net getName] [[$driver getInst] getName] $driver_master $worst $worst_pin]
+  lappend clock_drivers $driver
+}
+if { [llength $clock_drivers] } {
+  global_route -start_incremental
+  set master [[ord::get_db] findMaster $clock_route_buffer]
+  set index 0
+  foreach driver $clock_drivers {
+    set net [$driver getNet]
+    set box [[$driver getInst] getBBox]
+    set buffer [odb::dbInst_create [ord::get_db_block] $master clkroute_$index]
+    set output [odb::dbNet_create [ord::get_db_block] clknet_route_$index]
+    $output setSigType CLOCK
+    foreach load [$net getITerms] {
+      if { $load ne $driver } {
+        $load disconnect
+        $load connect $output
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  global_connect
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_clock.rpt
+  estimate_parasitics -global_routing
+}
+puts "global_route: [llength $clock_drivers] clock nets took a buffer"
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
