@@ -45,7 +45,7 @@ TOP_COMMON   := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_FLOW)/flow.s
 
 .PHONY: top top-synth top-do-synth top-lane-abstract top-do-lane-abstract top-floorplan \
         top-power top-scan-swap top-global-place top-scan-stitch top-detail-place top-image top-early ci-top \
-        top-clock-tree top-clock-repair top-global-route top-detail-route top-route-fix top-eco top-hold-fix top-do-hold_fix top-finish top-gds top-do-gds \
+        top-clock-tree top-clock-repair top-global-route top-detail-route top-route-fix top-eco top-hold-fix top-do-hold_fix top-setup-fix top-do-setup-fix top-finish top-gds top-do-gds \
         top-routed-image top-signoff top-guard-case
 
 top: top-gds
@@ -189,7 +189,7 @@ TOP_ECO_LANE ?= $(TOP_LANE)
 top-eco: top-route-fix
 	$(TOP_STAGE) $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_2_route_fix.odb.hash $(TOP_COMMON) \
 	  $(addprefix $(TOP_ECO_LANE)/,hdec_lane.lef hdec_lane_slow.lib hdec_lane_fast.lib) \
-	  $(TOP_FLOW)/eco.tcl flow/scripts/eco_apply.tcl -- $(MAKE) --no-print-directory top-do-eco
+	  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/swaps.tcl flow/scripts/eco_apply.tcl -- $(MAKE) --no-print-directory top-do-eco
 
 top-do-eco:
 	cmp $(TOP_ECO_LANE)/hdec_lane.lef $(TOP_LANE)/hdec_lane.lef
@@ -216,8 +216,21 @@ top-do-hold_fix:
 	  grep -q 'DRT-1231' $(TOP_BUILD)/logs/hold_fix.$$attempt.log || exit 1; \
 	done; exit 1
 
-top-finish: top-hold-fix
-	$(TOP_STAGE) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/5_4_hold_fix.odb.hash $(TOP_COMMON) \
+# Setup swaps timed in a fresh session on the hold-fixed database
+top-setup-fix: top-hold-fix
+	$(TOP_STAGE) $(TOP_BUILD)/5_5_setup_fix.odb $(TOP_BUILD)/5_4_hold_fix.odb.hash $(TOP_COMMON) \
+	  $(addprefix $(TOP_ECO_LANE)/,hdec_lane.lef hdec_lane_slow.lib hdec_lane_fast.lib) \
+	  $(TOP_FLOW)/setup_fix.tcl $(TOP_FLOW)/swaps.tcl flow/scripts/eco_apply.tcl -- $(MAKE) --no-print-directory top-do-setup-fix
+
+top-do-setup-fix:
+	TOP_LANE_VIEW_DIR=$(TOP_ECO_LANE) $(TOP_OPENROAD) $(TOP_FLOW)/setup_fix.tcl > $(TOP_BUILD)/logs/setup_fix.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/setup_fix.log; exit 1; }
+	STAGE_IN=$(TOP_BUILD)/5_4_hold_fix.odb STAGE_OUT=$(TOP_BUILD)/5_5_setup_fix.odb ECO_SWAPS=$(TOP_BUILD)/5_5_setup_fix.swaps \
+	  $(TOP_OPENROAD) flow/scripts/eco_apply.tcl > $(TOP_BUILD)/logs/setup_fix_apply.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/setup_fix_apply.log; exit 1; }
+
+top-finish: top-setup-fix
+	$(TOP_STAGE) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/5_5_setup_fix.odb.hash $(TOP_COMMON) \
 	  $(TOP_FLOW)/finish.tcl -- $(MAKE) --no-print-directory top-do-finish
 
 # -----------------------------------------------------------------------------
