@@ -26,7 +26,7 @@ FLAT_CORNERS    := SS TT FF
 IDLE_DEFINES    := -D power_run=test=idle -D power_from=idle_start_ns -D power_to=idle_end_ns
 
 CHECKS := checks-utilization checks-idle-power checks-skew checks-slvt checks-ir-sum \
-          checks-flat-timing checks-scan-shift checks-reset-x
+          checks-flat-timing checks-scan-shift checks-reset-x checks-drc-footprint
 
 .PHONY: checks checks-cases checks-cases-final checks-idle-runs $(CHECKS)
 
@@ -42,7 +42,7 @@ CHECKS := checks-utilization checks-idle-power checks-skew checks-slvt checks-ir
 # and overwrite the logs.
 PENDING := signoff/pending
 CHECK_GROUPS := checks-flat-timing+checks-skew checks-idle-power checks-scan-shift \
-                checks-utilization+checks-slvt+checks-ir-sum+checks-reset-x
+                checks-utilization+checks-slvt+checks-ir-sum+checks-reset-x+checks-drc-footprint
 
 ifneq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
 checks: $(CHECKS)
@@ -129,6 +129,14 @@ checks-skew:
 	done; \
 	exit $$status
 
+# The top's DRC row stays open only while every M4.W.3 marker lies inside a
+# lane SRAM, whose metal the top's DRC does not draw.
+DRC_SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+
+checks-drc-footprint:
+	python3 scripts/signoff_drc_footprint.py $(TOP_SIGNOFF)/drc/violations.txt M4.W.3 \
+	  build/quezon_hdec/6_final.def build/hdec_lane/12_finish.def hdec_lane $(DRC_SRAM_LEF)
+
 checks-scan-shift:
 	python3 scripts/signoff_scan_shift.py $(CHECKS_DIR)/scan_lane $(LANE_FINAL_V) $(LANE_CHAINS)
 	python3 scripts/signoff_scan_shift.py $(CHECKS_DIR)/scan_top $(LANE_FINAL_V) $(LANE_CHAINS) $(TOP_FINAL_V) $(TOP_CHAINS)
@@ -167,6 +175,9 @@ checks-cases:
 	  $(CHECKS_DIR)/cases/scan_shift tests/cases/scan_shift_cut.v tests/cases/scan_shift_cut.chains); \
 	$(call expect_failure,reset_x,unknown samples,python3 scripts/signoff_reset_x.py \
 	  $(CHECKS_DIR)/cases/reset_x rtl/hdec_sync.sv=tests/cases/reset_x_sync.sv); \
+	$(call expect_failure,drc_footprint,outside the lanes' SRAMs,python3 scripts/signoff_drc_footprint.py \
+	  tests/cases/drc_footprint_markers.txt M4.W.3 tests/cases/drc_footprint_top.def \
+	  tests/cases/drc_footprint_lane.def hdec_lane $(DRC_SRAM_LEF)); \
 	exit $$status
 
 # Skew and flat timing read both levels' final views and parasitics.
