@@ -325,3 +325,53 @@ at the fast corner. A dash means that the stage was not reached.
      - 0
      - 0 router markers; 320 M4.W.3 (sign-off DRC, tool row)
      - 79,758 (core)
+   * - quezon_hdec-queue-gates (first top build of the per-lane queue gates, stopped in hold fix)
+     - quezon_hdec
+     - 3320742
+     - ECO
+     - see record
+     - see record
+     - -69.6 (FF, global route)
+     - 10,282 first pass, then 2,117 with the strips closed
+     - \-
+     - 79,758 (core)
+   * - clean-rebuild (first rebuild, lane)
+     - hdec_lane
+     - 2340e96
+     - whole sign-off run (PASS), release run (PASS)
+     - +29.1
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 11,950 (die)
+   * - clean-rebuild (first rebuild, top; cut off in its whole run)
+     - quezon_hdec
+     - ead7a7b
+     - GDS, whole sign-off run without drc, mutants and record (FAIL: crossings, slack)
+     - -84.3
+     - see record
+     - +2.8 (FF)
+     - not read
+     - not reached
+     - 82,286 (die)
+   * - clean-rebuild (second rebuild, lane)
+     - hdec_lane
+     - 6411323
+     - whole sign-off run (PASS)
+     - +29.1
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 11,950 (die)
+   * - clean-rebuild (second rebuild, top)
+     - quezon_hdec
+     - 6411323
+     - GDS, whole sign-off run (FAIL: slack; open: drc), own scripts
+     - -12.5 (flat -15.3)
+     - -0.013
+     - +3.7 (FF; flat -28.7)
+     - 0
+     - 0 router markers; 312 M4.W.3 (sign-off DRC, tool row)
+     - 82,286 (die)

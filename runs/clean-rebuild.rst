@@ -1,0 +1,277 @@
+=============
+Clean rebuild
+=============
+
+.. sectnum::
+
+This record holds two rebuilds of both levels from RTL to GDS in fresh
+clones of the repository, each with an empty build folder. The first was
+cut off when its machine was replaced during its top sign-off run, and its
+build folder was lost with the machine; what it showed is quoted here from
+the logs read while it ran. The second is the one whose figures the README,
+``runs/signoff.csv`` and ``doc/integration.rst`` give.
+
+First rebuild
+=============
+
+Run
+---
+
+The clone was made at commit ``2340e96`` and ran ``make lane-final`` from
+20:51 to 23:03. It was brought forward (``git merge --ff-only``) to
+``d29d7ec`` for the top's stages up to detailed placement (23:04 to 23:13),
+and three more times while the top's clock tree stage ran (``61a0f0c``,
+``8eb0fd7``, ``ead7a7b``), each time to a commit that changed only
+``flow/quezon_hdec/clock_tree.tcl``: the first tree fed the configuration
+registers' unit gate 44.5 ps early and global route read hold -69.6 ps at FF;
+the second stopped on EST-0104 at ``insert_buffer``; the third fed two queue
+gates late (the *quezon_hdec queue gates* record, section Unit gate feeds).
+From ``ead7a7b``, ``make -j 2 signoff SIGNOFF_RECORD=--record`` ran the
+clock tree stage and every stage after it once:
+
+==========================  ===============  ==============================================
+Stage                       Wall time        Result
+==========================  ===============  ==============================================
+Lane, RTL to views          20:51 to 23:03   detailed route 100.5 min, 0 violations
+Top clock tree              23:53 to 00:11   configuration gate at 180.4 ps for 187.1
+Top clock repair            00:11 to 00:15   flow SDC setup -43.8 ps, hold +6.3 ps, 1,908 hold buffers
+Top global route            00:15 to 00:38   448,669 um first route; setup -108.8 ps, hold -45.7 ps
+Top detailed route          00:38 to 00:54   0 violations
+Top route fix and ECO       00:54 to 00:57   85 hold endpoints, 229 hold buffers listed
+Top hold fix                00:57 to 01:20   attempt 0 stopped on DRT-1231, attempt 1 routed clean
+Top finish and GDS          01:20 to 01:24
+==========================  ===============  ==============================================
+
+Verdicts
+--------
+
+The lane's whole run ended in SIGNOFF PASS (28 passed: setup +29.1 ps,
+hold +6.1 ps, IR drop 0.4726%, 18.645 mW, die area 11,950.16 um2 against
+its goal of 11,951 um2), and its ``--release`` run in SIGNOFF PASS
+(29 passed). The top's whole run, started at 01:24, had failed two checks
+when the machine was replaced, before drc, mutants and the record had
+reported:
+
+- crossings: the raw and synchronized reset entries held in ``func`` only,
+  and ``test_mode``, newly timed on the core clock, reached the fabric
+  clock's gate test pins; 8 crossings unlisted in ``shift``. Commit
+  ``9be86ec`` adds the entries, and crossings then passed on the same build
+  (11 of 11).
+- slack: setup -84.3 ps at SS in ``func`` at 12 of 17,064 endpoints, from
+  ``u_core_regs/select_word[0]`` to ``u_core_regs/first_region[9]/D`` and
+  its neighbours. Each of those data pins carried five hold buffers of the
+  ECO stage (about 146 ps at SS), which had taken their setup slack of over
+  25 ps as room for any number of buffers. The hold misses behind them came
+  from the clock: the read path's first stage registers
+  (``u_core_regs/first_*``) were clocked about 108 ps after the
+  configuration registers that feed them (``region_tag_base`` at 236.9 ps,
+  ``first_region`` at 345.0 ps), so the short paths from the configuration
+  registers missed hold at FF.
+
+Size, structure, design, placement, bench, equivalence, grid, parasitics,
+electrical, corners, coverage, LVS, routing, macros, power, IR drop,
+gatesim, exceptions, constraints, clocks, SDC and RTL had passed; worst
+hold at FF was +2.8 ps. The project's own scripts, the IR maps and the
+hand-off views had not run.
+
+Changes from it
+---------------
+
+- ``flow/quezon_hdec/eco.tcl`` (commit ``bbb07f5``): hold buffers go on the
+  pin of the hold path nearest its endpoint whose worst setup slack at SS
+  takes all of them (30 ps a buffer at SS and 10 ps to spare), so that where
+  the short path leaves the long one the buffers delay the short path alone;
+  a miss that no pin can take is listed and left to the sign-off run.
+  Commit ``6411323`` takes up to 24 missing paths of each endpoint, each on
+  its own pin, since a first stage register misses hold from many
+  configuration registers through one AND-OR tree.
+
+A step that fed a late gate on the gates' tree earlier was tried on a trial
+top and taken out: at its clock tree stage no gate's latest leaf lay more
+than 12 ps after the target. On that trial the hold check at SS put a
+configuration register and a first stage register 108 ps apart, from clock
+pins 56 ps apart before the early and late derates.
+
+Second rebuild
+==============
+
+Run
+---
+
+The clone was made at commit ``9be86ec`` and ran ``make lane-final`` from
+02:26 to 03:44. It was brought forward to ``6411323`` (the two ECO commits
+above, which touch no stage input of the lane) and ran
+``make -j 2 signoff SIGNOFF_RECORD=--record`` from 03:44. Every top stage
+ran once, from that commit, beside the lane's whole run. Wall times, from
+the stage outputs' times:
+
+======================  =========  =======================  =========
+Lane stage              Minutes    Top stage                Minutes
+======================  =========  =======================  =========
+Synthesis               1.3        Synthesis                1.6
+Floorplan               0.3        Floorplan                1.2
+Power grid              0.7        Power grid               0.4
+Scan swap               0.7        Scan swap                0.2
+Global placement        2.2        Global placement         3.0
+Scan stitch             0.5        Scan stitch              0.3
+Detailed placement      1.3        Detailed placement       0.7
+Clock tree              5.7        Clock tree               14.0
+Global route            5.0        Clock repair             2.9
+Detailed route          55.4       Global route             22.0
+ECO                     1.1        Detailed route           12.0
+Finish                  1.4        Route fix                0.6
+GDS                     0.2        ECO                      2.7
+Views                   2.3        Hold fix                 11.5
+\                       \          Finish and GDS           4.9
+Total, RTL to views     78         Total, RTL to GDS        78
+======================  =========  =======================  =========
+
+The lane is the same, figure for figure, as the first rebuild's (detailed
+route took 55 minutes here against 100 there, with less beside it on the
+machine). The top's stages to clock repair gave the first rebuild's figures
+exactly (unit gates at 180.4, 279.3, 247.6 and 242.5 ps; 1,908 hold buffers;
+setup -43.8 ps and hold +6.3 ps after clock repair), but its global route
+did not: the first route came to 448,666 um against 448,669, and the final
+route took the 19.5 um net from the clock gate ``u_core_regs/_16871_``
+(ICGx1) to its tree's first buffer up 42 um and back. Its slew at SS came to
+254.6 ps, and the stage ended at setup -105.3 ps and hold -100.0 ps on the
+flow's constraints, the hold miss on scan hops between configuration
+registers behind that gate::
+
+    u_core_regs/_16871_/GCLK (ICGx1_ASAP7_75t_L)   fanout 1, 19.96 fF, slew 254.56 ps, 113.85 ps
+    ...
+    -100.04   slack (VIOLATED)   u_core_regs/decoder_size[3][14] to decoder_size[5][19]/SI, SS
+
+Detailed route left no violation. The ECO stage read the routed top at
+setup -53.9 ps and hold -109.6 ps, and listed 287 hold buffers on 137 pins
+with no hold path left over; the hold fix routed them at its first attempt
+with no marker.
+
+Verdicts
+--------
+
+The lane's whole run ended in SIGNOFF PASS with the first rebuild's figures
+(28 passed; setup +29.1 ps at SS, hold +6.1 ps at FF, IR drop 0.4726%,
+18.645 mW, die area 11,950.16 um2 against its goal of 11,951 um2). The
+top's ended::
+
+    SIGNOFF FAIL quezon_hdec (not signed off): 26 passed; failed: slack; open: drc
+
+=======================  ==============================================================
+Item                     Result
+=======================  ==============================================================
+setup/func/SS            -12.5 ps, ``scan_in[0]`` to ``u_lane0/scan_in[0]``; 1 of 17,064
+                         endpoints
+Next setup endpoints     +2.8 ps (``u_core_regs/_16939_`` enable), +9.8 ps
+                         (``u_core_regs/first_region[2]``), +16.7 and +17.5 ps
+Hold                     +3.7 ps at FF, +9.2 ps at SS (func and shift)
+setup/shift/SS           +7,710.5 ps
+drc                      312 M4.W.3 markers, all in the lanes' SRAM footprints
+                         (``scripts/signoff_drc_footprint.py``), open as the
+                         ``tool:`` row
+Clock slew at TT         55.1 ps (limit 60 ps)
+IR drop                  1.543% at peak
+Power                    91.43 mW at peak
+Die area                 82,285.6 um2 against the goal of 82,286 um2
+=======================  ==============================================================
+
+The miss is a scan input: in ``func`` the scan inputs carry the host's
+360 ps budget, and lane 0's ``scan_in[0]`` pin lies at the far end of a
+222 ps route of four SLVT buffers from its port on the south edge, against
+the lane view's 60.9 ps setup time at that pin, all of whose buffers are
+SLVT already.
+
+
+Own scripts
+-----------
+
+``make checks`` ran after the top's whole run, in the same clone:
+
+==================  ======  ================================================================
+Check               Result  Figure
+==================  ======  ================================================================
+utilization         PASS    53.9% (54% +- 1)
+slvt                PASS    13.5% of the whole block (lane 17.6%, top 1.1%)
+ir_sum              PASS    VDD 2.520%, VSS 2.282% at 1.25 times peak
+idle_power          PASS    lane 8.0%, top's own logic 14.96%, whole block 9.7%
+reset_x             PASS    20 control outputs known for 600 core cycles after reset
+scan_shift          PASS    every chain of both final netlists
+flat_timing         FAIL    func/SS setup -15.3 ps; func/FF hold -28.7 ps; func/TT hold
+                            -10.1 ps (the shift mode reads the same hold misses)
+skew                FAIL    248.5 ps at SS over 25,835 pins (limit 100 ps)
+==================  ======  ================================================================
+
+The flat timing hold misses run from lane 3's ``xbar_dpa`` and ``xbar_tag``
+registers into the crossbar queues of lane 3::
+
+    -28.7   slack (VIOLATED)   u_lane3/u_check/xbar_dpa[23] to u_xbar/g_lane[3].g_port[4].u_queue/slot[0][38]/D, FF
+      12.2  114.7 ^ u_lane3/clkbuf_0_core_clk/Y          (launch, inside the lane)
+      77.1  220.3 ^ clkunit_3/Y                           (capture, the queue gate's feed)
+
+Two causes add up. The lane's views hold one delay per arc, written with the
+lane's late derate, and the top reads them for hold as well: from
+``core_clk`` to ``xbar_dpa[23]`` the fast view gives 233.3 ps where flat
+timing, with the early derate on the same cells, reads 208.8 ps, so the
+sign-off run, which times the lanes by their views, reads hold at +3.7 ps.
+And global route took the net from ``clkunit_0`` to the lane 3 queue gate's
+feed a long way round (77.1 ps at FF for that buffer). The skew miss has
+its latest pin behind ``u_core_regs/_16871_``, the clock gate whose net
+global route took round, at 684.7 ps; the lanes' pins span 436.2 to
+506.0 ps.
+
+Against the eleventh build
+--------------------------
+
+==========================  ===============  ===============  ==========================================
+Figure                      Eleventh build   Clean rebuild    Cause of the difference
+==========================  ===============  ===============  ==========================================
+Top setup, func, SS         -8.0 ps          -12.5 ps         queue gates split; the miss moved to a
+                                                              scan input
+Top hold, FF                +0.8 ps          +3.7 ps          ECO hold buffers per path
+Skew across the hierarchy   96.9 ps          248.5 ps         the gate net that global route detoured
+Flat hold, FF               +0.8 ps          -28.7 ps         lane 3 queue gate feed detoured; lane view
+Top synthesis cells         26,099           26,029           per-lane queue gates
+Top power at peak           91.25 mW         91.43 mW
+Top IR drop at peak, VDD    1.544%           1.543%
+==========================  ===============  ===============  ==========================================
+
+Not done in this record: a whole rebuild of the three flow commits that
+followed it (``f91b24f``, ``f86f58f``, ``ccc1be6``).
+
+Trial of the flow commits after it
+==================================
+
+The clean rebuild's stages up to clock repair were copied, unchanged, into
+a second build folder, and ``make top-gds`` at commit ``f86f58f`` ran global
+route and every stage after it there, on the same lane. This is an
+incremental build, not a clean one. Its global route gave the same first
+route, and the new clock net step read::
+
+    global_route: clock net u_core_regs/_09439_ from u_core_regs/_16871_ (ICGx1_ASAP7_75t_L) reaches 261.0 ps of slew at SS at clkbuf_0_u_core_regs/_09439_/A, takes a buffer
+    global_route: clock net clknet_2_0_0_core_clk_regs from clkbuf_2_0_0_core_clk_regs (BUFx16f_ASAP7_75t_L) reaches 158.2 ps of slew at SS at clkbuf_4_1_0_core_clk_regs/A, left
+    global_route: clock net clknet_unit_0 from clkunit_0 (BUFx12f_ASAP7_75t_L) reaches 212.8 ps of slew at SS at clkunit_3/A, left
+
+The stage ended at hold -43.5 ps on the flow's constraints, against
+-100.0 ps in the clean rebuild. The ECO listed 245 hold buffers on 122 pins,
+the hold fix routed them at its first attempt, and the setup fix stage made
+81 swaps with its worst hold on the flow's constraints kept at +3.9 ps. The
+sign-off command ran only its slack, clocks and electrical checks on it
+(``--only``, so SIGNOFF PARTIAL), beside two of the project's scripts:
+
+========================  ==================  ==================
+Figure                    Clean rebuild       Trial
+========================  ==================  ==================
+Setup, func, SS           -12.5 ps            -10.9 ps (the same scan input)
+Hold, FF                  +3.7 ps             +3.9 ps
+Clock slew, TT            55.1 ps             54.5 ps
+Skew at SS (own script)   248.5 ps            127.0 ps (105.1 at TT, 94.5 at FF)
+Flat hold, FF             -28.7 ps            -27.5 ps
+Flat setup, SS            -15.3 ps            -15.3 ps
+========================  ==================  ==================
+
+The buffer behind ``u_core_regs/_16871_`` took the skew from 248.5 to
+127.0 ps. The latest pin that remains, ``u_core_regs/decoder_size[0][11]``
+at 563.6 ps, is a configuration register, clocked through ``clkunit_0``,
+whose net the step listed and left since its driver is a strong clock
+buffer already; the same net feeds the lane 3 queue gate, and the flat hold
+misses into lane 3's queues stand as in the clean rebuild.

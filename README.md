@@ -13,102 +13,141 @@ hardened once and placed four times under the top (`quezon_hdec`).
 
 ![Routed top with its four lanes](runs/img/quezon_hdec-routed.png)
 
-**Status: the lane is signed off, the block is not.** The lane (`hdec_lane`,
-130.176 x 91.8 um, 53.9% utilization at RTL freeze) is routed, finished and
-streamed to GDS with its hand-off views, and its whole sign-off run, made at
-commit `0afdd12`, ends in SIGNOFF PASS (27 checks passed, figures in
-`runs/signoff.csv`). The top (`quezon_hdec`, 285.120 x 288.600 um) is routed
-on the lane's final views with no router marker, finished and streamed to
-GDS with the four lanes merged. Its whole sign-off run, made at commit
-`1c538dd` on the eleventh top build (runs/quezon_hdec-upper-channel.rst)
-with the slack row in `signoff/pending`, ends in SIGNOFF OPEN (27 passed;
-open: drc, slack). An earlier whole run of the same build, started before
-that row was added, ended in SIGNOFF FAIL on the same items. Clocks, IR drop, electrical, power, LVS, gatesim,
-levels and the rest pass; setup misses by 8.0 ps at one endpoint against the
-lane's timing views (flat timing across the hierarchy passes that path at
-+6.9 ps), and one DRC rule stays open as a `tool:` row (section 2). The
-figures below come from those runs and from the project's own scripts on
-the same build, run as the `make checks` targets one at a time. RTL freeze is declared at commit `78085fa`
-(runs/rtl-freeze.rst); two RTL changes followed it, for the top's idle
-power, and are listed there with the report lines that called for them: the
-crossbar's queue and port state flops, and unit clock gates over the
-configuration registers and the crossbar queues.
+**Status: the lane is signed off, the block is not.** Both levels were
+rebuilt from RTL to GDS in a fresh clone with an empty build folder, by
+`make -j 2 signoff` at commit `6411323` (runs/clean-rebuild.rst, second
+rebuild); the figures below come from that build unless a row says
+otherwise. The lane (`hdec_lane`, 130.176 x 91.8 um) ends its whole
+sign-off run in SIGNOFF PASS (28 checks passed). The top (`quezon_hdec`,
+285.120 x 288.600 um, with the four lanes merged into its GDS) ends in
+SIGNOFF FAIL: 26 checks pass, setup misses by 12.5 ps at one of 17,064
+endpoints (a scan input in the functional mode, timed against the lane's
+view), and DRC stays open on its `tool:` row. The project's own scripts
+add two misses: flat timing across the hierarchy reads hold -28.7 ps at FF
+on lane 3's outputs into its crossbar queues, which the sign-off run,
+timing the lanes by their views, reads as met, and the core skew is
+248.5 ps against 100 ps, from a clock net that global route took a long way
+round (open items 2 and 4 below). Three flow changes were committed after
+that build: a clock buffer for clock nets that global route takes a long
+way round (`f91b24f`), a setup fix stage on the hold-fixed top (`f86f58f`)
+and the DRC marker footprint check (`ccc1be6`). The first two were tried
+together on an incremental build from global route on, which took the skew
+to 127.0 ps and left the other misses as they were; no whole rebuild has
+been made of them. RTL freeze is declared at
+commit `78085fa` (runs/rtl-freeze.rst); three RTL changes followed it, each
+listed there with the report lines that called for it.
 
 ## Targets and results
 
-The targets of the specification are listed below with the latest measured
-figure and the run that gave it.
+The targets of the specification are listed below with the measured figure
+and the run that gave it. "Clean rebuild" is the second rebuild of
+runs/clean-rebuild.rst, at commit `6411323`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup | 909 ps at SS with 5% OCV | lane +29.1 ps; top -8.0 ps at one endpoint (u_xbar/u_queue_gate/u_icg/ENA); flat across the hierarchy +6.9 ps (the same path) | lane and top whole runs, `make checks` flat timing | missed by 8.0 ps at the top (lane views) |
-| Hold | 8 ps uncertainty, SS and FF | lane +6.1 ps; top +0.8 ps; flat +0.8 ps at FF | lane and top whole runs, `make checks` flat timing | met |
+| Core clock, setup | 909 ps at SS with 5% OCV | lane +29.1 ps; top -12.5 ps at `u_lane0/scan_in[0]` (1 of 17,064 endpoints); flat across the hierarchy -15.3 ps | whole runs and `make checks` of the clean rebuild | missed at the top |
+| Hold | 8 ps uncertainty, SS and FF | lane +6.1 ps; top +3.7 ps (lane views); flat -28.7 ps at FF, -10.1 ps at TT | whole runs and `make checks` of the clean rebuild | missed in flat timing |
 | Throughput | 4.4 G requests/s | 4.4004 requests/ns | bench run `workload` | met |
 | Latency without contention | 14 cycles | 11 cycles | bench run `latency` | met |
-| Lane utilization at RTL freeze | 54% | 53.9% (3,345.1 um2 of cells, 34.5 of taps, 2,809.0 of SRAM over 11,472.1 um2) | runs/rtl-freeze.rst, `make checks` utilization | met |
-| Static IR drop per rail at 1.25 x peak | 3% (lane 0.6%, top 1.8% at peak) | summed VDD 2.520%, VSS 2.280% at 1.25 x peak; lane 0.473% and 0.451%, top 1.544% and 1.373% at peak | lane and top whole runs, `make checks` IR sum | met |
-| Idle standard-cell power | 15% of full load | whole block 9.4%, lane 8.0%, top's own logic 13.8% (1.060 of 7.669 mW) | `make checks` idle power | met |
-| Core skew across the hierarchy | 100 ps | 96.9 ps at SS over 25,835 register and SRAM clock pins | `make checks` skew | met |
-| SLVT share of cells | 32% | 13.4% of the whole block (lane 17.6%, top 1.1%) | `make checks` SLVT | met |
+| Lane utilization at RTL freeze | 54% | 53.9% | `make checks` utilization, clean rebuild | met |
+| Die area | lane 11,951 um2, top 82,286 um2 | 11,950.16 and 82,285.63 um2 | whole runs of the clean rebuild (goals) | met |
+| Static IR drop per rail at 1.25 x peak | 3% (lane 0.6%, top 1.8% at peak) | summed VDD 2.520%, VSS 2.282% at 1.25 x peak; lane 0.473% and 0.451%, top 1.543% and 1.375% at peak | whole runs and `make checks` IR sum of the clean rebuild | met |
+| Idle standard-cell power | 15% of full load | whole block 9.7%, lane 8.0%, top's own logic 14.96% (1.175 of 7.853 mW) | `make checks` idle power, clean rebuild | met, by 0.04 points at the top |
+| Core skew across the hierarchy | 100 ps | 248.5 ps at SS over 25,835 register and SRAM clock pins (top 449.1 to 684.7 ps, lanes 436.2 to 506.0 ps) | `make checks` skew, clean rebuild | missed |
+| Clock slew | 60 ps at TT | 55.1 ps at the top, 36.1 ps in the lane | whole runs of the clean rebuild | met |
+| SLVT share of cells | 32% | 13.5% of the whole block (lane 17.6%, top 1.1%) | `make checks` SLVT, clean rebuild | met |
 | Setup / hold uncertainty | 27 ps / 8 ps | in every SDC | `signoff run --early` at both levels | met |
 | Port budgets | host in 360 ps, AHB in 900 ps, channel out 450 ps | in every SDC, with 450 ps on credit inputs and output delays on host and AHB outputs | `signoff run --early` at both levels | met |
-| Cells | about 111,000 and 18 SRAMs | 114,375 at synthesis: lane 22,069 (four copies), top's own 26,099; 18 SRAMs | top whole run, runs/rtl-freeze.rst | top exceeds its 15,000 estimate |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | top 99.7% lines, 99.4% branches, mutants 30 of 30 and 18 of 20; lane 100% and 100%, 30 of 30 and 19 of 20 | `make ci-function-top`, `make ci-function-lane` | met |
+| Cells | about 111,000 and 18 SRAMs | 114,305 at synthesis: lane 22,069 (four copies), top's own 26,029; 18 SRAMs | whole runs of the clean rebuild | top exceeds its 15,000 estimate |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | top 99.7% lines, 99.4% branches, mutants 100% and 90% of control mutants; lane 100% and 100%, 100% and 95% | whole runs of the clean rebuild | met |
 
-Top IR maps at peak power (VDD, VSS), drawn by `make ir-maps`:
+The IR maps are drawn by `make ir-maps` from the node voltages of the clean
+rebuild's whole runs, which solve the static drop at the peak workload's
+power. Static drop is linear in the load currents, so each node's drop is
+scaled by 1.25; the summed map adds, under each lane, the lane's own drop to
+the top's at that point. The top's VDD map and the summed VDD map are shown;
+the VSS maps and the lane's maps are in `runs/img`.
 
 ![Top VDD drop](runs/img/quezon_hdec-ir-VDD.png)
+![Summed VDD drop](runs/img/quezon_hdec-ir-sum-VDD.png)
 
 ## What is closed and what is open
 
 Closed: the specification, interface specification and design review
-record in `doc/`; the full RTL with `REMAP_REGIONS` at 24, frozen; the
-self-checking bench (twelve runs, all passing on the RTL and on both levels'
-synthesized and final netlists); coverage and mutants at both levels, in
-CI; the two protocol models (`make model`) and the decode proof
-(`make formal`); the lane from RTL to GDS and hand-off views, whose whole
-sign-off run ends in SIGNOFF PASS, with its IR run fed where the top's M7
-straps cross its supply pins (the top's power stage stops when they do not); the top from synthesis to GDS, with
-structure, crossings, equivalence, the RTL comparison, gatesim, placement,
-macros, grid, routing, LVS, parasitics, corners, power, IR drop, hold,
-clocks (TT clock slew 37.6 ps against 60 ps), electrical, port budgets and
-levels passing in its whole run (runs/quezon_hdec-upper-channel.rst); the
-lane utilization at freeze (53.9%); flat timing and core skew across the
-hierarchy, the summed IR drop, the SLVT share, the idle power of every
-level, scan shift through all 21 chains of the final netlists and the
-four-state reset check.
+record in `doc/`; the full RTL with `REMAP_REGIONS` at 24; the
+self-checking bench (every run passing on the RTL and on
+both levels' synthesized and final netlists); coverage and mutants at both
+levels, in CI; the two protocol models (`make model`) and the decode proof
+(`make formal`); the lane from RTL to GDS and hand-off views, signed off;
+the top from synthesis to GDS with structure, crossings (shift mode
+included), equivalence, the RTL comparison, gatesim, placement, macros,
+grid, routing, LVS, parasitics, corners, power, IR drop, clocks, electrical,
+port budgets, goals and levels passing in its whole run; the switching of
+`scan_en` and `test_mode`, timed in the `shift` mode of both levels; the
+channel guard of the top's global placement, which stops the stage when a
+channel between the lanes holds cells that the flow does not put there (seen
+to stop with the blockages left out, `make top-guard-case`: 1,119 cells in
+the upper channel and 830 in the lower); the per-lane crossbar queue gates
+(runs/quezon_hdec-queue-gates.rst); memory BIST on the final netlists with
+a fault caught (runs/bist-final.rst); the SLVT share, the summed IR drop,
+scan shift through the chains of the final netlists and the four-state
+reset check.
 
-The idle power of the top's own logic reads 13.8% against 15% on the
-eleventh build (14.99% on the tenth). It rests on power runs whose activity
-comes from a simulation without cell delays, which leaves glitch power out,
-so it is an estimate; the record of the tenth build lists where the idle
-power goes.
+The idle power figures rest on power runs whose activity comes from a
+simulation without cell delays, which leaves glitch power out, so they are
+estimates.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Top DRC: M4.W.3 markers, all in the lanes' SRAM footprints, at the lanes'
-  own M4 via pads on the SRAM supply bars. This row is a `tool:` row: the
-  top's DRC does not draw the metal of the kit SRAMs inside the lane's GDS,
-  which the lane's own run draws; the lane's whole run, whose DRC saw such
-  pads on their bars with no marker, stands in.
-- Top setup: -8.0 ps at SS in `func` at one of 17,061 endpoints, the
-  crossbar queue gate's enable (`u_xbar/u_queue_gate/u_icg/ENA`), reached
-  from `u_lane2/xbar_valid` through three buffers and five OR gates that are
-  all SLVT already, so no flavour swap is left. Flat timing across the
-  hierarchy reads that path at +6.9 ps; the miss is against the lane's
-  timing view. The gate's clock buffer in RVT reads +3.2 ps there on the
-  flow's constraints but leaves a queue register's hold at +0.2 ps, and was
-  not made (runs/quezon_hdec-upper-channel.rst).
+1. Top setup, -12.5 ps at SS in `func` at one endpoint: `scan_in[0]` to
+   `u_lane0/scan_in[0]`. The scan inputs carry the host's 360 ps budget in
+   `func`, and that pin lies at the end of a 222 ps route of four SLVT
+   buffers from the port on the south edge, against a setup time of
+   60.9 ps in the lane's view. Flat timing reads the same endpoint at
+   -15.3 ps.
+2. Hold in flat timing, -28.7 ps at FF and -10.1 ps at TT, from lane 3's
+   `xbar_dpa` and `xbar_tag` registers into the crossbar queues. A lane
+   view has one delay per arc, written with the lane's late derate (1.05),
+   and the top reads it for hold as well: the arc from `core_clk` to
+   `xbar_dpa[23]` is 233.3 ps in the fast view, where flat timing, with the
+   early derate, reads 208.8 ps. The sign-off run therefore reads hold at
+   +3.7 ps. The cause calls for an early derate of 0.95 / 1.05 on the lane
+   cells in the top's constraints, as the late derate was set to 1.0 there
+   for setup; it was not made, since it reruns every top stage. The same
+   build's global route took the net from `clkunit_0` to the lane 3 queue
+   gate's feed a long way round (77.1 ps at FF), which clocks that gate
+   late.
+3. Top DRC: 312 M4.W.3 markers, all inside the lanes' SRAM footprints
+   (`scripts/signoff_drc_footprint.py`, part of `make checks`). This row is
+   a `tool:` row: the top's DRC does not draw the metal of the kit SRAMs
+   inside the lane's GDS, which the lane's own run draws, so the top is not
+   SIGNOFF PASS while it stands. The lane's whole run on the same lane GDS
+   passes DRC.
+4. Core skew across the hierarchy, 248.5 ps at SS against 100 ps. The
+   latest pin, `u_core_regs/decoder_size[5][13]` at 684.7 ps, sits behind
+   the clock gate `u_core_regs/_16871_`, whose 19.5 um output net global
+   route took about 100 um round (254.6 ps of slew at SS, 113.9 ps of
+   delay); commit `f91b24f` gives such a gate a clock buffer, and has not
+   been through a whole rebuild.
+Release 1.0 was not made: its bars need every check of both levels to pass.
 
 Known weaknesses of the flow:
 
-- Global placement fills any free channel between the lanes with the band's
-  logic. On the tenth build the upper channel held the drivers of 85 of the
-  122 nets that feed all four lanes, and global route's first pass left
-  19,682 of its 22,889 overflow in the one row of GCells at the upper lanes'
-  pin edge; two builds on a shorter lane then sent nets round the lanes.
-  Soft blockages now keep both channels free (first pass 3,634 on the
-  eleventh build), but nothing checks that a channel stays empty.
+- The channel guard of the top's global placement lets pass the cells up to
+  three steps from the AHB end on its paths to the band, and that rule can
+  leave out band cells wired to the AHB end: with the channels open
+  (`make top-guard-case`) it left out 804 cells, against 406 in the normal
+  run of the eleventh build's scan-swapped database (commit `813a318`).
+- Global route at four threads does not repeat exactly: from the same
+  clock-repaired database, byte for byte, the two clean rebuilds' first
+  routes came to 448,669 and 448,666 um. In the second, the final route took
+  the 19.5 um net from clock gate `u_core_regs/_16871_` (ICGx1) to its first
+  tree buffer about 100 um round, with 254.6 ps of slew at SS. The global
+  route stage now gives a buffer to the driver of a clock net over 120 ps at
+  SS unless it is a strong clock buffer (commit `f91b24f`, after that
+  rebuild); a long way round behind a BUFx12f or BUFx16f is only listed,
+  and a trial route of the same database listed two such nets at 234.3 and
+  151.3 ps.
 - The ECO session's timing goes wrong after it swaps a clock gate's flavour:
   on the tenth build it read setup -1065.3 ps where a fresh session on the
   same database reads -15.4 ps (flow SDC), and its later passes made two
@@ -130,10 +169,22 @@ Known weaknesses of the flow:
   has been through it.
 - The flat timing and skew scripts copy the same parasitics files, so they
   must not run at the same time (one failed on a missing file when they
-  did); `make checks` runs them one after the other.
+  did); `make checks` runs them one after the other in one group, beside
+  the other checks.
+- The setup fix stage (commit `f86f58f`) swaps cells toward faster, leakier
+  flavours: on the clean rebuild's hold-fixed database it made 84 swaps,
+  most of them BUFx16f repeaters from RVT to LVT, and the top's own idle
+  share stood at 14.96% against 15% before them. Its effect on idle power
+  has not been measured.
+- The clock tree step picks each unit gate's feed from five trials on the
+  free clock nets and makes up an early feed with delay buffers, but it
+  cannot make up a late one: in the clean rebuild the queue gates of lanes 0
+  and 1 came 23.3 and 29.1 ps later than their time, since none of their
+  trials fitted.
 
-Two control mutants of the top's function checks survive (18 of 20 caught),
-and both are equivalent, so no test can kill them:
+Three control mutants of the top's function checks survive (17 of 20
+caught, on the RTL of the per-lane queue gates), and all three are
+equivalent, so no test can kill them:
 
 - `hdec_core_regs.sv`, the uncorrectable ECC count's event condition stuck
   at 1. With no event the sum equals the count, so the count reloads its own
@@ -144,6 +195,12 @@ and both are equivalent, so no test can kill them:
   while the lanes are held and empty. The `reset_core` run shows the reset
   tag range of every region at the ports and fails on a lost reset of the
   top's own copy of the tags, but not on this mutant.
+- `hdec_lane_config.sv`, the reset of lane 0's region 8 valid bit skipped.
+  After a reset every decoder's size is 0, so every request completes with
+  the decode status, which the check puts ahead of the region status, until
+  a commit streams every decoder and region word from the top's copies
+  (region 8 valid is 0 there after the reset) while the lanes are held and
+  empty. No request can therefore see the stale bit.
 
 The lane's own function checks leave one control mutant alive (19 of 20),
 and it is equivalent in the whole block as well: in `hdec_lane_config.sv` the
@@ -159,13 +216,13 @@ copy of the DPA base, but not on this mutant. The lane's check seeks its
 proof at the lane's own ports, where the configuration inputs are free, so
 it keeps the mutant as a survivor.
 
-Not timed by any sign-off mode: the switching of `scan_en` and `test_mode`.
-Both sign-off modes hold them constant by case analysis, so the flow SDCs
-give their paths ten core cycles (9.09 ns, under the 10 ns shift period) and
-no hold check, which matches a tester that changes them only between shift
-and capture with the clocks at the shift period. The scan outputs are timed
-in both modes, at the core period with their port budget in `func` and at
-the shift period in `shift`.
+The switching of `scan_en` and `test_mode` is timed in the `shift` mode of
+both levels, as inputs on the core clock at the 10 ns shift period with the
+test ports' input delay, so every scan enable and clock gate test pin is
+checked for setup and hold; the `func` mode holds both at 0. The flow's SDCs
+give their paths ten core cycles (9.09 ns, under the shift period) and
+repair their hold. The scan outputs are timed in both modes, at the core
+period with their port budget in `func` and at the shift period in `shift`.
 
 ## Using the repository
 
@@ -182,6 +239,25 @@ with Z3 are needed for `make model` and `make formal` only.
 | `make lane`, `make top` | Each level through its latest flow stage |
 | `make model`, `make formal` | The protocol models and the decode proof |
 | `make bist-final` | The bench's `bist` and `bist_fault` runs on both levels' final netlists (Verilator, kit cell models) |
-| `make signoff` | Both levels from RTL to GDS, the whole sign-off runs and the project's own scripts (hours) |
+| `make -j 2 signoff` | Both levels from RTL to GDS, the whole sign-off runs (the lane's beside the top's flow), the project's own scripts, the IR maps and the hand-off views (hours); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
+| `make handoff` | The hand-off views of both levels, building what is missing first; `make handoff-views` writes them from final databases that exist |
+| `make top-guard-case` | The top's global placement without its channel blockages, which must stop at the channel guard |
 
 `build/` holds every generated file and is not committed.
+
+## Hand-off views
+
+The files below are what chip integration receives for each level, in
+`build/handoff/hdec_lane/` and `build/handoff/quezon_hdec/` with `LEVEL`
+standing for the level's name.
+
+| File | What it is for | Command |
+|---|---|---|
+| `LEVEL.gds` | Layout for chip assembly. The top's holds the four lanes merged, and the SRAMs are empty cells because the kit's fakeram views have no GDS | `make handoff` |
+| `LEVEL.lef` | Abstract for placement and routing in the level above | `make handoff` |
+| `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | Timing models at SS, TT and FF, each written in its own session. The lane's come from its flow constraints, the top's from its functional mode with the lanes timed by their own models | `make handoff` |
+| `LEVEL.v` | Final netlist without fill, tap and decap cells. The top instantiates `hdec_lane` as `u_lane0` to `u_lane3` | `make handoff` |
+| `LEVEL_slow.spef`, `LEVEL_typical.spef`, `LEVEL_fast.spef` | Parasitics of the final routing. The kit has one set of extraction rules, so the three corners share one model | `make handoff` |
+| `LEVEL.func.sdc`, `LEVEL.shift.sdc` | Sign-off constraints of the functional and scan shift modes, each one file with its sourced project files inlined | `make handoff` |
+| Every file above | The same hand-off written from final databases that already exist, with no flow stage run | `make handoff-views` |
+
