@@ -24,25 +24,28 @@ runs are listed below.
 ===================================  ===========================================================
 Name used here                       Run
 ===================================  ===========================================================
-eleventh build                       The eleventh top build, on the 91.8 um lane, routed and
-                                     streamed to GDS. Figures from its floorplan and power stage
-                                     logs, its final DEF and its scan chain file. The run record
-                                     *quezon_hdec upper channel* describes it.
-top run at ``1c538dd``               Whole sign-off run of the eleventh build, made at commit
-                                     ``1c538dd``, ending in SIGNOFF OPEN
-lane run at ``0afdd12``              Whole sign-off run of the lane placed in the eleventh build,
-                                     made at commit ``0afdd12``, ending in SIGNOFF PASS
-lane build at ``0afdd12``            The lane's own build used in the eleventh build, with its
-                                     scan chain file
-own scripts on the eleventh build    The ``make checks`` targets run on the eleventh build and
-                                     the two whole runs, one at a time
+clean rebuild                        Both levels rebuilt from RTL to GDS in a fresh clone by
+                                     ``make -j 2 signoff`` at commit ``6411323``. The lane's
+                                     stages ran at commit ``9be86ec``, whose lane inputs equal
+                                     those of ``6411323``. Figures from its floorplan and power
+                                     stage logs, its final DEFs, its scan chain files and the
+                                     lane's views. The run record *Clean rebuild* (section
+                                     Second rebuild) describes it.
+top run at ``6411323``               Whole sign-off run of the top in the clean rebuild, ending
+                                     in SIGNOFF FAIL (26 passed, slack failed, drc open)
+lane run at ``6411323``              Whole sign-off run of the lane in the clean rebuild, ending
+                                     in SIGNOFF PASS (27 passed)
+own scripts on the clean rebuild     The ``make checks`` targets of commit ``6411323``, run on
+                                     the clean rebuild and its two whole runs
 ===================================  ===========================================================
 
-Three changes were committed after the eleventh build, and no run cited here
-includes them. The crossbar queues are gated per lane, the shift mode times
-``scan_en`` and ``test_mode``, and the top no longer derates the lane's cells.
-The constraints in section 8 and section 9 are those of the repository. The
-sign-off figures come from runs made before these changes.
+Three changes were committed after the clean rebuild, and no run cited here
+includes them. Clock nets that global route takes a long way round get a
+clock buffer (``f91b24f``), a setup fix stage follows the hold fix of the top
+(``f86f58f``), and a check holds every M4.W.3 marker of the top's DRC to the
+lanes' SRAM footprints (``ccc1be6``). None of them has been through a whole
+rebuild. The constraints in section 8 and section 9 are those of the clean
+rebuild.
 
 Outline and placement
 =====================
@@ -50,15 +53,14 @@ Outline and placement
 Outlines
 --------
 
-The outlines of both levels are listed below. The figures are read from the
-eleventh build's floorplan log, the *quezon_hdec upper channel* record and
-the block specification.
+The outlines of both levels are listed below, as the clean rebuild's
+floorplan logs give them.
 
 ===============  ======================  ======================  =================================
 Level            Outline (um)            Core (um)               Source
 ===============  ======================  ======================  =================================
-``quezon_hdec``  285.120 x 288.600       280.800 x 284.040       eleventh build
-``hdec_lane``    130.176 x 91.8          127.98 x 89.64          lane build at ``0afdd12``
+``quezon_hdec``  285.120 x 288.600       280.800 x 284.040       clean rebuild
+``hdec_lane``    130.176 x 91.8          127.98 x 89.64          clean rebuild
 ===============  ======================  ======================  =================================
 
 The top's core stands 2.16 um inside its outline on every edge. The block has
@@ -72,8 +74,8 @@ and 1 stand above the band in R0, and lanes 2 and 3 below it in MX, so that
 every lane turns its pin edge to the band. The lane step is 141.312 um, which
 leaves a channel of 11.136 um between the two lanes of a row (the
 specification's limit is 12 um), and is a multiple of the 17.664 um M7 strap
-pitch. The placements of the eleventh build are listed below, as the lower
-left corner of each bounding box.
+pitch. The placements in the clean rebuild's final DEF are listed below, as
+the lower left corner of each bounding box.
 
 ===========================  ===============  ======  ==================  ==================
 Instance                     Master           Orient  Corner (um)         Position
@@ -93,16 +95,16 @@ slave stands at its south end. Soft blockages keep both channels otherwise free
 of logic in global placement.
 
 Each lane holds its four 256x64 SRAMs in two stacks against its east and west
-edges. Its pins are on M5 along its band-facing edge, in three groups at x =
-20 to 52 um (host request and completion), 52 to 94 um (clock, reset,
-configuration, table writes, BIST and scan) and 94 to 110 um (crossbar
-output), in lane coordinates.
+edges. Its 318 signal pins are on M5 along its band-facing edge, in three
+groups at x = 20 to 52 um (host request and completion), 52 to 94 um (clock,
+reset, configuration, table writes, BIST and scan) and 94 to 110 um (crossbar
+output), in lane coordinates of the clean rebuild's final lane DEF.
 
 Pins
 ====
 
 The top's signal pins are placed by edge as listed below. Layers and spans
-are those of the eleventh build's final DEF. The pin placer sets every pin at
+are those of the clean rebuild's final DEF. The pin placer sets every pin at
 least 0.384 um from the next on its layer, and the floorplan script fixes the
 core clock pin and the lanes' scan ports.
 
@@ -119,8 +121,9 @@ North   None                                                0       \         \
 ======  ==================================================  ======  ========  ==========================
 
 The west and east pins stay within the band's height. On those edges the pins
-alternate between M4 (0.084 x 0.024 um) and M6 (0.069 x 0.032 um), each layer
-at a 0.384 um pitch. South pins are 0.024 x 0.084 um on M5. The core clock pin
+lie on M4 (0.084 x 0.024 um) and M6 (0.069 x 0.032 um), at least 0.384 um
+apart on each layer, with 156 on M4 and 224 on M6 in the west and 234 and 230
+in the east. South pins are 0.024 x 0.084 um on M5. The core clock pin
 is 0.144 x 0.576 um on M5, centred below the channel between lanes 2 and 3, and
 no other pin stands within 1.0 um of it.
 
@@ -128,17 +131,18 @@ The lanes' scan ports (``scan_in`` and ``scan_out`` 0 to 15) step away from
 the clock pin at 0.384 um, those of lanes 0 and 2 to the west and those of
 lanes 1 and 3 to the east, so that their nets run up the channel to the band
 without passing a lane. The pin placer then put AHB-Lite pins on the M5
-tracks between them, so in the eleventh build some neighbours there are
-0.048 um apart. Only ``core_clk`` and the lane
-scan ports are fixed by script, and every other pin may move within its span
-when the block is built again.
+tracks between them, so in the clean rebuild some neighbours there are
+0.048 um apart. Only ``core_clk`` and the lane scan ports are fixed by
+script, and every other pin may move within its span when the block is built
+again.
 
 Layers
 ======
 
 The use of each metal layer is listed below. The router is given M2 to M7 at
 the top and M2 to M6 in the lane. M1 carries only the cells' own pins and the
-rails, and both whole runs measure no signal wire on M1, M8 or M9.
+rails, and the lane and top runs at ``6411323`` measure no signal wire on
+M1, M8 or M9.
 
 =====  ===========================================  ===========================================
 Layer  ``quezon_hdec``                              ``hdec_lane``
@@ -156,7 +160,7 @@ M9     Supply straps only, supply pins and bumps    Not used
 =====  ===========================================  ===========================================
 
 M7 runs north-south, so no east-west signal crosses a lane. The top run at
-``1c538dd`` measures 2,456.7 um of signal wire on M7 out of 392,008 um.
+``6411323`` measures 1,276.8 um of signal wire on M7 out of 384,804.6 um.
 
 Power grid and bumps
 ====================
@@ -169,7 +173,7 @@ The package fixes VDD and VSS bumps in a checkerboard at a 50 um pitch, at
 VSS where it is odd. A bump is kept only if its 20 um landing pad lies wholly
 on the die, and the die was widened until every pad that it cuts lies on it.
 The 285.120 x 288.600 um die holds 6 x 6 sites, 18 for each rail, as listed
-below (the eleventh build's power log counts 36 bumps).
+below (the clean rebuild's power log counts 36 bumps).
 
 =========  =====  =====  =====  =====  =====  =====
 y \\ x     25     75     125    175    225    275
@@ -209,7 +213,7 @@ centre and 5 um either side), so six points per bump, and the power stage
 stops when the sign-off configuration's feed points differ from those of the
 built grid. The M9 straps feed the M8 straps at every crossing, and the M8
 straps feed M7. The lanes are placed on the M7 pitch, so every lane sees
-the same M7 straps. In the eleventh build's power log, 8 VDD straps cross each
+the same M7 straps. In the clean rebuild's power log, 8 VDD straps cross each
 lane at x = 2.000, 19.664, 37.328, 54.992, 72.656, 90.320, 107.984 and 125.648
 um, and 7 VSS straps at x = 10.832, 28.496, 46.160, 63.824, 81.488, 99.152 and
 116.816 um, in lane coordinates. Each lands on the lane's M6 supply pins with
@@ -226,9 +230,9 @@ power rests on their typical-only Liberty (section 11).
 ==============================  ======  ======  ======  ===================================
 Figure                          VDD     VSS     Limit   Source
 ==============================  ======  ======  ======  ===================================
-Lane, at peak                   0.473%  0.451%  0.6%    lane run at ``0afdd12``
-Top, at peak                    1.544%  1.373%  1.8%    top run at ``1c538dd``
-Sum times 1.25                  2.520%  2.280%  3%      own scripts on the eleventh build
+Lane, at peak                   0.473%  0.451%  0.6%    lane run at ``6411323``
+Top, at peak                    1.543%  1.375%  1.8%    top run at ``6411323``
+Sum times 1.25                  2.520%  2.282%  3%      own scripts on the clean rebuild
 ==============================  ======  ======  ======  ===================================
 
 Clocks
@@ -239,7 +243,7 @@ Periods and pins
 
 The clocks are listed below. They are asynchronous to each other in ``func``
 mode and cross only in the register bridge and the reset synchronizers. Pin
-positions are those of the eleventh build's final DEF.
+positions are those of the clean rebuild's final DEF.
 
 ==============  ============  ============  ================================  =================================
 Clock           ``func``      ``shift``     Pin                               Logic
@@ -273,10 +277,17 @@ The tree figures are listed below.
 =================================  =============================  ==========  ===================================
 Figure                             Result                         Limit       Source
 =================================  =============================  ==========  ===================================
-Core skew across the hierarchy,    96.9 ps at SS, 74.0 at TT,     100 ps      own scripts on the eleventh build
-measured flat                      67.8 at FF over 25,835 sinks
-Clock slew at TT                   37.6 ps                        60 ps       top run at ``1c538dd``
+Core skew across the hierarchy,    248.5 ps at SS, 184.6 at TT,   100 ps      own scripts on the clean rebuild
+measured flat                      150.7 at FF over 25,835 sinks
+Clock slew at TT                   55.1 ps at the top, 36.1 ps    60 ps       top and lane runs at ``6411323``
+                                   in the lane
 =================================  =============================  ==========  ===================================
+
+The skew misses its limit at every corner (section 12). At SS the earliest
+sink is in lane 0 at 436.2 ps and the latest is the configuration register
+``u_core_regs/decoder_size[5][13]`` at 684.7 ps, behind the clock gate
+``u_core_regs/_16871_``. The top's own 7,687 sinks spread over 235.6 ps, and
+each lane's 4,537 over 66.4 ps.
 
 Resets
 ======
@@ -303,12 +314,12 @@ No order between the two resets is required. Either may be asserted and
 released at any time relative to either clock, provided that both clocks run,
 and both together act as ``core_rst_n`` alone with the AHB-Lite slave also
 reset. The channel engines must share ``core_rst_n``, because the crossbar's
-credit counters restart at their reset count with it. In the bench's ``bist``
-run of the top run at ``1c538dd``, host ``ready`` rose 267 cycles after the
-core reset.
+credit counters restart at their reset count with it. In the bench runs of
+the top run at ``6411323``, on the RTL, host ``ready`` rose 267 cycles after
+each of 52 core resets.
 
 Both resets enter on the south edge (``core_rst_n`` at x = 120.684 um and
-``fabric_rst_n`` at x = 120.300 um in the eleventh build). The constraints
+``fabric_rst_n`` at x = 120.300 um in the clean rebuild). The constraints
 bound each from its pin to its synchronizer at one core period (909 ps in
 ``func``) and check no hold on it.
 
@@ -339,7 +350,9 @@ Ports                                        Direction  Clock           Max dela
 
 Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output drives
 10 fF. In ``func`` mode ``scan_en`` and ``test_mode`` are held at 0 by case
-analysis. The top run at ``1c538dd`` passed its port budget checks.
+analysis. The top run at ``6411323`` found every budget above in its
+constraints at all three corners. Its one setup miss starts at a port that
+carries the 360 ps budget (``scan_in[0]``, section 12).
 
 Scan
 ====
@@ -347,9 +360,8 @@ Scan
 Scan is full, with the kit's SDFH scan flop stitched by location. Chains
 never mix clock domains, and chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. The top has 21 chains, as listed below. Their lengths are
-those of the eleventh build, from the top's chain file and from the chain file
-of the lane build at ``0afdd12``. SDFH has only an inverted output, so a chain
-of odd length inverts its data.
+those of the clean rebuild's chain files of the top and the lane. SDFH has
+only an inverted output, so a chain of odd length inverts its data.
 
 ==============  =================  ==============  ==============  ========
 Chains          Logic              Clock           Length (flops)  Inverts
@@ -363,7 +375,7 @@ Chains          Logic              Clock           Length (flops)  Inverts
 
 Inside the lane, lane l's chains use its own ``scan_in[3:0]`` and
 ``scan_out[3:0]``, which the top connects to bits 4l to 4l+3 of its ports.
-Own scripts on the eleventh build shifted patterns through all 21 chains of
+Own scripts on the clean rebuild shifted patterns through all 21 chains of
 the top and through the lane's 4 chains alone, 25 chains in all, with no
 wrong bit.
 
@@ -372,9 +384,10 @@ every clock gate through its test enable. In functional use both are held at
 0, and in shift both are 1 with both clocks at 10 ns. Only ``func`` and
 ``shift`` are sign-off modes, so the tester must change ``scan_en`` and
 ``test_mode`` only with the clocks at the shift period. The repository's shift
-constraints time both from a 360 ps input delay at the shift clocks. The
-eleventh build's runs held them at 1 in shift instead and did not time their
-switching (section 12).
+constraints time both from a 360 ps input delay at the shift clocks. In
+``shift`` at SS the worst setup path of the top run at ``6411323`` starts at
+``scan_en`` with +7,710.5 ps, and that of the lane run at ``6411323`` with
++8,269.0 ps.
 
 Memory BIST
 ===========
@@ -406,7 +419,14 @@ The specification gives the test's length as 10 operations per word over 256
 words, about 2,600 ``core_clk`` cycles. The bench requires host ``ready`` to
 stay low for at least 2,560 cycles of BIST and 256 of the clear after the
 start, and fails when BIST and the clear have not ended 8,000 cycles after it
-starts polling. Its ``bist`` run prints no cycle count for the test itself.
+starts polling. In the bench's ``bist`` run of the top run at ``6411323``,
+on the RTL, ``BIST_DONE`` was read 2,583 to 2,607 cycles after each start,
+and the clear had ended 2,880 cycles after it.
+
+The bench's ``bist_fault`` run arms one stuck bit in lane 2 bank 1 and
+requires its fail bit alone. ``make bist-final`` ran it on the clean
+rebuild's final netlists of both levels, where it passed with ``BIST_FAIL``
+at 0x00200 and ``BIST_DONE`` read 2,588 cycles after the start.
 
 Power
 =====
@@ -419,21 +439,22 @@ running and no traffic. The figures are listed below.
 ========================================  ====================  =================================
 Figure                                    Result                Source
 ========================================  ====================  =================================
-Peak, whole block                         91.25 mW              top run at ``1c538dd``
-Peak, one lane with its four SRAMs        18.65 mW              lane run at ``0afdd12``
-Peak, one lane's four SRAMs               12.41 mW              lane run at ``0afdd12``
-Peak, top's own standard cells            7.669 mW              own scripts on the eleventh build
-Idle, one lane with its four SRAMs        1.014 mW              own scripts on the eleventh build
-Idle standard cells, one lane             0.498 mW (8.0%)       own scripts on the eleventh build
-Idle standard cells, top's own            1.060 mW (13.8%)      own scripts on the eleventh build
-Idle standard cells, whole block          3.054 mW (9.4%)       own scripts on the eleventh build
-Peak standard cells, whole block          32.603 mW             own scripts on the eleventh build
+Peak, whole block                         91.43 mW              top run at ``6411323``
+Peak, one lane with its four SRAMs        18.645 mW             lane run at ``6411323``
+Peak, one lane's four SRAMs               12.41 mW              lane run at ``6411323``
+Peak, top's own standard cells            7.853 mW              own scripts on the clean rebuild
+Idle, one lane with its four SRAMs        1.014 mW              own scripts on the clean rebuild
+Idle standard cells, one lane             0.498 mW (8.0%)       own scripts on the clean rebuild
+Idle standard cells, top's own            1.175 mW (15.0%)      own scripts on the clean rebuild
+Idle standard cells, whole block          3.168 mW (9.7%)       own scripts on the clean rebuild
+Peak standard cells, whole block          32.787 mW             own scripts on the clean rebuild
 ========================================  ====================  =================================
 
 The percentages are of the same cells' peak power, against the specification's
-limit of 15%. The top's idle run reads 84.638 mW in all, but it counts each
-lane at the 18.65 mW of the lane's own peak run, so that figure is not the
-block's idle power.
+limit of 15%. The top's own logic stands at 14.96% before rounding, which
+passes with little room. The top's idle run reads 84.752 mW in all, but it
+counts each lane at the 18.65 mW of the lane's own peak run, so that figure
+is not the block's idle power.
 
 Several figures rest on the SRAMs' typical-only models and are estimates. The
 SRAM power is what their Liberty states, with 1.41 mW added to each master
@@ -446,19 +467,53 @@ glitch power out.
 Open at release
 ===============
 
-The lane is signed off and the block is not. The top run at ``1c538dd``
-ended in SIGNOFF OPEN, with 27 checks passed and two items open in the
-pending list.
+The block is not released. The lane run at ``6411323`` ended in SIGNOFF
+PASS, and the top run at ``6411323`` in SIGNOFF FAIL, with 26 checks passed,
+the slack check failed and the DRC check open. The open items are listed
+below.
 
-- DRC rule M4.W.3, a ``tool:`` row. The eleventh build has 320 markers, all
-  inside the lanes' SRAM footprints at the lane's M4 via pads on the SRAM
-  supply bars. The top's DRC does not draw the metal of the kit SRAMs inside
-  the lane's GDS. The lane run at ``0afdd12``, whose DRC draws that metal,
-  stands in with no marker.
-- Setup at SS in ``func``, -8.0 ps at one of 17,061 endpoints, the crossbar
-  queue gate's enable (``u_xbar/u_queue_gate/u_icg/ENA``), against the lane's
-  timing views. Flat timing across the hierarchy passes that path at +6.9 ps.
+#. Setup at SS in ``func``, -12.5 ps at one of 17,064 endpoints, from
+   ``scan_in[0]`` to ``u_lane0/scan_in[0]`` (top run at ``6411323``). In
+   ``func`` the scan inputs carry the host's 360 ps input budget. The route
+   from the port on the south edge to the lane's pin takes 222 ps through
+   four SLVT buffers, against the lane view's setup time of 60.9 ps at that
+   pin. Flat timing across the hierarchy reads -15.3 ps on the same path
+   (own scripts on the clean rebuild).
 
-The switching of ``scan_en`` and ``test_mode`` was not timed by any sign-off
-mode in that run. The idle power of the top's own logic (13.8% against 15%)
-rests on activity without cell delays, so it is an estimate.
+#. Hold in flat timing across the hierarchy, -28.7 ps at FF and -10.1 ps at
+   TT in both modes (own scripts on the clean rebuild), from lane 3's
+   ``xbar_dpa`` and ``xbar_tag`` registers into the crossbar queues. The top
+   run at ``6411323`` reads these paths as met (worst hold +3.7 ps at FF),
+   because the lane's views carry the lane's late derate in their single
+   arcs and the top reads the same arcs for hold. From the lane's
+   ``core_clk`` pin to its ``xbar_dpa[23]`` pin the fast view gives 233.3 ps
+   and flat timing 208.8 ps. The top's constraints need an early derate of
+   0.95/1.05 on the lane cells, so that the views' late delays are read as
+   early ones.
+
+#. DRC rule M4.W.3, a ``tool:`` row. The top run at ``6411323`` has 312
+   markers, all inside the 16 SRAM footprints of the lanes (228 in lane 2,
+   68 in lane 1, 16 in lane 3, none in lane 0), at the lane's M4 via pads on
+   the SRAM supply bars. The top's DRC does not draw the metal of the kit
+   SRAMs inside the lane's GDS. The lane run at ``6411323``, whose DRC takes
+   the supply bars from the SRAM's LEF pins, stands in with no M4.W.3
+   marker in the 36 of its 140 windows that its deck ran on. The top's deck
+   ran on 169 of its 841 windows, so the top's count follows the windows
+   sampled.
+
+#. Core skew across the hierarchy, 248.5 ps at SS against the limit of
+   100 ps (own scripts on the clean rebuild). The latest sink,
+   ``u_core_regs/decoder_size[5][13]``, is clocked through the gate
+   ``u_core_regs/_16871_``. The clean rebuild's global route took that
+   gate's 19.5 um net to the first buffer of its tree up 42 um and back (run
+   record *Clean rebuild*, section Second rebuild). Commit ``f91b24f`` gives
+   such a net a clock buffer beside its driver, and has not been through a
+   whole rebuild.
+
+#. Memory BIST on the final netlists. The bench's ``bist`` run on the
+   clean rebuild's final netlists of both levels (``make bist-final``) had
+   given no result when this list was made, so it is not measured on that
+   build. Its ``bist_fault`` run passed on the same netlists (section 10).
+
+The idle power of the top's own logic (14.96% against 15%) rests on activity
+without cell delays, so it is an estimate.

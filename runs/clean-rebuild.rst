@@ -151,7 +151,7 @@ Verdicts
 --------
 
 The lane's whole run ended in SIGNOFF PASS with the first rebuild's figures
-(28 passed; setup +29.1 ps at SS, hold +6.1 ps at FF, IR drop 0.4726%,
+(27 passed, 7 not applicable; setup +29.1 ps at SS, hold +6.1 ps at FF, IR drop 0.4726%,
 18.645 mW, die area 11,950.16 um2 against its goal of 11,951 um2). The
 top's ended::
 

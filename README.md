@@ -18,7 +18,7 @@ rebuilt from RTL to GDS in a fresh clone with an empty build folder, by
 `make -j 2 signoff` at commit `6411323` (runs/clean-rebuild.rst, second
 rebuild); the figures below come from that build unless a row says
 otherwise. The lane (`hdec_lane`, 130.176 x 91.8 um) ends its whole
-sign-off run in SIGNOFF PASS (28 checks passed). The top (`quezon_hdec`,
+sign-off run in SIGNOFF PASS (27 checks passed, 7 not applicable). The top (`quezon_hdec`,
 285.120 x 288.600 um, with the four lanes merged into its GDS) ends in
 SIGNOFF FAIL: 26 checks pass, setup misses by 12.5 ps at one of 17,064
 endpoints (a scan input in the functional mode, timed against the lane's
