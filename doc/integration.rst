@@ -424,9 +424,11 @@ on the RTL, ``BIST_DONE`` was read 2,583 to 2,607 cycles after each start,
 and the clear had ended 2,880 cycles after it.
 
 The bench's ``bist_fault`` run arms one stuck bit in lane 2 bank 1 and
-requires its fail bit alone. ``make bist-final`` ran it on the clean
-rebuild's final netlists of both levels, where it passed with ``BIST_FAIL``
-at 0x00200 and ``BIST_DONE`` read 2,588 cycles after the start.
+requires its fail bit alone. ``make bist-final`` ran both runs on the clean
+rebuild's final netlists of both levels, and both passed. The ``bist`` run
+read ``BIST_DONE`` 2,583 to 2,601 cycles after each start and every armed
+fault's fail bits as expected, and the ``bist_fault`` run read ``BIST_FAIL``
+at 0x00200 (run record *Memory BIST on the final netlists*).
 
 Power
 =====
@@ -509,11 +511,6 @@ below.
    record *Clean rebuild*, section Second rebuild). Commit ``f91b24f`` gives
    such a net a clock buffer beside its driver, and has not been through a
    whole rebuild.
-
-#. Memory BIST on the final netlists. The bench's ``bist`` run on the
-   clean rebuild's final netlists of both levels (``make bist-final``) had
-   given no result when this list was made, so it is not measured on that
-   build. Its ``bist_fault`` run passed on the same netlists (section 10).
 
 The idle power of the top's own logic (14.96% against 15%) rests on activity
 without cell delays, so it is an estimate.

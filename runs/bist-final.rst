@@ -112,3 +112,41 @@ SRAMs or uninitialized flops are not seen. The LVT and SLVT cells are
 simulated with the RVT models. The fault run arms a stuck-at fault in one
 lane memory only; faults in the top's memories are armed only by the
 ``bist`` run's last BIST.
+
+Clean rebuild netlists
+======================
+
+``make bist-final`` ran again in the clean rebuild's clone (commit
+``6411323``, the *Clean rebuild* record), on that build's final netlists.
+The lane's netlist is byte for byte the one above; the top's is new:
+
+=========  ================================================================
+Level      SHA-256 of ``layout/final.v``
+=========  ================================================================
+Lane       ``019e60c99e02f5da9bf0ae603315c658c22a8478f73fb8f784dd215040b411d8``
+Top        ``8bfd3c99c51d469505b553769f27359264ec5f4531526e4b9b39464501fd0d32``
+=========  ================================================================
+
+The Verilator build took from 05:06 to 05:40, beside the top's sign-off
+run, and both runs started at 05:40 on one thread each. The fault run
+passed in 1,014 s::
+
+    fault: bit 23 of word 77 stuck at 1 in u_lane2.u_table/g_bank[1].u_sram/u_mem, BIST_FAIL bit 9
+    BIST 1 done: CORE_STATUS 00000004, BIST_DONE read 2588 and the clear over 2872 core cycles after the start
+    BIST 1 fail bits: BIST_FAIL 00200, expected 00200: lane0 bank0-3 0 0 0 0, lane1 bank0-3 0 0 0 0, lane2 bank0-3 0 1 0 0, lane3 bank0-3 0 0 0 0, descriptor 0, tag 0
+    BENCH PASS
+
+The ``bist`` run passed in 4,594 s (26,401 core cycles), so
+``make bist-final`` passed on the clean rebuild's netlists::
+
+    BIST 1 fail bits: BIST_FAIL 00000, expected 00000: lane0 bank0-3 0 0 0 0, lane1 bank0-3 0 0 0 0, lane2 bank0-3 0 0 0 0, lane3 bank0-3 0 0 0 0, descriptor 0, tag 0
+    BIST 3 fail bits: BIST_FAIL 00008, expected 00008: lane0 bank0-3 0 0 0 1, lane1 bank0-3 0 0 0 0, lane2 bank0-3 0 0 0 0, lane3 bank0-3 0 0 0 0, descriptor 0, tag 0
+    BIST 4 fail bits: BIST_FAIL 3ffff, expected 3ffff: lane0 bank0-3 1 1 1 1, lane1 bank0-3 1 1 1 1, lane2 bank0-3 1 1 1 1, lane3 bank0-3 1 1 1 1, descriptor 1, tag 1
+    bist: 5688 requests accepted, 1645 sent, 4043 completed, 0 dropped by reset, 26401 core cycles
+    PASS bist (4593.784 s)
+    PASS bist_fault (1013.877 s)
+
+March C- ran over all 18 SRAMs with no fault, with traffic and behind a held
+request, then caught the armed faults: one stuck owner bit in lane 0 bank 3,
+and one fault in every memory. The limits of section Not checked hold here
+too.

@@ -88,8 +88,9 @@ channel guard of the top's global placement, which stops the stage when a
 channel between the lanes holds cells that the flow does not put there (seen
 to stop with the blockages left out, `make top-guard-case`: 1,119 cells in
 the upper channel and 830 in the lower); the per-lane crossbar queue gates
-(runs/quezon_hdec-queue-gates.rst); memory BIST on the final netlists with
-a fault caught (runs/bist-final.rst); the SLVT share, the summed IR drop,
+(runs/quezon_hdec-queue-gates.rst); memory BIST on the clean rebuild's final
+netlists of both levels, over all 18 SRAMs, with its armed faults caught
+(`make bist-final`, runs/bist-final.rst); the SLVT share, the summed IR drop,
 scan shift through the chains of the final netlists and the four-state
 reset check.
 
@@ -127,8 +128,12 @@ Open, each listed with its figure in `signoff/pending`:
    latest pin, `u_core_regs/decoder_size[5][13]` at 684.7 ps, sits behind
    the clock gate `u_core_regs/_16871_`, whose 19.5 um output net global
    route took about 100 um round (254.6 ps of slew at SS, 113.9 ps of
-   delay); commit `f91b24f` gives such a gate a clock buffer, and has not
-   been through a whole rebuild.
+   delay). Commit `f91b24f` gives such a gate a clock buffer; on the
+   incremental trial of runs/clean-rebuild.rst the skew came to 127.0 ps,
+   its latest pin behind `clkunit_0`, whose net global route also took
+   round but whose driver is a strong clock buffer, which the step only
+   lists.
+
 Release 1.0 was not made: its bars need every check of both levels to pass.
 
 Known weaknesses of the flow:
