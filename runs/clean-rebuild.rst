@@ -152,8 +152,13 @@ Verdicts
 
 The lane's whole run ended in SIGNOFF PASS with the first rebuild's figures
 (27 passed, 7 not applicable; setup +29.1 ps at SS, hold +6.1 ps at FF, IR drop 0.4726%,
-18.645 mW, die area 11,950.16 um2 against its goal of 11,951 um2). The
-top's ended::
+18.645 mW, die area 11,950.16 um2 against its goal of 11,951 um2). Its
+``--release`` run, made after the whole runs in the same clone, ended::
+
+    SIGNOFF PASS hdec_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The clone holds no copy of the locked limits, so ``lock`` was not
+applicable there. The top's whole run ended::
 
     SIGNOFF FAIL quezon_hdec (not signed off): 26 passed; failed: slack; open: drc
 

@@ -134,7 +134,12 @@ Open, each listed with its figure in `signoff/pending`:
    round but whose driver is a strong clock buffer, which the step only
    lists.
 
-Release 1.0 was not made: its bars need every check of both levels to pass.
+Release 1.0 was not made, since the top is not signed off. The lane's
+`signoff run --release` on the clean rebuild ended in
+`SIGNOFF PASS hdec_lane: 28 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults` (the clone holds no copy of the locked limits to
+compare, so `lock` is not applicable there); the top's release run was not
+made after its whole run failed.
 
 Known weaknesses of the flow:
 
@@ -245,6 +250,7 @@ with Z3 are needed for `make model` and `make formal` only.
 | `make model`, `make formal` | The protocol models and the decode proof |
 | `make bist-final` | The bench's `bist` and `bist_fault` runs on both levels' final netlists (Verilator, kit cell models) |
 | `make -j 2 signoff` | Both levels from RTL to GDS, the whole sign-off runs (the lane's beside the top's flow), the project's own scripts, the IR maps and the hand-off views (hours); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
+| `make checks` | The project's own sign-off scripts on the final databases and whole runs: utilization, idle power, flat timing, skew, SLVT share, summed IR drop, scan shift, the reset check and the DRC marker footprints; `make checks-cases` and `make checks-cases-final` (flat timing and skew, on final views) show each of them failing on a bad input |
 | `make handoff` | The hand-off views of both levels, building what is missing first; `make handoff-views` writes them from final databases that exist |
 | `make top-guard-case` | The top's global placement without its channel blockages, which must stop at the channel guard |
 
