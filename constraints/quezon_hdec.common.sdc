@@ -27,10 +27,15 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # The lane's timing views are written with the lane's own derates, so every
 # arc already holds 5% for the cells and wires inside the lane, and a second
 # 5% at the top would count it twice (23.9 ps on the clock to xbar_valid arc
-# at SS). The lane's cells take no derate here. Flat timing has no such cell.
+# at SS). A view keeps one arc for each pin, its late one, so hold reads the
+# lane's outputs late as well: 233.3 ps from the clock to xbar_dpa[23] in the
+# fast view against 208.8 ps flat, and -28.7 ps flat at FF into lane 3's
+# queues where the views read +3.7 ps. Early arcs are therefore scaled from
+# the late 1.05 to the early 0.95 (0.95 / 1.05). Flat timing has no such
+# cell.
 set lane_views [get_lib_cells -quiet */hdec_lane]
 if { [llength $lane_views] } {
-  set_timing_derate -early 1.0 -cell_delay $lane_views
+  set_timing_derate -early 0.9048 -cell_delay $lane_views
   set_timing_derate -late  1.0 -cell_delay $lane_views
 }
 

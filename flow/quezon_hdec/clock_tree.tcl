@@ -682,8 +682,13 @@ proc leaf_gate { net } {
 # each timed trial.
 # With latest given, a trial that comes no later than it is preferred to any
 # that does, so that delay buffers can make up the rest.
+# A feed further than the reach counts only where no net lies within it, and
+# a unit gate's own feed serves no other pin. On the clean rebuild's trial
+# the lane 3 queue gate's feed took the configuration gate's feed net,
+# 130 um away across the band: the placement estimate gave that wire 39 ps,
+# the routes 212.8 ps of slew at SS, and both gates came late (skew 127.0 ps).
 proc choose_feed { buffer pin_name target count {latest ""} } {
-  global candidates
+  global candidates clock_feed_reach
   set input [$buffer findITerm A]
   lassign [iterm_centre $input] bx by
   set fixed 25.0
@@ -693,11 +698,14 @@ proc choose_feed { buffer pin_name target count {latest ""} } {
     set pick ""
     foreach candidate $candidates {
       lassign $candidate net arrival x y
-      if { [dict exists $tried [$net getName]] } {
+      if { [dict exists $tried [$net getName]] || [string match clknet_unit_* [$net getName]] } {
         continue
       }
       set distance [dbu [expr {abs($x - $bx) + abs($y - $by)}]]
       set error [expr {abs($arrival + $fixed + 0.3 * $distance - $target)}]
+      if { $distance > $clock_feed_reach } {
+        set error [expr {$error + 1000.0}]
+      }
       if { $pick eq "" || $error < [lindex $pick 0] } {
         set pick [list $error $net $arrival $distance]
       }

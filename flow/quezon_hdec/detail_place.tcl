@@ -88,6 +88,14 @@ foreach lane $lane_instances {
       continue
     }
     set others [list [strip_buffers $iterm $direction]]
+    # The port's buffer stands at its port. Repair at global placement put
+    # scan_in[0]'s 62 um along the die's south edge, so that the net ran
+    # there and back before it turned up the channel (-12.5 ps at SS in
+    # func on the clean rebuild).
+    set port_buffer [[lindex $others 0] getInst]
+    set port_net [[$port_buffer findITerm [expr {$direction eq "in" ? "A" : "Y"}]] getNet]
+    set port_box [[lindex [$port_net getBTerms] 0] getBBox]
+    $port_buffer setLocation [$port_box xMin] [$port_box yMin]
     set net [$iterm getNet]
     set box [$iterm getBBox]
     set x_pin [dbu [expr {([$box xMin] + [$box xMax]) / 2}]]

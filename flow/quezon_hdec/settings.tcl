@@ -152,9 +152,11 @@ set clock_max_wire         150
 # of its own: the register mean of a trial lane tree
 set lane_latency_estimate  {slow 300.0 typical 230.0 fast 180.0}
 
-# Each master list SRAM clock pin is fed from the tree net whose arrival best
-# meets the register mean, in at most this many trials.
+# Each master list SRAM clock pin and unit gate is fed from the tree net whose
+# arrival best meets its target, in at most this many trials, from within the
+# reach (um) wherever a net lies there.
 set clock_feed_candidates  5
+set clock_feed_reach       50.0
 
 # The lane registers' mean is brought within the tolerance of the top's in
 # at most this many delay buffers after the root.
