@@ -25,27 +25,25 @@ runs are listed below.
 Name used here                       Run
 ===================================  ===========================================================
 clean rebuild                        Both levels rebuilt from RTL to GDS in a fresh clone by
-                                     ``make -j 2 signoff`` at commit ``6411323``. The lane's
-                                     stages ran at commit ``9be86ec``, whose lane inputs equal
-                                     those of ``6411323``. Figures from its floorplan and power
+                                     ``make -j 2 signoff`` at commit ``d06e9dd``. The lane's
+                                     stages ran at commit ``e264f19``, whose lane inputs equal
+                                     those of ``d06e9dd``. Figures from its floorplan and power
                                      stage logs, its final DEFs, its scan chain files and the
                                      lane's views. The run record *Clean rebuild* (section
-                                     Second rebuild) describes it.
-top run at ``6411323``               Whole sign-off run of the top in the clean rebuild, ending
-                                     in SIGNOFF FAIL (26 passed, slack failed, drc open)
-lane run at ``6411323``              Whole sign-off run of the lane in the clean rebuild, ending
+                                     Third rebuild) describes it.
+top run at ``d06e9dd``               Whole sign-off run of the top in the clean rebuild, ending
+                                     in SIGNOFF OPEN (27 passed, drc open)
+lane run at ``d06e9dd``              Whole sign-off run of the lane in the clean rebuild, ending
                                      in SIGNOFF PASS (27 passed)
-own scripts on the clean rebuild     The ``make checks`` targets of commit ``6411323``, run on
+own scripts on the clean rebuild     The ``make checks`` targets of commit ``d06e9dd``, run on
                                      the clean rebuild and its two whole runs
+rebuild at ``6411323``               The previous clean rebuild, of the same RTL, made before
+                                     the top's flow and constraint changes that followed it.
+                                     Cited only for comparison and where a run was not
+                                     repeated.
 ===================================  ===========================================================
 
-Three changes were committed after the clean rebuild, and no run cited here
-includes them. Clock nets that global route takes a long way round get a
-clock buffer (``f91b24f``), a setup fix stage follows the hold fix of the top
-(``f86f58f``), and a check holds every M4.W.3 marker of the top's DRC to the
-lanes' SRAM footprints (``ccc1be6``). None of them has been through a whole
-rebuild. The constraints in section 8 and section 9 are those of the clean
-rebuild.
+The constraints in section 8 and section 9 are those of commit ``d06e9dd``.
 
 Outline and placement
 =====================
@@ -141,7 +139,7 @@ Layers
 
 The use of each metal layer is listed below. The router is given M2 to M7 at
 the top and M2 to M6 in the lane. M1 carries only the cells' own pins and the
-rails, and the lane and top runs at ``6411323`` measure no signal wire on
+rails, and the lane and top runs at ``d06e9dd`` measure no signal wire on
 M1, M8 or M9.
 
 =====  ===========================================  ===========================================
@@ -160,7 +158,7 @@ M9     Supply straps only, supply pins and bumps    Not used
 =====  ===========================================  ===========================================
 
 M7 runs north-south, so no east-west signal crosses a lane. The top run at
-``6411323`` measures 1,276.8 um of signal wire on M7 out of 384,804.6 um.
+``d06e9dd`` measures 1,309.6 um of signal wire on M7 out of 379,710.7 um.
 
 Power grid and bumps
 ====================
@@ -230,9 +228,9 @@ power rests on their typical-only Liberty (section 11).
 ==============================  ======  ======  ======  ===================================
 Figure                          VDD     VSS     Limit   Source
 ==============================  ======  ======  ======  ===================================
-Lane, at peak                   0.473%  0.451%  0.6%    lane run at ``6411323``
-Top, at peak                    1.543%  1.375%  1.8%    top run at ``6411323``
-Sum times 1.25                  2.520%  2.282%  3%      own scripts on the clean rebuild
+Lane, at peak                   0.473%  0.451%  0.6%    lane run at ``d06e9dd``
+Top, at peak                    1.544%  1.375%  1.8%    top run at ``d06e9dd``
+Sum times 1.25                  2.520%  2.283%  3%      own scripts on the clean rebuild
 ==============================  ======  ======  ======  ===================================
 
 Clocks
@@ -269,7 +267,14 @@ lane clock pins, the two master list SRAMs and the band's registers. Each lane
 has a root clock gate right after its clock pin, with its test enable on
 ``test_mode``, and its own tree behind it. At the top, the delay that balances
 a gated branch is placed between the gate and its registers, so that it stops
-with the gate. ``fabric_clk`` has its own tree to the AHB-Lite slave and the
+with the gate. After global route, a clock net that reads over 120 ps of
+slew at SS on the routes gets a buffer beside its driver, or buffers among
+its far loads where the driver is a strong clock buffer. A lane whose
+registers come early against the top's then gets delay buffers at its clock
+pin. In the clean rebuild one net took nine far-load buffers, and lanes 0
+and 2 took one delay buffer each. These buffers, and the delay buffers on
+the leaves of free-running branches, run while the block is idle
+(section 12). ``fabric_clk`` has its own tree to the AHB-Lite slave and the
 fabric half of the bridge.
 
 The tree figures are listed below.
@@ -277,16 +282,17 @@ The tree figures are listed below.
 =================================  =============================  ==========  ===================================
 Figure                             Result                         Limit       Source
 =================================  =============================  ==========  ===================================
-Core skew across the hierarchy,    248.5 ps at SS, 184.6 at TT,   100 ps      own scripts on the clean rebuild
-measured flat                      150.7 at FF over 25,835 sinks
-Clock slew at TT                   55.1 ps at the top, 36.1 ps    60 ps       top and lane runs at ``6411323``
+Core skew across the hierarchy,    99.6 ps at SS, 73.3 at TT,     100 ps      own scripts on the clean rebuild
+measured flat                      57.6 at FF over 25,835 sinks
+Clock slew at TT                   37.2 ps at the top, 36.1 ps    60 ps       top and lane runs at ``d06e9dd``
                                    in the lane
 =================================  =============================  ==========  ===================================
 
-The skew misses its limit at every corner (section 12). At SS the earliest
-sink is in lane 0 at 436.2 ps and the latest is the configuration register
-``u_core_regs/decoder_size[5][13]`` at 684.7 ps, behind the clock gate
-``u_core_regs/_16871_``. The top's own 7,687 sinks spread over 235.6 ps, and
+The skew meets its limit at every corner, with 0.4 ps to spare at SS. At SS
+the earliest sink is the top's register ``u_core_regs/first_core[14]`` at
+454.1 ps and the latest is ``u_lane2/u_config/dec_base[35]`` at 553.8 ps.
+Lanes 0 and 2, which took a delay buffer at their clock pins, are the late
+end (485.1 to 553.8 ps). The top's own 7,687 sinks spread over 66.9 ps, and
 each lane's 4,537 over 66.4 ps.
 
 Resets
@@ -315,7 +321,7 @@ released at any time relative to either clock, provided that both clocks run,
 and both together act as ``core_rst_n`` alone with the AHB-Lite slave also
 reset. The channel engines must share ``core_rst_n``, because the crossbar's
 credit counters restart at their reset count with it. In the bench runs of
-the top run at ``6411323``, on the RTL, host ``ready`` rose 267 cycles after
+the top run at ``d06e9dd``, on the RTL, host ``ready`` rose 267 cycles after
 each of 52 core resets.
 
 Both resets enter on the south edge (``core_rst_n`` at x = 120.684 um and
@@ -350,9 +356,9 @@ Ports                                        Direction  Clock           Max dela
 
 Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output drives
 10 fF. In ``func`` mode ``scan_en`` and ``test_mode`` are held at 0 by case
-analysis. The top run at ``6411323`` found every budget above in its
-constraints at all three corners. Its one setup miss starts at a port that
-carries the 360 ps budget (``scan_in[0]``, section 12).
+analysis. The top run at ``d06e9dd`` found every budget above in its
+constraints at all three corners, and every port path meets setup and hold
+in both modes.
 
 Scan
 ====
@@ -385,8 +391,8 @@ every clock gate through its test enable. In functional use both are held at
 ``shift`` are sign-off modes, so the tester must change ``scan_en`` and
 ``test_mode`` only with the clocks at the shift period. The repository's shift
 constraints time both from a 360 ps input delay at the shift clocks. In
-``shift`` at SS the worst setup path of the top run at ``6411323`` starts at
-``scan_en`` with +7,710.5 ps, and that of the lane run at ``6411323`` with
+``shift`` at SS the worst setup path of the top run at ``d06e9dd`` starts at
+``scan_en`` with +7,769.6 ps, and that of the lane run at ``d06e9dd`` with
 +8,269.0 ps.
 
 Memory BIST
@@ -419,16 +425,17 @@ The specification gives the test's length as 10 operations per word over 256
 words, about 2,600 ``core_clk`` cycles. The bench requires host ``ready`` to
 stay low for at least 2,560 cycles of BIST and 256 of the clear after the
 start, and fails when BIST and the clear have not ended 8,000 cycles after it
-starts polling. In the bench's ``bist`` run of the top run at ``6411323``,
+starts polling. In the bench's ``bist`` run of the top run at ``d06e9dd``,
 on the RTL, ``BIST_DONE`` was read 2,583 to 2,607 cycles after each start,
 and the clear had ended 2,880 cycles after it.
 
 The bench's ``bist_fault`` run arms one stuck bit in lane 2 bank 1 and
-requires its fail bit alone. ``make bist-final`` ran both runs on the clean
-rebuild's final netlists of both levels, and both passed. The ``bist`` run
-read ``BIST_DONE`` 2,583 to 2,601 cycles after each start and every armed
-fault's fail bits as expected, and the ``bist_fault`` run read ``BIST_FAIL``
-at 0x00200 (run record *Memory BIST on the final netlists*).
+requires its fail bit alone. ``make bist-final`` ran both runs on the final
+netlists of both levels of the rebuild at ``6411323``, and both passed. The
+``bist`` run read ``BIST_DONE`` 2,583 to 2,601 cycles after each start and
+every armed fault's fail bits as expected, and the ``bist_fault`` run read
+``BIST_FAIL`` at 0x00200 (run record *Memory BIST on the final netlists*).
+It was not repeated on the clean rebuild's final netlists.
 
 Power
 =====
@@ -441,22 +448,21 @@ running and no traffic. The figures are listed below.
 ========================================  ====================  =================================
 Figure                                    Result                Source
 ========================================  ====================  =================================
-Peak, whole block                         91.43 mW              top run at ``6411323``
-Peak, one lane with its four SRAMs        18.645 mW             lane run at ``6411323``
-Peak, one lane's four SRAMs               12.41 mW              lane run at ``6411323``
-Peak, top's own standard cells            7.853 mW              own scripts on the clean rebuild
+Peak, whole block                         91.61 mW              top run at ``d06e9dd``
+Peak, one lane with its four SRAMs        18.645 mW             lane run at ``d06e9dd``
+Peak, one lane's four SRAMs               12.41 mW              lane run at ``d06e9dd``
+Peak, top's own standard cells            8.032 mW              own scripts on the clean rebuild
 Idle, one lane with its four SRAMs        1.014 mW              own scripts on the clean rebuild
 Idle standard cells, one lane             0.498 mW (8.0%)       own scripts on the clean rebuild
-Idle standard cells, top's own            1.175 mW (15.0%)      own scripts on the clean rebuild
-Idle standard cells, whole block          3.168 mW (9.7%)       own scripts on the clean rebuild
-Peak standard cells, whole block          32.787 mW             own scripts on the clean rebuild
+Idle standard cells, top's own            1.393 mW (17.3%)      own scripts on the clean rebuild
+Idle standard cells, whole block          3.387 mW (10.3%)      own scripts on the clean rebuild
+Peak standard cells, whole block          32.966 mW             own scripts on the clean rebuild
 ========================================  ====================  =================================
 
 The percentages are of the same cells' peak power, against the specification's
-limit of 15%. The top's own logic stands at 14.96% before rounding, which
-passes with little room. The top's idle run reads 84.752 mW in all, but it
-counts each lane at the 18.65 mW of the lane's own peak run, so that figure
-is not the block's idle power.
+limit of 15%. The top's own logic misses it (section 12). The top's idle run
+reads 84.97 mW in all, but it counts each lane at the 18.65 mW of the lane's
+own peak run, so that figure is not the block's idle power.
 
 Several figures rest on the SRAMs' typical-only models and are estimates. The
 SRAM power is what their Liberty states, with 1.41 mW added to each master
@@ -469,48 +475,32 @@ glitch power out.
 Open at release
 ===============
 
-The block is not released. The lane run at ``6411323`` ended in SIGNOFF
-PASS, and the top run at ``6411323`` in SIGNOFF FAIL, with 26 checks passed,
-the slack check failed and the DRC check open. The open items are listed
-below.
+The block is not released. The lane run at ``d06e9dd`` ended in SIGNOFF
+PASS, and the top run at ``d06e9dd`` in SIGNOFF OPEN, with 27 checks passed
+and the DRC check open. Setup and hold of the top pass in both modes at SS,
+TT and FF, with setup at +27.8 ps at SS in ``func`` and hold at +2.9 ps at
+FF. Flat timing across the hierarchy passes at every corner in both modes,
+and the core skew across the hierarchy is 99.6 ps at SS, 0.4 ps inside its
+limit (own scripts on the clean rebuild). The open items are listed below.
 
-#. Setup at SS in ``func``, -12.5 ps at one of 17,064 endpoints, from
-   ``scan_in[0]`` to ``u_lane0/scan_in[0]`` (top run at ``6411323``). In
-   ``func`` the scan inputs carry the host's 360 ps input budget. The route
-   from the port on the south edge to the lane's pin takes 222 ps through
-   four SLVT buffers, against the lane view's setup time of 60.9 ps at that
-   pin. Flat timing across the hierarchy reads -15.3 ps on the same path
-   (own scripts on the clean rebuild).
-
-#. Hold in flat timing across the hierarchy, -28.7 ps at FF and -10.1 ps at
-   TT in both modes (own scripts on the clean rebuild), from lane 3's
-   ``xbar_dpa`` and ``xbar_tag`` registers into the crossbar queues. The top
-   run at ``6411323`` reads these paths as met (worst hold +3.7 ps at FF),
-   because the lane's views carry the lane's late derate in their single
-   arcs and the top reads the same arcs for hold. From the lane's
-   ``core_clk`` pin to its ``xbar_dpa[23]`` pin the fast view gives 233.3 ps
-   and flat timing 208.8 ps. The top's constraints need an early derate of
-   0.95/1.05 on the lane cells, so that the views' late delays are read as
-   early ones.
-
-#. DRC rule M4.W.3, a ``tool:`` row. The top run at ``6411323`` has 312
-   markers, all inside the 16 SRAM footprints of the lanes (228 in lane 2,
+#. DRC rule M4.W.3, a ``tool:`` row. The top run at ``d06e9dd`` has 320
+   markers, all inside the 16 SRAM footprints of the lanes (236 in lane 2,
    68 in lane 1, 16 in lane 3, none in lane 0), at the lane's M4 via pads on
-   the SRAM supply bars. The top's DRC does not draw the metal of the kit
-   SRAMs inside the lane's GDS. The lane run at ``6411323``, whose DRC takes
-   the supply bars from the SRAM's LEF pins, stands in with no M4.W.3
-   marker in the 36 of its 140 windows that its deck ran on. The top's deck
-   ran on 169 of its 841 windows, so the top's count follows the windows
-   sampled.
+   the SRAM supply bars. The project's footprint check places every one of
+   them inside a footprint (own scripts on the clean rebuild). The top's DRC
+   does not draw the metal of the kit SRAMs inside the lane's GDS. The lane
+   run at ``d06e9dd``, whose DRC takes the supply bars from the SRAM's LEF
+   pins, passes DRC on the same lane GDS, with no M4.W.3 marker in the 36 of
+   its 140 windows that its deck ran on. The top's deck ran on 169 of its
+   841 windows, so the top's count follows the windows sampled.
 
-#. Core skew across the hierarchy, 248.5 ps at SS against the limit of
-   100 ps (own scripts on the clean rebuild). The latest sink,
-   ``u_core_regs/decoder_size[5][13]``, is clocked through the gate
-   ``u_core_regs/_16871_``. The clean rebuild's global route took that
-   gate's 19.5 um net to the first buffer of its tree up 42 um and back (run
-   record *Clean rebuild*, section Second rebuild). Commit ``f91b24f`` gives
-   such a net a clock buffer beside its driver, and has not been through a
-   whole rebuild.
+#. Idle power of the top's own standard cells, 17.3% of their peak power
+   (1.393 of 8.032 mW) against the limit of 15% (own scripts on the clean
+   rebuild). The clock changes of the clean rebuild added free-running
+   clock buffers to the top's tree. In the idle run the 186 leaf delay
+   buffers (``clkdelay_*``) take 0.262 mW, the nine far-load buffers
+   (``clkroute_*``) 0.092 mW and the two lane delay buffers 0.014 mW. The
+   rebuild at ``6411323`` read 14.96% (1.175 of 7.853 mW).
 
-The idle power of the top's own logic (14.96% against 15%) rests on activity
-without cell delays, so it is an estimate.
+The idle power figures rest on activity without cell delays, so they are
+estimates.

@@ -375,3 +375,53 @@ at the fast corner. A dash means that the stage was not reached.
      - 0
      - 0 router markers; 312 M4.W.3 (sign-off DRC, tool row)
      - 82,286 (die)
+   * - quezon_hdec-route-clock (feed reach build, incremental from the floorplan)
+     - quezon_hdec
+     - 011dfda without its global route steps
+     - GDS, sign-off slack and clocks, skew and flat timing
+     - +30.3 (flat -11.6)
+     - 0
+     - -30.4 (FF)
+     - not read
+     - not run
+     - 82,286 (die)
+   * - quezon_hdec-route-clock (route-clock build, incremental from global route)
+     - quezon_hdec
+     - 011dfda
+     - GDS, sign-off slack and clocks, skew and flat timing
+     - +28.3 (flat -4.9)
+     - 0
+     - +5.4 (FF)
+     - not read
+     - not run
+     - 82,286 (die)
+   * - quezon_hdec-route-clock (lane pin transition limit, from the floorplan)
+     - quezon_hdec
+     - uncommitted change on 011dfda
+     - global placement, stopped at the channel guard
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - clean-rebuild (third rebuild, lane)
+     - hdec_lane
+     - e264f19
+     - whole sign-off run (PASS)
+     - +29.1
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 11,950 (die)
+   * - clean-rebuild (third rebuild, top)
+     - quezon_hdec
+     - d06e9dd
+     - GDS, whole sign-off run (OPEN: drc), own scripts (idle power fails)
+     - +27.8 (flat +5.7)
+     - 0
+     - +2.9 (FF; flat +2.9)
+     - 0
+     - 0 router markers; 320 M4.W.3 (sign-off DRC, tool row)
+     - 82,286 (die)

@@ -4,11 +4,12 @@ Clean rebuild
 
 .. sectnum::
 
-This record holds two rebuilds of both levels from RTL to GDS in fresh
+This record holds three rebuilds of both levels from RTL to GDS in fresh
 clones of the repository, each with an empty build folder. The first was
 cut off when its machine was replaced during its top sign-off run, and its
 build folder was lost with the machine; what it showed is quoted here from
-the logs read while it ran. The second is the one whose figures the README,
+the logs read while it ran. The second, at ``6411323``, left four misses at
+the top. The third, at ``d06e9dd``, is the one whose figures the README,
 ``runs/signoff.csv`` and ``doc/integration.rst`` give.
 
 First rebuild
@@ -280,3 +281,129 @@ at 563.6 ps, is a configuration register, clocked through ``clkunit_0``,
 whose net the step listed and left since its driver is a strong clock
 buffer already; the same net feeds the lane 3 queue gate, and the flat hold
 misses into lane 3's queues stand as in the clean rebuild.
+
+
+Third rebuild
+=============
+
+Run
+---
+
+The clone was made at commit ``e264f19`` and ran ``make lane-final`` from
+07:46 to 08:54. It was brought forward to ``d06e9dd`` (the changes of the
+*quezon_hdec clock on the routes* record, which touch no stage input of the
+lane, and the pending rows) and ran ``make -j 2 signoff
+SIGNOFF_RECORD=--record`` from 09:49. Every top stage ran once, from that
+commit, beside the lane's whole run:
+
+======================  =========  =======================  =========
+Lane stage              Minutes    Top stage                Minutes
+======================  =========  =======================  =========
+Synthesis               1.3        Synthesis and views      1.3
+Floorplan               0.3        Floorplan                1.3
+Power grid              0.7        Power grid               0.4
+Scan swap               0.7        Scan swap                0.3
+Global placement        2.2        Global placement         3.2
+Scan stitch             0.5        Scan stitch              0.3
+Detailed placement      1.2        Detailed placement       0.7
+Clock tree              5.6        Clock tree               13.0
+Global route            4.6        Clock repair             3.0
+Detailed route          47.2       Global route             19.9
+ECO                     1.0        Detailed route           14.3
+Finish                  1.4        Route fix                0.7
+GDS and views           1.0        ECO                      2.3
+\                       \          Hold fix                 15.2
+\                       \          Setup fix                1.7
+\                       \          Finish and GDS           4.9
+Total, RTL to views     67.5       Total, RTL to GDS        82
+======================  =========  =======================  =========
+
+The top's whole run took 43 minutes (DRC 42), and ``make checks`` ran after
+it. The clock tree stage gave the figures of the feed reach build (the
+*quezon_hdec clock on the routes* record) exactly, but global route did not
+(at four threads it does not repeat): it found one clock net over its limit,
+``clknet_2_0_0_core_clk_regs`` at 320.0 ps of slew at SS, whose ten far loads
+took nine buffers; the configuration gate's late leaves came 1.1 ps ahead of
+the other registers', so it kept its delay buffer, and 8 delay buffers of 6
+late chains went. Lanes 0 and 2 took one delay buffer at their clock pins,
+lanes 1 and 3 none (their registers lay 6.5 ps ahead of the top's mean, under
+half a buffer). The stage ended at setup -92.2 ps and hold -28.1 ps on the
+flow's constraints. The ECO listed 8 hold buffers on 6 pins, the hold fix
+routed them at its second attempt, and the setup fix stage made 87 swaps.
+
+Verdicts
+--------
+
+The lane's whole run ended in SIGNOFF PASS with the figures of the second
+rebuild (27 passed, 7 not applicable; setup +29.1 ps, hold +6.1 ps, IR drop
+0.473%, 18.645 mW, die area 11,950.16 um2). The top's whole run ended::
+
+    SIGNOFF OPEN quezon_hdec (not signed off): 27 passed; open: drc; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+=======================  ==============================================================
+Item                     Result
+=======================  ==============================================================
+Setup                    +27.8 ps at SS in ``func``; +169.6 at TT, +232.4 at FF
+Hold                     +2.9 ps at FF, +10.7 ps at TT, +18.2 ps at SS (func and shift)
+setup/shift/SS           +7,769.6 ps
+drc                      320 M4.W.3 markers, all in the lanes' SRAM footprints,
+                         open as the ``tool:`` row
+Clock slew at TT         37.2 ps (limit 60 ps)
+IR drop                  1.544% at peak
+Power                    91.61 mW at peak
+Die area                 82,285.6 um2 against the goal of 82,286 um2
+=======================  ==============================================================
+
+Own scripts
+-----------
+
+==================  ======  ================================================================
+Check               Result  Figure
+==================  ======  ================================================================
+utilization         PASS    53.9% (54% +- 1)
+slvt                PASS    13.6% of the whole block (lane 17.6%, top 1.1%)
+ir_sum              PASS    VDD 2.520%, VSS 2.283% at 1.25 times peak
+idle_power          FAIL    top's own logic 17.3% (1.393 of 8.032 mW); lane 8.0%, whole
+                            block 10.3%
+reset_x             PASS    20 control outputs known for 600 core cycles after reset
+scan_shift          PASS    every chain of both final netlists
+flat_timing         PASS    setup +5.7 ps at SS in ``func``, hold +2.9 ps at FF
+skew                PASS    99.6 ps at SS, 73.3 at TT, 57.6 at FF (limit 100 ps)
+drc_footprint       PASS    all 320 markers inside the 16 lane SRAM footprints
+==================  ======  ================================================================
+
+The skew came to 99.6 ps, 0.4 ps inside the limit. The top's registers span
+454.1 to 521.0 ps at SS, lanes 1 and 3 from 462.2 to 528.9 ps, and lanes 0
+and 2, with their delay buffer, from 485.1 to 553.8 ps (the latest pin,
+``u_lane2/u_config/dec_base[35]``). The lane step of global route judged the
+lanes against the top on the route's parasitics, which read the top's deep
+trees later against the lanes than extraction does, so lanes 0 and 2 came
+out late; less their buffer's 18 to 19 ps, the spread would have been
+about 81 ps (an estimate from these figures, not a run).
+
+The idle miss is new. More clock buffers run in idle than on the second
+rebuild, where the top's own share was 14.96% (1.175 of 7.853 mW). The
+unit gate feeds, now taken within 50 um, came 20 to 48 ps late, which
+raised the clock tree's balance target from 453.3 to 467.4 ps at SS, and
+its leaf rounds delayed 179 free leaves, against 131. In the idle run the
+186 leaf delay buffers take 0.262 mW, the nine far-load buffers of global
+route 0.092 mW and the two lane delay buffers 0.014 mW.
+
+Against the incremental builds
+------------------------------
+
+======================  ==================  ==================  ==============================
+Figure                  Route-clock build   Third rebuild       Cause of the difference
+======================  ==================  ==================  ==============================
+Setup, func, SS         +28.3 ps            +27.8 ps
+Hold, FF                +5.4 ps             +2.9 ps
+Skew at SS              85.7 ps             99.6 ps             global route repaired another
+                                                                clock net, and lanes 1 and 3
+                                                                took no delay buffer
+Flat setup, func, SS    -4.9 ps             +5.7 ps             another route of the host
+                                                                input into lane 1
+======================  ==================  ==================  ==============================
+
+Not run on this rebuild: the top's ``--release`` run, since the top is not
+signed off; the project's own scripts on the route-clock build beyond skew
+and flat timing.

@@ -23,16 +23,16 @@ quezon_hdec,bench_latency_cycles,11
 quezon_hdec,bench_peak_end_ns,9364.77
 quezon_hdec,bench_peak_start_ns,7016.82
 quezon_hdec,bench_requests_per_ns,4.4004
-quezon_hdec,cell_area_um2,5728.77
+quezon_hdec,cell_area_um2,5682.18
 quezon_hdec,core_area_um2,79758.4
 quezon_hdec,die_area_um2,82285.6
 quezon_hdec,excepted_endpoints,352
 quezon_hdec,exceptions,7
-quezon_hdec,hold_slack_ns,0.003709
+quezon_hdec,hold_slack_ns,0.002906
 quezon_hdec,max_delays_ns,10.909
 quezon_hdec,period_ns,0.909
-quezon_hdec,power_mw,91.4304
-quezon_hdec,setup_slack_ns,-0.012538
+quezon_hdec,power_mw,91.6099
+quezon_hdec,setup_slack_ns,0.027769
 quezon_hdec,synth_cells,26029
 quezon_hdec,timed_endpoints,43445
-quezon_hdec,wire_length_um,384805
+quezon_hdec,wire_length_um,379711

@@ -15,47 +15,40 @@ hardened once and placed four times under the top (`quezon_hdec`).
 
 **Status: the lane is signed off, the block is not.** Both levels were
 rebuilt from RTL to GDS in a fresh clone with an empty build folder, by
-`make -j 2 signoff` at commit `6411323` (runs/clean-rebuild.rst, second
+`make -j 2 signoff` at commit `d06e9dd` (runs/clean-rebuild.rst, third
 rebuild); the figures below come from that build unless a row says
 otherwise. The lane (`hdec_lane`, 130.176 x 91.8 um) ends its whole
-sign-off run in SIGNOFF PASS (27 checks passed, 7 not applicable). The top (`quezon_hdec`,
-285.120 x 288.600 um, with the four lanes merged into its GDS) ends in
-SIGNOFF FAIL: 26 checks pass, setup misses by 12.5 ps at one of 17,064
-endpoints (a scan input in the functional mode, timed against the lane's
-view), and DRC stays open on its `tool:` row. The project's own scripts
-add two misses: flat timing across the hierarchy reads hold -28.7 ps at FF
-on lane 3's outputs into its crossbar queues, which the sign-off run,
-timing the lanes by their views, reads as met, and the core skew is
-248.5 ps against 100 ps, from a clock net that global route took a long way
-round (open items 2 and 4 below). Three flow changes were committed after
-that build: a clock buffer for clock nets that global route takes a long
-way round (`f91b24f`), a setup fix stage on the hold-fixed top (`f86f58f`)
-and the DRC marker footprint check (`ccc1be6`). The first two were tried
-together on an incremental build from global route on, which took the skew
-to 127.0 ps and left the other misses as they were; no whole rebuild has
-been made of them. RTL freeze is declared at
-commit `78085fa` (runs/rtl-freeze.rst); three RTL changes followed it, each
-listed there with the report lines that called for it.
+sign-off run in SIGNOFF PASS (27 checks passed, 7 not applicable). The top
+(`quezon_hdec`, 285.120 x 288.600 um, with the four lanes merged into its
+GDS) ends in SIGNOFF OPEN: 27 checks pass, setup and hold among them in
+both modes at SS, TT and FF, and DRC stays open on its `tool:` row. The
+project's own scripts pass, flat timing and a skew of 99.6 ps among them,
+except one: the idle power of the top's own logic is 17.3% of its peak,
+against 15%, after the clock repairs of that build (open item 2 below).
+Later commits change only documents and the reasons in `signoff/pending`.
+RTL freeze is declared at commit `78085fa` (runs/rtl-freeze.rst); three RTL
+changes followed it, each listed there with the report lines that called
+for it.
 
 ## Targets and results
 
 The targets of the specification are listed below with the measured figure
-and the run that gave it. "Clean rebuild" is the second rebuild of
-runs/clean-rebuild.rst, at commit `6411323`.
+and the run that gave it. "Clean rebuild" is the third rebuild of
+runs/clean-rebuild.rst, at commit `d06e9dd`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup | 909 ps at SS with 5% OCV | lane +29.1 ps; top -12.5 ps at `u_lane0/scan_in[0]` (1 of 17,064 endpoints); flat across the hierarchy -15.3 ps | whole runs and `make checks` of the clean rebuild | missed at the top |
-| Hold | 8 ps uncertainty, SS and FF | lane +6.1 ps; top +3.7 ps (lane views); flat -28.7 ps at FF, -10.1 ps at TT | whole runs and `make checks` of the clean rebuild | missed in flat timing |
+| Core clock, setup | 909 ps at SS with 5% OCV | lane +29.1 ps; top +27.8 ps; flat across the hierarchy +5.7 ps | whole runs and `make checks` of the clean rebuild | met |
+| Hold | 8 ps uncertainty, SS and FF | lane +6.1 ps; top +2.9 ps at FF (lane views read early at 0.95 / 1.05); flat +2.9 ps at FF | whole runs and `make checks` of the clean rebuild | met |
 | Throughput | 4.4 G requests/s | 4.4004 requests/ns | bench run `workload` | met |
 | Latency without contention | 14 cycles | 11 cycles | bench run `latency` | met |
 | Lane utilization at RTL freeze | 54% | 53.9% | `make checks` utilization, clean rebuild | met |
 | Die area | lane 11,951 um2, top 82,286 um2 | 11,950.16 and 82,285.63 um2 | whole runs of the clean rebuild (goals) | met |
-| Static IR drop per rail at 1.25 x peak | 3% (lane 0.6%, top 1.8% at peak) | summed VDD 2.520%, VSS 2.282% at 1.25 x peak; lane 0.473% and 0.451%, top 1.543% and 1.375% at peak | whole runs and `make checks` IR sum of the clean rebuild | met |
-| Idle standard-cell power | 15% of full load | whole block 9.7%, lane 8.0%, top's own logic 14.96% (1.175 of 7.853 mW) | `make checks` idle power, clean rebuild | met, by 0.04 points at the top |
-| Core skew across the hierarchy | 100 ps | 248.5 ps at SS over 25,835 register and SRAM clock pins (top 449.1 to 684.7 ps, lanes 436.2 to 506.0 ps) | `make checks` skew, clean rebuild | missed |
-| Clock slew | 60 ps at TT | 55.1 ps at the top, 36.1 ps in the lane | whole runs of the clean rebuild | met |
-| SLVT share of cells | 32% | 13.5% of the whole block (lane 17.6%, top 1.1%) | `make checks` SLVT, clean rebuild | met |
+| Static IR drop per rail at 1.25 x peak | 3% (lane 0.6%, top 1.8% at peak) | summed VDD 2.520%, VSS 2.283% at 1.25 x peak; lane 0.473% and 0.451%, top 1.544% and 1.375% at peak | whole runs and `make checks` IR sum of the clean rebuild | met |
+| Idle standard-cell power | 15% of full load | whole block 10.3%, lane 8.0%, top's own logic 17.3% (1.393 of 8.032 mW) | `make checks` idle power, clean rebuild | missed at the top |
+| Core skew across the hierarchy | 100 ps | 99.6 ps at SS, 73.3 at TT, 57.6 at FF over 25,835 register and SRAM clock pins (top 454.1 to 521.0 ps, lanes 462.2 to 553.8 ps at SS) | `make checks` skew, clean rebuild | met, by 0.4 ps |
+| Clock slew | 60 ps at TT | 37.2 ps at the top, 36.1 ps in the lane | whole runs of the clean rebuild | met |
+| SLVT share of cells | 32% | 13.6% of the whole block (lane 17.6%, top 1.1%) | `make checks` SLVT, clean rebuild | met |
 | Setup / hold uncertainty | 27 ps / 8 ps | in every SDC | `signoff run --early` at both levels | met |
 | Port budgets | host in 360 ps, AHB in 900 ps, channel out 450 ps | in every SDC, with 450 ps on credit inputs and output delays on host and AHB outputs | `signoff run --early` at both levels | met |
 | Cells | about 111,000 and 18 SRAMs | 114,305 at synthesis: lane 22,069 (four copies), top's own 26,029; 18 SRAMs | whole runs of the clean rebuild | top exceeds its 15,000 estimate |
@@ -79,20 +72,23 @@ self-checking bench (every run passing on the RTL and on
 both levels' synthesized and final netlists); coverage and mutants at both
 levels, in CI; the two protocol models (`make model`) and the decode proof
 (`make formal`); the lane from RTL to GDS and hand-off views, signed off;
-the top from synthesis to GDS with structure, crossings (shift mode
-included), equivalence, the RTL comparison, gatesim, placement, macros,
-grid, routing, LVS, parasitics, corners, power, IR drop, clocks, electrical,
-port budgets, goals and levels passing in its whole run; the switching of
-`scan_en` and `test_mode`, timed in the `shift` mode of both levels; the
-channel guard of the top's global placement, which stops the stage when a
-channel between the lanes holds cells that the flow does not put there (seen
-to stop with the blockages left out, `make top-guard-case`: 1,119 cells in
-the upper channel and 830 in the lower); the per-lane crossbar queue gates
-(runs/quezon_hdec-queue-gates.rst); memory BIST on the clean rebuild's final
-netlists of both levels, over all 18 SRAMs, with its armed faults caught
-(`make bist-final`, runs/bist-final.rst); the SLVT share, the summed IR drop,
-scan shift through the chains of the final netlists and the four-state
-reset check.
+the top from synthesis to GDS with setup and hold in both modes at SS,
+TT and FF, structure, crossings (shift mode included), equivalence, the RTL
+comparison, gatesim, placement, macros, grid, routing, LVS, parasitics,
+corners, power, IR drop, clocks, electrical, port budgets, goals and levels
+passing in its whole run; the switching of `scan_en` and `test_mode`, timed
+in the `shift` mode of both levels; the channel guard of the top's global
+placement, which stops the stage when a channel between the lanes holds
+cells that the flow does not put there (seen to stop with the blockages
+left out, `make top-guard-case`: 1,119 cells in the upper channel and 830
+in the lower); the per-lane crossbar queue gates
+(runs/quezon_hdec-queue-gates.rst); the clock repairs on the routes and
+the early reading of the lane views for hold
+(runs/quezon_hdec-route-clock.rst); memory BIST on the second clean
+rebuild's final netlists of both levels, over all 18 SRAMs, with its armed
+faults caught (`make bist-final`, runs/bist-final.rst); flat timing across
+the hierarchy, the core skew, the SLVT share, the summed IR drop, scan shift
+through the chains of the final netlists and the four-state reset check.
 
 The idle power figures rest on power runs whose activity comes from a
 simulation without cell delays, which leaves glitch power out, so they are
@@ -100,64 +96,59 @@ estimates.
 
 Open, each listed with its figure in `signoff/pending`:
 
-1. Top setup, -12.5 ps at SS in `func` at one endpoint: `scan_in[0]` to
-   `u_lane0/scan_in[0]`. The scan inputs carry the host's 360 ps budget in
-   `func`, and that pin lies at the end of a 222 ps route of four SLVT
-   buffers from the port on the south edge, against a setup time of
-   60.9 ps in the lane's view. Flat timing reads the same endpoint at
-   -15.3 ps.
-2. Hold in flat timing, -28.7 ps at FF and -10.1 ps at TT, from lane 3's
-   `xbar_dpa` and `xbar_tag` registers into the crossbar queues. A lane
-   view has one delay per arc, written with the lane's late derate (1.05),
-   and the top reads it for hold as well: the arc from `core_clk` to
-   `xbar_dpa[23]` is 233.3 ps in the fast view, where flat timing, with the
-   early derate, reads 208.8 ps. The sign-off run therefore reads hold at
-   +3.7 ps. The cause calls for an early derate of 0.95 / 1.05 on the lane
-   cells in the top's constraints, as the late derate was set to 1.0 there
-   for setup; it was not made, since it reruns every top stage. The same
-   build's global route took the net from `clkunit_0` to the lane 3 queue
-   gate's feed a long way round (77.1 ps at FF), which clocks that gate
-   late.
-3. Top DRC: 312 M4.W.3 markers, all inside the lanes' SRAM footprints
+1. Top DRC: 320 M4.W.3 markers, all inside the lanes' SRAM footprints
    (`scripts/signoff_drc_footprint.py`, part of `make checks`). This row is
    a `tool:` row: the top's DRC does not draw the metal of the kit SRAMs
    inside the lane's GDS, which the lane's own run draws, so the top is not
    SIGNOFF PASS while it stands. The lane's whole run on the same lane GDS
    passes DRC.
-4. Core skew across the hierarchy, 248.5 ps at SS against 100 ps. The
-   latest pin, `u_core_regs/decoder_size[5][13]` at 684.7 ps, sits behind
-   the clock gate `u_core_regs/_16871_`, whose 19.5 um output net global
-   route took about 100 um round (254.6 ps of slew at SS, 113.9 ps of
-   delay). Commit `f91b24f` gives such a gate a clock buffer; on the
-   incremental trial of runs/clean-rebuild.rst the skew came to 127.0 ps,
-   its latest pin behind `clkunit_0`, whose net global route also took
-   round but whose driver is a strong clock buffer, which the step only
-   lists.
+2. Idle power of the top's own logic, 17.3% of peak (1.393 of 8.032 mW)
+   against 15%; the second clean rebuild read 14.96%. The clock repairs of
+   the third keep more clock buffers running in idle. The unit gate feeds,
+   now taken within 50 um, came 20 to 48 ps late, which raised the clock
+   tree's balance target from 453.3 to 467.4 ps at SS, so its leaf rounds
+   delayed 179 free leaves against 131; in the idle run the 186 leaf delay
+   buffers take 0.262 mW, the nine far-load buffers that global route added
+   on the free tree 0.092 mW, and the two lane delay buffers 0.014 mW.
+
+The skew passes by 0.4 ps only. Global route at four threads does not
+repeat, and its lane step put a delay buffer at lanes 0 and 2 and none at
+lanes 1 and 3, which left lanes 0 and 2 the latest pins; without that
+buffer the spread would have been about 81 ps (an estimate from the same
+figures, runs/clean-rebuild.rst).
 
 Release 1.0 was not made, since the top is not signed off. The lane's
-`signoff run --release` on the clean rebuild ended in
-`SIGNOFF PASS hdec_lane: 28 passed; not applicable: lock, frozen, antenna,
-rebuilt, levels, faults` (the clone holds no copy of the locked limits to
-compare, so `lock` is not applicable there); the top's release run was not
-made after its whole run failed.
+`signoff run --release` on the second clean rebuild, whose lane figures
+the third repeats, ended in `SIGNOFF PASS hdec_lane: 28 passed; not applicable: lock,
+frozen, antenna, rebuilt, levels, faults` (the clone holds no copy of the
+locked limits to compare, so `lock` is not applicable there); the top's
+release run was not made.
 
 Known weaknesses of the flow:
 
+- The lane's timing views are written at an ideal input transition, with
+  scalar setup arcs, and the top drives some lane pins far slower: on the
+  route-clock build, `req_hpa[49]` of lane 1 was driven at 153.1 ps at SS,
+  and the lane's input hold buffer took 54.5 ps more than the view counts.
+  The sign-off run, which times the lanes by their views, read that path
+  at +80.0 ps where flat timing read -4.9 ps. Flat timing passes on the
+  clean rebuild (+5.7 ps), which routed it otherwise. A transition limit on
+  the lane pins in the flow's copies of the views was tried and stopped at
+  the channel guard (runs/quezon_hdec-route-clock.rst).
+- The lane views still read hold 9.8 ps better than flat timing on lane 3's
+  outputs after their early derate, on the second clean rebuild's database;
+  that remainder was not taken apart.
 - The channel guard of the top's global placement lets pass the cells up to
   three steps from the AHB end on its paths to the band, and that rule can
   leave out band cells wired to the AHB end: with the channels open
   (`make top-guard-case`) it left out 804 cells, against 406 in the normal
   run of the eleventh build's scan-swapped database (commit `813a318`).
 - Global route at four threads does not repeat exactly: from the same
-  clock-repaired database, byte for byte, the two clean rebuilds' first
-  routes came to 448,669 and 448,666 um. In the second, the final route took
-  the 19.5 um net from clock gate `u_core_regs/_16871_` (ICGx1) to its first
-  tree buffer about 100 um round, with 254.6 ps of slew at SS. The global
-  route stage now gives a buffer to the driver of a clock net over 120 ps at
-  SS unless it is a strong clock buffer (commit `f91b24f`, after that
-  rebuild); a long way round behind a BUFx12f or BUFx16f is only listed,
-  and a trial route of the same database listed two such nets at 234.3 and
-  151.3 ps.
+  clock-repaired database, byte for byte, the two second-rebuild routes
+  came to 448,669 and 448,666 um, and the third rebuild and the feed reach
+  build, from the same clock tree figures, repaired different clock nets.
+  The clock steps that follow it judge on the route's parasitics, so their
+  results vary with it.
 - The ECO session's timing goes wrong after it swaps a clock gate's flavour:
   on the tenth build it read setup -1065.3 ps where a fresh session on the
   same database reads -15.4 ps (flow SDC), and its later passes made two
@@ -173,7 +164,8 @@ Known weaknesses of the flow:
   `u_core_regs/region_host_mask[10][14]`, 16 um from any new buffer, and so
   did the second and third (buffers by their drivers, then halfway) until
   the next attempt also freed that pin's neighbourhood; the second attempt
-  has since routed clean twice. The third attempt has not been seen to pass.
+  has since routed clean three times. The third attempt has not been seen
+  to pass.
 - The slew buffers of the hold fix stage take over all loads of a net whose
   slew the ECO session reads over the limit; only one net (eleventh build)
   has been through it.
@@ -181,20 +173,12 @@ Known weaknesses of the flow:
   must not run at the same time (one failed on a missing file when they
   did); `make checks` runs them one after the other in one group, beside
   the other checks.
-- The setup fix stage (commit `f86f58f`) swaps cells toward faster, leakier
-  flavours: on the clean rebuild's hold-fixed database it made 84 swaps,
-  most of them BUFx16f repeaters from RVT to LVT, and the top's own idle
-  share stood at 14.96% against 15% before them. Its effect on idle power
-  has not been measured.
-- The clock tree step picks each unit gate's feed from five trials on the
-  free clock nets and makes up an early feed with delay buffers, but it
-  cannot make up a late one: in the clean rebuild the queue gates of lanes 0
-  and 1 came 23.3 and 29.1 ps later than their time, since none of their
-  trials fitted.
+- The setup fix stage swaps cells toward faster, leakier flavours (87 swaps
+  on the clean rebuild).
 
-Three control mutants of the top's function checks survive (17 of 20
-caught, on the RTL of the per-lane queue gates), and all three are
-equivalent, so no test can kill them:
+Two control mutants of the top's function checks survive (18 of 20
+caught, on the RTL of the per-lane queue gates), and both are equivalent,
+so no test can kill them:
 
 - `hdec_core_regs.sv`, the uncorrectable ECC count's event condition stuck
   at 1. With no event the sum equals the count, so the count reloads its own
@@ -205,12 +189,14 @@ equivalent, so no test can kill them:
   while the lanes are held and empty. The `reset_core` run shows the reset
   tag range of every region at the ports and fails on a lost reset of the
   top's own copy of the tags, but not on this mutant.
-- `hdec_lane_config.sv`, the reset of lane 0's region 8 valid bit skipped.
-  After a reset every decoder's size is 0, so every request completes with
-  the decode status, which the check puts ahead of the region status, until
-  a commit streams every decoder and region word from the top's copies
-  (region 8 valid is 0 there after the reset) while the lanes are held and
-  empty. No request can therefore see the stale bit.
+
+A third, the reset of lane 0's region 8 valid bit skipped in
+`hdec_lane_config.sv`, survived in the second clean rebuild's run and was
+proved equivalent by the command in the third. After a reset every
+decoder's size is 0, so every request completes with the decode status,
+which the check puts ahead of the region status, until a commit streams
+every decoder and region word from the top's copies while the lanes are
+held and empty.
 
 The lane's own function checks leave one control mutant alive (19 of 20),
 and it is equivalent in the whole block as well: in `hdec_lane_config.sv` the
