@@ -16,7 +16,8 @@ hardened once and placed four times under the top (`quezon_hdec`).
 **Status: the lane is signed off, the block is not.** Both levels were
 rebuilt from RTL to GDS in a fresh clone with an empty build folder, by
 `make -j 2 signoff` at commit `d06e9dd` (runs/clean-rebuild.rst, third
-rebuild); the figures below come from that build unless a row says
+rebuild; the lane's stages ran first at `e264f19`, whose lane inputs are
+the same); the figures below come from that build unless a row says
 otherwise. The lane (`hdec_lane`, 130.176 x 91.8 um) ends its whole
 sign-off run in SIGNOFF PASS (27 checks passed, 7 not applicable). The top
 (`quezon_hdec`, 285.120 x 288.600 um, with the four lanes merged into its
