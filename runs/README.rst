@@ -405,6 +405,16 @@ at the fast corner. A dash means that the stage was not reached.
      - \-
      - \-
      - \-
+   * - quezon_hdec-route-clock (root net feeds, clock tree stage only)
+     - quezon_hdec
+     - uncommitted change on 7115c93
+     - clock tree
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - clean-rebuild (third rebuild, lane)
      - hdec_lane
      - e264f19

@@ -173,6 +173,21 @@ floorplan on: the timing-driven global placement then put a repair buffer
 (``wire6049``) 31.2 um into the lower channel, and the channel guard stopped
 the stage. That change was not kept.
 
+Idle power
+----------
+
+The third clean rebuild (the *Clean rebuild* record) read the idle power of
+the top's own logic at 17.3% of its peak, against 15%, where the second had
+read 14.96%. Its clock tree stage fed the four queue gates 20 to 48 ps late,
+since no net within the feed reach came early enough, and the balance
+target rose from 453.3 to 467.4 ps at SS, so the leaf rounds delayed 179
+free leaves, against 131. One trial at the clock tree stage, on the same
+placed database, let the root net feed a unit gate from any distance: the
+queue gates were then clocked at 235.5 to 253.0 ps for 244.2 to 250.2 ps,
+the target stayed at 453.3 ps, and the leaf rounds delayed 93 free leaves.
+The change was not kept, since no later stage or idle run was made of it;
+the root net's longer wires to the gates would need the routes to judge.
+
 Not checked
 ===========
 
