@@ -430,12 +430,12 @@ on the RTL, ``BIST_DONE`` was read 2,583 to 2,607 cycles after each start,
 and the clear had ended 2,880 cycles after it.
 
 The bench's ``bist_fault`` run arms one stuck bit in lane 2 bank 1 and
-requires its fail bit alone. ``make bist-final`` ran both runs on the final
-netlists of both levels of the rebuild at ``6411323``, and both passed. The
-``bist`` run read ``BIST_DONE`` 2,583 to 2,601 cycles after each start and
-every armed fault's fail bits as expected, and the ``bist_fault`` run read
-``BIST_FAIL`` at 0x00200 (run record *Memory BIST on the final netlists*).
-It was not repeated on the clean rebuild's final netlists.
+requires its fail bit alone. ``make bist-final`` ran both runs on the clean
+rebuild's final netlists of both levels, and both passed. The ``bist`` run
+read ``BIST_DONE`` 2,583 to 2,601 cycles after each start and every armed
+fault's fail bits as expected, and the ``bist_fault`` run read
+``BIST_FAIL`` at 0x00200 (run record *Memory BIST on the final netlists*,
+section Third clean rebuild).
 
 Power
 =====

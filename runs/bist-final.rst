@@ -150,3 +150,32 @@ March C- ran over all 18 SRAMs with no fault, with traffic and behind a held
 request, then caught the armed faults: one stuck owner bit in lane 0 bank 3,
 and one fault in every memory. The limits of section Not checked hold here
 too.
+
+Third clean rebuild
+===================
+
+``make bist-final`` ran again on the final netlists of the third clean
+rebuild (commit ``d06e9dd``, the *Clean rebuild* record). The lane's netlist
+is the same file as before; the top's is new:
+
+=========  ================================================================
+Level      SHA-256 of ``layout/final.v``
+=========  ================================================================
+Lane       ``019e60c99e02f5da9bf0ae603315c658c22a8478f73fb8f784dd215040b411d8``
+Top        ``a12347a45a3f0163d7ff1abdc76ba5be19633907a446fc78c47a501fd3d235bb``
+=========  ================================================================
+
+The Verilator build took from 12:19 to 12:39, and both runs started at
+12:39 on one thread each. Both passed::
+
+    BIST 1 fail bits: BIST_FAIL 00000, expected 00000: lane0 bank0-3 0 0 0 0, lane1 bank0-3 0 0 0 0, lane2 bank0-3 0 0 0 0, lane3 bank0-3 0 0 0 0, descriptor 0, tag 0
+    BIST 3 fail bits: BIST_FAIL 00008, expected 00008: lane0 bank0-3 0 0 0 1, lane1 bank0-3 0 0 0 0, lane2 bank0-3 0 0 0 0, lane3 bank0-3 0 0 0 0, descriptor 0, tag 0
+    BIST 4 fail bits: BIST_FAIL 3ffff, expected 3ffff: lane0 bank0-3 1 1 1 1, lane1 bank0-3 1 1 1 1, lane2 bank0-3 1 1 1 1, lane3 bank0-3 1 1 1 1, descriptor 1, tag 1
+    bist: 5688 requests accepted, 1645 sent, 4043 completed, 0 dropped by reset, 26401 core cycles
+    BIST 1 fail bits: BIST_FAIL 00200, expected 00200: lane0 bank0-3 0 0 0 0, lane1 bank0-3 0 0 0 0, lane2 bank0-3 0 1 0 0, lane3 bank0-3 0 0 0 0, descriptor 0, tag 0
+    PASS bist (3489.955 s)
+    PASS bist_fault (444.136 s)
+
+The ``bist`` run read ``BIST_DONE`` 2,583 to 2,601 cycles
+after each start; the last fail-bit line above is the ``bist_fault`` run's.
+

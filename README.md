@@ -85,9 +85,9 @@ left out, `make top-guard-case`: 1,119 cells in the upper channel and 830
 in the lower); the per-lane crossbar queue gates
 (runs/quezon_hdec-queue-gates.rst); the clock repairs on the routes and
 the early reading of the lane views for hold
-(runs/quezon_hdec-route-clock.rst); memory BIST on the second clean
-rebuild's final netlists of both levels, over all 18 SRAMs, with its armed
-faults caught (`make bist-final`, runs/bist-final.rst); flat timing across
+(runs/quezon_hdec-route-clock.rst); memory BIST on the clean rebuild's
+final netlists of both levels, over all 18 SRAMs, with its armed faults
+caught (`make bist-final`, runs/bist-final.rst); flat timing across
 the hierarchy, the core skew, the SLVT share, the summed IR drop, scan shift
 through the chains of the final netlists and the four-state reset check.
 
