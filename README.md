@@ -119,8 +119,8 @@ buffer the spread would have been about 81 ps (an estimate from the same
 figures, runs/clean-rebuild.rst).
 
 Release 1.0 was not made, since the top is not signed off. The lane's
-`signoff run --release` on the second clean rebuild, whose lane figures
-the third repeats, ended in `SIGNOFF PASS hdec_lane: 28 passed; not applicable: lock,
+`signoff run --release` on the second clean rebuild, whose lane netlist
+the third repeats byte for byte, ended in `SIGNOFF PASS hdec_lane: 28 passed; not applicable: lock,
 frozen, antenna, rebuilt, levels, faults` (the clone holds no copy of the
 locked limits to compare, so `lock` is not applicable there); the top's
 release run was not made.
