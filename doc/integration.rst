@@ -350,7 +350,7 @@ Ports                                        Direction  Clock           Max dela
 ``ahb_hresp``, ``ahb_irq``
 ``scan_in[19:0]``, ``scan_out[19:0]``        in, out    ``core_clk``    360 ps
 ``scan_in[20]``, ``scan_out[20]``            in, out    ``fabric_clk``  360 ps
-``scan_en``, ``test_mode``                   in         both            360 ps
+``scan_en``, ``test_mode``                   in         ``core_clk``    360 ps
 ``core_rst_n``, ``fabric_rst_n``             in         own domain      0, bounded at 909 ps
 ===========================================  =========  ==============  ==========
 
@@ -387,10 +387,11 @@ wrong bit.
 
 ``scan_en`` selects the scan input of every scan flop, and ``test_mode`` opens
 every clock gate through its test enable. In functional use both are held at
-0, and in shift both are 1 with both clocks at 10 ns. Only ``func`` and
-``shift`` are sign-off modes, so the tester must change ``scan_en`` and
-``test_mode`` only with the clocks at the shift period. The repository's shift
-constraints time both from a 360 ps input delay at the shift clocks. In
+0, and in shift both are 1. Only ``func`` and ``shift`` are sign-off modes, so
+the tester must change ``scan_en`` and ``test_mode`` only with the clocks at
+the shift period. The repository's shift constraints time both from a 360 ps
+input delay on ``core_clk``. In shift mode both clocks run at 10 ns and rise
+together at their pins, which the timing of the test enables assumes. In
 ``shift`` at SS the worst setup path of the top run at ``d06e9dd`` starts at
 ``scan_en`` with +7,769.6 ps, and that of the lane run at ``d06e9dd`` with
 +8,269.0 ps.
@@ -415,11 +416,11 @@ Offset     Register         Type    Fields
 
 A write of 1 to ``CTRL.BIST_START`` holds request acceptance in all lanes and
 waits until every accepted request has left the block, so a request held for
-channel credit delays the start. ``BIST_BUSY`` is 1 while the test runs. At
-the end ``BIST_FAIL`` holds one bit per SRAM, ``BIST_DONE`` is set in both
-registers, and the table clear follows (about 260 cycles), so every extent is
-gone afterwards. Extent commands and a commit get an ERROR response while BIST
-runs.
+channel credit delays the start. ``BIST_BUSY`` is 1 from the write until
+``BIST_DONE`` is set. At the end ``BIST_FAIL`` holds one bit per SRAM,
+``BIST_DONE`` is set in both registers, and the table clear follows (about 260
+cycles), so every extent is gone afterwards. Extent commands and a commit get
+an ERROR response while BIST runs.
 
 The specification gives the test's length as 10 operations per word over 256
 words, about 2,600 ``core_clk`` cycles. The bench requires host ``ready`` to

@@ -23,6 +23,9 @@ Clock           Period      Logic
 ``fabric_clk``  2.0 ns      AHB-Lite slave and the fabric half of the bridge
 ==============  ==========  ======================================================
 
+Either clock may run slower than its listed period, provided that
+``core_clk`` is never slower than ``fabric_clk``.
+
 Both resets are active low and synchronous to the logic that they reset. Each
 is synchronized inside the block, so either may be asserted and released at
 any time relative to either clock, provided that both clocks run.
@@ -31,9 +34,9 @@ Minimum length
 --------------
 
 Each reset must be held low for at least 16 ``fabric_clk`` cycles (32 ns,
-35 ``core_clk`` cycles) with both clocks running. This covers the two-flop
-synchronizer of each reset in both domains, the bridge handshake in flight and
-the crossbar and lane pipelines.
+35 ``core_clk`` cycles at the listed periods) with both clocks running. This
+covers the two-flop synchronizer of each reset in both domains, the bridge
+handshake in flight and the crossbar and lane pipelines.
 
 ``core_rst_n`` alone
 --------------------
@@ -52,21 +55,24 @@ the crossbar and lane pipelines.
 - Every channel credit counter restarts at the reset value of
   ``CHAN_CREDITS`` (8). The channel engines share ``core_rst_n``.
 - The bridge is reset as a pair. An AHB access to a core register that is in
-  progress when the reset arrives completes with ERROR and is not performed
-  after the reset. Accesses to core registers complete with ERROR until
-  ``STATUS.CORE_READY`` is 1. The fabric-local registers ``ID`` and
-  ``STATUS`` answer OKAY throughout.
+  progress when the reset takes effect in the core completes with ERROR and
+  is not performed after the reset. An access that the core performed before
+  then may still complete with OKAY. Accesses to core registers complete
+  with ERROR until ``STATUS.CORE_READY`` is 1. The fabric-local registers
+  ``ID`` and ``STATUS`` answer OKAY throughout.
 - ``ahb_irq`` falls within six ``fabric_clk`` cycles of the reset.
 
 ``fabric_rst_n`` alone
 ----------------------
 
-- The AHB-Lite slave returns to its reset state (``ahb_hreadyout`` high,
-  ``ahb_hresp`` OKAY). An access in progress gets no further response.
-- The reset is synchronized, so it acts two ``fabric_clk`` edges after
-  ``fabric_rst_n`` falls and ends two edges after it rises. A transfer
-  addressed in those two cycles after the rise gets ERROR, ``ID`` and
-  ``STATUS`` included.
+- The AHB-Lite slave returns to its reset state. From the third
+  ``fabric_clk`` edge after ``fabric_rst_n`` falls, ``ahb_hreadyout`` is high
+  and ``ahb_hresp`` OKAY, once an ERROR response already begun has ended. An
+  access in progress gets no further response. The AHB-Lite master must be
+  reset by ``fabric_rst_n`` as well.
+- The reset is synchronized, so it ends two ``fabric_clk`` edges after
+  ``fabric_rst_n`` rises. A transfer addressed in those two cycles after the
+  rise gets ERROR, ``ID`` and ``STATUS`` included.
 - The core half of the bridge is held in reset while the fabric reset is
   asserted. A core register access that the core had not started is never
   performed; one that it had performed stays performed.
@@ -242,7 +248,9 @@ engine samples it on the next rising edge. There is no ready. Each port keeps
 a credit counter, loaded with ``CHAN_CREDITS`` at reset and at each write of
 that register. A send takes one credit, and every cycle in which
 ``chanP_credit`` is high returns one. The port sends only while it holds a
-credit.
+credit. A port whose counter is 0 does not send in the cycle in which a
+credit returns. Outside a commit or BIST run, a port without credit holds
+back only the lanes that have requests for it.
 
 =======================  =====  ==============================================
 Signal                   Width  Meaning
@@ -270,15 +278,18 @@ A rejected request returns on ``hostN_cpl`` of its own lane, with its tag and
 host ID and the status code of the checks. ``hostN_cpl_valid`` stays high with
 stable fields until ``hostN_cpl_ready`` is 1 on a rising edge. Completions
 leave in the order in which the lane accepted the requests. Withholding
-``hostN_cpl_ready`` eventually stops request acceptance in that lane only.
+``hostN_cpl_ready`` eventually stops request acceptance in that lane only. A
+pending commit or BIST run holds every lane until all lanes have drained, so
+withheld completion ready or channel credit then holds every lane.
 
 Throughput and latency
 ======================
 
 Each lane accepts a request in every cycle except while it is held (reset,
-clear, BIST, configuration commit) and for one cycle per table write. With the
-four lanes sending to four different ports and credits returned in time, the
-block sustains four requests per cycle, 4.4 G/s.
+clear, BIST, configuration commit) and for one cycle per table write. With
+each lane's traffic spread evenly over two ports that no other lane uses, and
+credits returned in time, the block sustains four requests per cycle,
+4.4 G/s.
 
 Latency is counted from the rising edge that samples the host handshake
 (edge 0) to the rising edge at which the channel engine samples
@@ -311,7 +322,7 @@ read-write, W1C write 1 to clear, WO write-only (reads as 0).
 Offset        Name              Type    Reset     Fields
 ============  ================  ======  ========  ==============================================
 0x000         ID                RO      48444543  Block identifier
-0x004         STATUS            RO      0         [0] CORE_READY: core out of reset and cleared
+0x004         STATUS            RO      0         [0] CORE_READY: core out of reset and cleared, 1 through BIST and the clear after it
 0x008         CTRL              WO      0         [0] BIST_START, [1] COMMIT
 0x00C         CORE_STATUS       RO      0x1       [0] CLEARING, [1] BIST_BUSY, [2] BIST_DONE, [3] COMMIT_BUSY
 0x010         BIST_FAIL         RO      0         [15:0] lane l bank b at 4l+b, [17:16] master list memories
@@ -362,7 +373,9 @@ settings of one commit throughout. After reset the lanes hold the reset values
 (every decoder disabled and every region invalid).
 
 ``CHAN_CREDITS`` loads every port's credit counter when it is written.
-Software writes it only with no channel request outstanding.
+Software writes it only with no channel request outstanding and none that
+can be sent meanwhile, that is with host traffic stopped or with every
+counter at 0.
 
 Extent commands
 ---------------
@@ -384,25 +397,28 @@ Result   Name          Meaning
 ADD allocates the lowest free extent ID, writes the extent's entry (with
 ``valid`` set and the ``EXT_*`` fields) into every block of the range in all
 four lanes, and then makes the extent active in all lanes in the same cycle.
-Until that cycle every request to the range is rejected as INACTIVE, and from
-that cycle on every request to it is checked against the new entries. No
-request ever sees part of an extent.
+Until that cycle every request to the range is rejected as INACTIVE, or as
+ECC where the entry has an uncorrectable error, and from that cycle on every
+request to it is checked against the new entries. No request ever sees part
+of an extent.
 
 RELEASE makes the extent inactive in all lanes in one cycle, clears its
 entries, waits until every request that passed its checks before that cycle
 has been sent on its channel port, and only then frees the ID and its blocks
 for a later ADD. From the inactivation cycle on, requests to the extent are
-rejected as INACTIVE, and every channel transfer of a request that passed
-before it precedes every channel transfer of a request checked against a later
-owner of the same blocks.
+rejected as INACTIVE, or as ECC where the entry has an uncorrectable error,
+and every channel transfer of a request that passed before it precedes every
+channel transfer of a request checked against a later owner of the same
+blocks.
 
 QUERY copies the descriptor and tag of an allocated extent into the
 ``QUERY_*`` registers.
 
 When several results apply to an ADD, BAD_RANGE is reported before OVERLAP
-and OVERLAP before FULL. A failed ADD reports extent ID 0. A failed QUERY
-leaves the ``QUERY_*`` registers unchanged. A write to ``CTRL`` with both bits
-set starts BIST only.
+and OVERLAP before FULL. A failed ADD reports extent ID 0. For RELEASE and
+QUERY, ``CMD_STATUS[15:8]`` is the commanded ID. A failed QUERY leaves the
+``QUERY_*`` registers unchanged. A write to ``CTRL`` with both bits set
+starts BIST only.
 
 Each table write holds request acceptance in all lanes for one cycle. An ADD or
 RELEASE of ``n`` blocks costs ``n`` request slots in every lane. An ADD also
@@ -432,9 +448,10 @@ Writing 1 to ``CTRL.BIST_START`` holds request acceptance in all lanes, waits
 until accepted requests have passed their checks and every request that passed
 has left its channel port, and runs March C- over all 18 memories at once. A
 request held for channel credit therefore delays the start of BIST.
-``CORE_STATUS.BIST_BUSY`` is 1 throughout. At the end, ``BIST_FAIL`` holds one
-bit per memory (1 for a failure), ``BIST_DONE`` and ``IRQ_STATUS.BIST_DONE``
-are set, and the clear after BIST follows. Every extent is gone afterwards. A run takes about 2,600 cycles.
+``CORE_STATUS.BIST_BUSY`` is 1 from the write until ``BIST_DONE`` is set. At
+the end, ``BIST_FAIL`` holds one bit per memory (1 for a failure),
+``BIST_DONE`` and ``IRQ_STATUS.BIST_DONE`` are set, and the clear after BIST
+follows. Every extent is gone afterwards. A run takes about 2,600 cycles.
 
 ECC injection and counters
 --------------------------
@@ -443,7 +460,8 @@ While ``ECC_INJECT`` enable A (or B) is set, every table entry written by an
 ADD command has bit A (or bit B) of its 64-bit word inverted. With one bit
 inverted, requests to such a block pass as if the entry were intact and each
 read counts one corrected error. With two, each read is rejected with status
-ECC and counts one uncorrectable error. ``ECC_COUNT`` sums the events of all
+ECC and counts one uncorrectable error. With bit A equal to bit B and both
+enabled, the two inversions cancel. ``ECC_COUNT`` sums the events of all
 four lanes and saturates at 0xFFFF. ``IRQ_STATUS`` bits 3 and 4 are set by
 the events.
 
@@ -461,18 +479,21 @@ Contention and ordering
 Where two actions meet on one resource, the outcome is given in the table
 below.
 
-=====================================================  ===============================================================
-Case                                                   Outcome
-=====================================================  ===============================================================
-Two or more lanes send to one port in one cycle        Round-robin over the lanes; order between lanes is free
-Request and table write in one cycle                   The write takes the cycle, acceptance in every lane waits one
-Request and extent activation                          Requests checked from the activation cycle see the whole extent
-Request and extent release                             Checked before: sent, and ahead of the next owner's requests
-Register write and traffic                             Configuration takes effect at COMMIT, between requests
-Completions of one lane                                In acceptance order, one per cycle while ready is 1
-Completions of different lanes                         Independent ports, no ordering
-Credit return and send in one cycle on a port          Both counted, the counter changes by zero
-ECC event in several lanes in one cycle                All counted
-Extent command while another runs                      ERROR response, the running command is unaffected
-AHB access during core reset or the clear after it     ERROR for core registers, OKAY for ID and STATUS
-=====================================================  ===============================================================
+===========================================================  ===============================================================
+Case                                                         Outcome
+===========================================================  ===============================================================
+Two or more lanes send to one port in one cycle              Round-robin over the lanes; order between lanes is free
+Request and table write in one cycle                         The write takes the cycle, acceptance in every lane waits one
+Request and extent activation                                Requests checked from the activation cycle see the whole extent
+Request and extent release                                   Checked before: sent, and ahead of the next owner's requests
+Register write and traffic                                   Configuration takes effect at COMMIT, between requests
+Completions of one lane                                      In acceptance order, one per cycle while ready is 1
+Completions of different lanes                               Independent ports, no ordering
+Credit return and send in one cycle on a port                Both counted, the counter changes by zero
+ECC event in several lanes in one cycle                      All counted
+IRQ_STATUS W1C and an event on the same bit in one cycle     The bit stays set
+ECC_COUNT write and an ECC event in one cycle                The count is cleared and the event is not counted
+CHAN_CREDITS write and a send or credit return in one cycle  The send leaves, and the counter takes the written value
+Extent command while another runs                            ERROR response, the running command is unaffected
+AHB access during core reset or the clear after it           ERROR for core registers, OKAY for ID and STATUS
+===========================================================  ===============================================================

@@ -19,11 +19,12 @@ a completion on its host port. The top also holds the extent update engine,
 which keeps the master extent list and writes the lane tables, and a 32-bit
 AHB-Lite register block on its own fabric clock.
 
-The block sustains four requests per cycle (4.4 G/s), less one request slot in
-every lane for each table write. Latency without contention is 11 core cycles
-against a limit of 14. The planned size is about 111,000 cells and 18 SRAMs,
-made up of four lanes of about 24,000 cells and four SRAMs each, and about
-15,000 cells and two SRAMs of the top's own.
+With each lane's traffic spread evenly over two ports that no other lane
+uses, the block sustains four requests per cycle (4.4 G/s), less one request
+slot in every lane for each table write. Latency without contention is 11
+core cycles against a limit of 14. The planned size is about 111,000 cells
+and 18 SRAMs, made up of four lanes of about 24,000 cells and four SRAMs
+each, and about 15,000 cells and two SRAMs of the top's own.
 
 What is seen at the ports and registers is defined in the *Quezon-HDEC
 interface specification*, which a reference model and the testbench are built
@@ -410,13 +411,17 @@ Reset             Minimum length          Effect when asserted alone
                   cycles (32 ns, 35       are reset. Requests in the lanes and crossbar are
                   ``core_clk`` cycles)    dropped, and the channel engines, which share this
                                           reset, restart with them. Credit counters restart
-                                          at 8. A core register access in progress ends with
-                                          ERROR and is not performed later. The full clear
+                                          at 8. A core register access in progress when the
+                                          reset takes effect in the core ends with ERROR and
+                                          is not performed later; one that the core performed
+                                          before then may still end with OKAY. The full clear
                                           follows, and host ``ready`` stays low until it ends.
 ``fabric_rst_n``  16 ``fabric_clk``       The AHB-Lite slave and both bridge halves are
-                  cycles                  reset. An access in progress gets no further
-                                          response, and a core access not yet started is
-                                          never performed. Core registers, extents and host
+                  cycles                  reset, and the AHB-Lite master must be reset with
+                                          them. An access in progress gets no further
+                                          response once an ERROR response already begun has
+                                          ended, and a core access not yet started is never
+                                          performed. Core registers, extents and host
                                           traffic are not affected.
 ================  ======================  ==================================================
 
