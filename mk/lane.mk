@@ -42,7 +42,8 @@ lane-synth:
 
 lane-do-synth:
 	rm -rf $(LANE_BUILD)/orfs
-	$(LANE_ORFS) do-yosys-canonicalize do-yosys
+	$(LANE_ORFS) do-yosys-canonicalize
+	$(LANE_ORFS) do-yosys
 	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_BUILD)/1_synth.v
 	cp $(LANE_BUILD)/orfs/reports/asap7/hdec_lane/base/synth_stat.txt $(LANE_BUILD)/logs/1_synth_stat.txt
 

@@ -60,7 +60,7 @@ top-synth:
 
 top-do-synth:
 	rm -rf $(TOP_BUILD)/orfs
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys > $(TOP_BUILD)/logs/1_synth.log 2>&1 \
+	{ $(TOP_ORFS) do-yosys-canonicalize && $(TOP_ORFS) do-yosys; } > $(TOP_BUILD)/logs/1_synth.log 2>&1 \
 	  || { tail -40 $(TOP_BUILD)/logs/1_synth.log; exit 1; }
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/1_synth.v
 	cp $(TOP_REPORTS)/synth_stat.txt $(TOP_BUILD)/logs/1_synth_stat.txt
