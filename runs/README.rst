@@ -435,3 +435,23 @@ at the fast corner. A dash means that the stage was not reached.
      - 0
      - 0 router markers; 320 M4.W.3 (sign-off DRC, tool row)
      - 82,286 (die)
+   * - clean-rebuild (fourth rebuild, lane)
+     - hdec_lane
+     - c405b86
+     - whole sign-off run (PASS)
+     - +29.1
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 11,950 (die)
+   * - clean-rebuild (fourth rebuild, top)
+     - quezon_hdec
+     - c405b86
+     - GDS, whole sign-off run (OPEN: drc), own scripts (idle power fails)
+     - +25.7 (flat +30.4)
+     - 0
+     - +4.3 (FF; flat +4.3)
+     - 0
+     - 0 router markers; 420 M4.W.3 (sign-off DRC, tool row)
+     - 82,286 (die)

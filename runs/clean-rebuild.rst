@@ -4,13 +4,15 @@ Clean rebuild
 
 .. sectnum::
 
-This record holds three rebuilds of both levels from RTL to GDS in fresh
+This record holds four rebuilds of both levels from RTL to GDS in fresh
 clones of the repository, each with an empty build folder. The first was
 cut off when its machine was replaced during its top sign-off run, and its
 build folder was lost with the machine; what it showed is quoted here from
 the logs read while it ran. The second, at ``6411323``, left four misses at
 the top. The third, at ``d06e9dd``, is the one whose figures the README,
-``runs/signoff.csv`` and ``doc/integration.rst`` give.
+``runs/signoff.csv`` and ``doc/integration.rst`` give. The fourth, at
+``c405b86`` on a new machine, has the same stage inputs as the third and
+shows what repeats and what does not.
 
 First rebuild
 =============
@@ -407,3 +409,136 @@ Flat setup, func, SS    -4.9 ps             +5.7 ps             another route of
 Not run on this rebuild: the top's ``--release`` run, since the top is not
 signed off; the project's own scripts on the route-clock build beyond skew
 and flat timing.
+
+Fourth rebuild
+==============
+
+Run
+---
+
+The clone was made at commit ``14c7b92`` on a new machine and started
+``make -j 2 signoff SIGNOFF_RECORD=--record`` at 19:49. Lane synthesis
+failed in its first minute: the make call gave the flow's
+``do-yosys-canonicalize`` and ``do-yosys`` as two goals of one call, the
+job server ran them side by side, and ``do-yosys`` read a canonical RTLIL
+file that did not exist yet. Commit ``c405b86`` runs them as two calls (no
+stage input changes), and the clone, brought forward to it, ran the same
+command from 19:53 to 00:32. It exited with status 1, since ``make checks``
+fails on idle power (below); every other target of it ended. The stage inputs of both levels are those of
+``d06e9dd``.
+
+======================  =========  =======================  =========
+Lane stage              Minutes    Top stage                Minutes
+======================  =========  =======================  =========
+Synthesis               1.9        Synthesis and views      3.0
+Floorplan to detailed   6.7        Floorplan to detailed    4.6
+placement                          placement
+Clock tree              7.6        Clock tree               16.6
+Global route            6.5        Clock repair             3.7
+Detailed route          86.1       Global route             23.2
+ECO, finish and GDS     2.2        Detailed route           17.9
+Views                   2.0        Route fix and ECO        2.8
+\                       \          Hold fix                 9.4
+\                       \          Setup fix                1.6
+\                       \          Finish and GDS           4.4
+Total, RTL to views     112.9      Total, RTL to GDS        87
+======================  =========  =======================  =========
+
+The minutes are read from the times of the stage logs. The lane's detailed
+route took 86.1 minutes against 47.2 on the third rebuild's machine, with
+the same thread count. The top's whole run took 56 minutes (DRC 56), and
+``make checks``, the IR maps and the hand-off views ran after it.
+
+What repeated and what did not:
+
+- The lane netlist is byte-identical to the second and third rebuilds'
+  (SHA-256 ``019e60c9...``), and the lane's whole run gave the same figures.
+- The top's clock tree stage repeated: balance target 467.4 ps at SS.
+- Global route did not repeat (four threads). It found two clock nets over
+  the limit, ``clknet_1_0_0_core_clk`` at 124.7 ps (12 far loads) and
+  ``clknet_2_0_0_core_clk_regs`` at 163.2 ps (2 far loads), and put 10
+  buffers on them, against one net and nine buffers on the third rebuild.
+  The configuration gate kept its delay buffer (its late leaves came 15.9 ps
+  behind the other registers' 534.2 ps and took ``clkunitdelay_0``), the
+  queue gates were ahead and were left, and 3 delay buffers of 3 late
+  chains came out. All four lanes came 5.7 to 9.0 ps ahead of the top's
+  mean, under half a buffer, so no lane took a delay buffer (lanes 0 and 2
+  took one each on the third rebuild).
+- The ECO listed 5 hold buffers on 5 pins, and the hold fix routed them at
+  its first attempt. The setup fix made 160 swaps.
+
+Verdicts
+--------
+
+The lane's whole run ended in SIGNOFF PASS (setup +29.1 ps, hold +6.1 ps,
+IR drop 0.473%, 18.645 mW, die area 11,950.16 um2). The top's whole run
+ended::
+
+    SIGNOFF OPEN quezon_hdec (not signed off): 27 passed; open: drc; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+=======================  ==============================================================
+Item                     Result
+=======================  ==============================================================
+Setup                    +25.7 ps at SS in ``func``; +156.7 at TT, +228.9 at FF
+Hold                     +4.3 ps at FF, +14.3 ps at TT, +23.1 ps at SS (func and shift)
+setup/shift/SS           +7,656.9 ps
+drc                      420 M4.W.3 markers, all in the lanes' SRAM footprints,
+                         open as the ``tool:`` row (signoff 1.6d, run again)
+Clock slew at TT         39.7 ps (limit 60 ps)
+IR drop                  1.544% at peak
+Power                    91.61 mW at peak
+Die area                 82,285.6 um2 against the goal of 82,286 um2
+=======================  ==============================================================
+
+The DRC ran on 169 of the die's 841 windows, as before, and its notes say
+that another seed draws others, so the count of 420 against 320 follows the
+windows drawn for this layout. The footprint check places every one of the
+420 markers inside one of the 16 lane SRAM footprints.
+
+Own scripts
+-----------
+
+==================  ======  ================================================================
+Check               Result  Figure
+==================  ======  ================================================================
+utilization         PASS    53.9% (54% +- 1)
+slvt                PASS    13.5% of the whole block (lane 17.6%, top 0.9%)
+ir_sum              PASS    VDD 2.521%, VSS 2.283% at 1.25 times peak
+idle_power          FAIL    top's own logic 17.3% (1.389 of 8.034 mW); lane 8.0%, whole
+                            block 10.3%
+reset_x             PASS    20 control outputs known for 600 core cycles after reset
+scan_shift          PASS    every chain of both final netlists
+flat_timing         PASS    setup +30.4 ps at SS in ``func``, hold +4.3 ps at FF
+skew                PASS    74.1 ps at SS, 54.4 at TT, 46.0 at FF (limit 100 ps)
+drc_footprint       PASS    all 420 markers inside the 16 lane SRAM footprints
+==================  ======  ================================================================
+
+With no lane delay buffer, the skew at SS is 74.1 ps: the top's registers
+span 463.4 to 516.0 ps and the lanes 468.2 to 537.5 ps (the latest pin
+again ``u_lane2/u_config/dec_base[35]``). This is close to the estimate of
+about 81 ps that the third rebuild gave for its lanes without that buffer.
+The idle miss repeats at 17.3%, as the clock tree stage that causes it
+repeated.
+
+Against the third rebuild
+-------------------------
+
+======================  ==================  ==================
+Figure                  Third rebuild       Fourth rebuild
+======================  ==================  ==================
+Setup, func, SS         +27.8 ps            +25.7 ps
+Hold, FF                +2.9 ps             +4.3 ps
+Flat setup, func, SS    +5.7 ps             +30.4 ps
+Skew at SS              99.6 ps             74.1 ps
+Clock slew at TT        37.2 ps             39.7 ps
+Idle, top's own         17.3%               17.3%
+DRC M4.W.3 markers      320                 420
+======================  ==================  ==================
+
+Every difference between the two comes from global route, the first stage
+that did not repeat. The README and ``runs/signoff.csv`` keep the third
+rebuild's figures; ``make -j 2 signoff`` in the clone renewed its own copy
+of ``runs/signoff.csv``, which was not committed.
+
+Not run on this rebuild: the top's ``--release`` run, since the top is not
+signed off; ``make bist-final``.

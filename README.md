@@ -26,7 +26,14 @@ both modes at SS, TT and FF, and DRC stays open on its `tool:` row. The
 project's own scripts pass, flat timing and a skew of 99.6 ps among them,
 except one: the idle power of the top's own logic is 17.3% of its peak,
 against 15%, after the clock repairs of that build (open item 2 below).
-Later commits change only documents and the reasons in `signoff/pending`.
+Later commits change only documents, the reasons in `signoff/pending` and
+the way synthesis calls the flow's make, which no stage reads. A fourth
+rebuild at `c405b86` on a new machine gave the same verdicts: the lane
+PASS with a byte-identical netlist, and the top OPEN on the same DRC row
+(420 markers, all inside the lane SRAM footprints) with idle power again
+at 17.3%. Its global route came out differently, so it read setup
++25.7 ps, hold +4.3 ps and a skew of 74.1 ps (runs/clean-rebuild.rst,
+fourth rebuild).
 RTL freeze is declared at commit `78085fa` (runs/rtl-freeze.rst); three RTL
 changes followed it, each listed there with the report lines that called
 for it.
@@ -97,8 +104,9 @@ estimates.
 
 Open, each listed with its figure in `signoff/pending`:
 
-1. Top DRC: 320 M4.W.3 markers, all inside the lanes' SRAM footprints
-   (`scripts/signoff_drc_footprint.py`, part of `make checks`). This row is
+1. Top DRC: 320 M4.W.3 markers (420 on the fourth rebuild), all inside
+   the lanes' SRAM footprints (`scripts/signoff_drc_footprint.py`, part of
+   `make checks`). This row is
    a `tool:` row: the top's DRC does not draw the metal of the kit SRAMs
    inside the lane's GDS, which the lane's own run draws, so the top is not
    SIGNOFF PASS while it stands. The lane's whole run on the same lane GDS
@@ -116,7 +124,8 @@ The skew passes by 0.4 ps only. Global route at four threads does not
 repeat, and its lane step put a delay buffer at lanes 0 and 2 and none at
 lanes 1 and 3, which left lanes 0 and 2 the latest pins; without that
 buffer the spread would have been about 81 ps (an estimate from the same
-figures, runs/clean-rebuild.rst).
+figures, runs/clean-rebuild.rst). The fourth rebuild's global route put a
+delay buffer at no lane, and its skew came to 74.1 ps.
 
 Release 1.0 was not made, since the top is not signed off. The lane's
 `signoff run --release` on the second clean rebuild, whose lane netlist
