@@ -5,7 +5,10 @@
 # run_stage.sh [--log FILE] OUTPUT INPUT... -- COMMAND...
 set -euo pipefail
 
-log=/dev/stdout
+# Without --log the stage writes to the caller's output. Redirecting to
+# /dev/stdout instead would truncate the caller's log file when its output
+# goes to one, and the console log of a long make would lose its first lines.
+log=""
 if [ "$1" = "--log" ]; then
   log=$2
   shift 2
@@ -30,11 +33,11 @@ fi
 
 rm -f "$stamp"
 echo "$output: running"
-if ! "$@" > "$log" 2>&1; then
-  if [ "$log" != /dev/stdout ]; then
-    grep -E "FLOW STOP|ERROR|Error" "$log" | tail -20 || tail -20 "$log"
-    echo "$output: failed, see $log"
-  fi
+if [ -z "$log" ]; then
+  "$@" 2>&1 || exit 1
+elif ! "$@" > "$log" 2>&1; then
+  grep -E "FLOW STOP|ERROR|Error" "$log" | tail -20 || tail -20 "$log"
+  echo "$output: failed, see $log"
   exit 1
 fi
 if [ ! -f "$output" ]; then
