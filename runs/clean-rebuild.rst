@@ -425,7 +425,12 @@ file that did not exist yet. Commit ``c405b86`` runs them as two calls (no
 stage input changes), and the clone, brought forward to it, ran the same
 command from 19:53 to 00:32. It exited with status 1, since ``make checks``
 fails on idle power (below); every other target of it ended. The stage inputs of both levels are those of
-``d06e9dd``.
+``d06e9dd``. The console log of the make held only 2 lines while the top's
+clock repair ran: ``flow/scripts/run_stage.sh`` sent a stage without a log
+of its own to ``/dev/stdout``, which truncates the file that the caller's
+output goes to. Commit ``ce9875f`` lets such a stage write to the caller's
+output as it is; the stage logs and reports in the build folder were
+complete either way.
 
 ======================  =========  =======================  =========
 Lane stage              Minutes    Top stage                Minutes
