@@ -756,13 +756,16 @@ Run               Content
                   lane and port, and round-robin at a port shared by all lanes
 ``reset_core``    ``core_rst_n`` alone at the minimum length, idle, in mid-traffic and at every cycle
                   offset of a bridge read and write. The old owner is rejected after reset and ID
-                  reuse, credits restart, and an access in the first cycle after reset is checked.
+                  reuse, credits restart, the registers read after the reset hold their reset
+                  values, a RELEASE finishes after a reset that dropped requests held for credit,
+                  and an access in the first cycle after reset is checked.
 ``reset_fabric``  ``fabric_rst_n`` alone at every cycle offset of a bridge read and write, and an
                   access in the first cycle after reset
 ``reset_both``    Both resets together and overlapping, every OKAY access performed once and none
                   without an AHB transfer
 ``bist``          BIST with and without traffic, commands refused, the clear that follows
-``commit``        Configuration written during traffic takes effect only at the commit
+``commit``        Field masks of the registers, then configuration written during traffic takes
+                  effect only at the commit
 ``bist_fault``    One stuck bit in the memory that ``+fault_memory`` names (lane 2 bank 1 by default),
                   whose bit must be the only one set in ``BIST_FAIL``. It is run by ``make bist-final``
                   beside ``bist`` on the final netlists of both levels, and is not a sign-off run.

@@ -2857,6 +2857,7 @@ module quezon_hdec_tb;
     reg_expect(ADDR_CHAN_CREDITS, 32'd8);
     reg_expect(ADDR_CORE_STATUS, 32'h0);
     reg_expect(ADDR_IRQ_STATUS, 32'h0);
+    reg_expect(ADDR_IRQ_ENABLE, 32'h0);
     reg_expect(addr_dec_size(0), 32'h0);
     reg_expect(ADDR_CMD_STATUS, 32'h0);
     drain();
@@ -2870,6 +2871,18 @@ module quezon_hdec_tb;
     wait_core(150);
     if (port_sends[5] - sends_before != 8) fail($sformatf("port 5 sent %0d requests after reset, expected its 8 credits", port_sends[5] - sends_before));
     drain();
+
+    // Requests held for credit at a reset leave no count behind, so a
+    // RELEASE that waits for their epoch to drain still finishes
+    credit_mode[5] = CREDIT_WITHHELD;
+    for (int i = 0; i < 12; i++) lane_queue[1].push_back(make_request(1, $urandom_range(255), 5, 1, 1'b0, 1'b0));
+    wait_core(100);
+    pulse_core_reset();
+    wait_core_ready();
+    drain();
+    configure_standard();
+    add_main_extent(id);
+    extent_release(id);
 
     // An idle lane, a reset and a reused ID: the old owner is rejected
     pulse_core_reset();
@@ -3305,6 +3318,17 @@ module quezon_hdec_tb;
   // ===========================================================================
   // Run: commit
   // ===========================================================================
+  localparam logic [15:0] CORE_FIELD_ADDRESS [14] = '{
+    ADDR_IRQ_ENABLE, ADDR_CHAN_CREDITS, ADDR_CHAN_GRAN, ADDR_BLOCK_SIZE, ADDR_ECC_INJECT,
+    ADDR_EXT_START, ADDR_EXT_COUNT, ADDR_EXT_OWNER, ADDR_EXT_WRITE, ADDR_EXT_ATTR,
+    ADDR_EXT_TAG0, ADDR_EXT_TAG0 + 16'h4, ADDR_EXT_TAG0 + 16'h8, ADDR_EXT_TAG0 + 16'hC};
+  localparam logic [31:0] CORE_FIELD_MASK [14] = '{
+    32'h0000_001F, 32'h0000_003F, 32'h0000_0007, 32'h0000_000F, 32'h0003_3F3F,
+    32'h0000_03FF, 32'h0000_07FF, 32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_1F01,
+    32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+  localparam logic [31:0] CORE_FIELD_RESET [14] = '{
+    32'h0, 32'h8, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+
   task automatic register_access_rules();
     logic [31:0] rdata;
     int response;
@@ -3330,6 +3354,14 @@ module quezon_hdec_tb;
     reg_write(addr_region_host_mask(REGIONS - 1), 32'h0);
     reg_write_expect(ADDR_ID, 32'h0, RESPONSE_OKAY);
     reg_expect(ADDR_ID, ID_VALUE);
+
+    // Field masks of the core registers
+    foreach (CORE_FIELD_ADDRESS[r]) begin
+      reg_write(CORE_FIELD_ADDRESS[r], 32'hFFFF_FFFF);
+      reg_expect(CORE_FIELD_ADDRESS[r], CORE_FIELD_MASK[r]);
+      reg_write(CORE_FIELD_ADDRESS[r], CORE_FIELD_RESET[r]);
+      reg_expect(CORE_FIELD_ADDRESS[r], CORE_FIELD_RESET[r]);
+    end
 
     // Unmapped, misaligned and narrow transfers
     reg_write_expect(16'h04C, 32'h1, RESPONSE_ERROR);
